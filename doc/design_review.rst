@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone, by working concrete
+cases through it, and every finding came with its failing case. A second review of the cache and
+reset design followed. The tables keep each finding, its fix and the run that covers it. Bench
+runs are named as ``fbd_tb +test=NAME``, and ``make model`` runs the two Murphi models of the
+cache protocol described in `Cache protocol <cache_protocol.rst>`_.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - In shift the clock gates passed every test-clock edge. A register whose enable is 1 shifted
+       at 100 MHz on all four phases, and one whose enable came from scanned data shifted at
+       random, so the chains scrambled and the stagger was lost.
+     - high
+     - GATE takes ``enable & ~scan_en`` and SCE takes ``scan_en & phase[g]``. SRAM MEN is held low
+       while ``scan_en`` is high.
+     - sign-off run (chain shift simulation on the final netlist with every enable at 1, one edge
+       per register every 40 ns in its own phase), ``fbd_tb +test=shift``
+   * - DR-2
+     - Reset synchronisers and soft-reset bits sit in the chains, so random shift data asserted a
+       domain reset and cleared the chain data behind it.
+     - high
+     - In test mode every domain reset comes from ``rst_n`` through a mux after the synchronisers.
+       ``rst_n`` is held high in shift, and lockup latches have RESET_B tied high.
+     - sign-off run (chain shift simulation with random data), ``fbd_tb +test=shift``
+   * - DR-3
+     - Misses to tiles (0,0) and (8,0), one set, in consecutive cycles. The second compared
+       against tags read before the first allocated, picked the same way, and one tile was lost
+       while the old dirty victim was written back twice. A copy whose source and destination
+       share a set failed the same way on its own.
+     - high
+     - Stage 3 takes the allocations of the two lookups ahead through a bypass. Entries record set
+       and way, the victim is chosen among ways with no entry, and a miss stalls while all four
+       ways have one.
+     - tag-pipeline model (``make model``), ``fbd_tb +test=same_set``
+   * - DR-4
+     - A copy hit its source S and read it over eight cycles, while a fill of S went to the idle
+       fill unit, found no entry and wrote S first. The destination got the fill colour. Every
+       window move and overlapping scroll does this.
+     - high
+     - Copy sources hold read entries until their last row is read. Writes stall on any entry,
+       reads only on write, write-back and refill entries. The table grows to 12 entries, and
+       overlapping copies run in memmove order.
+     - both models (``make model``), ``fbd_tb +test=copy_offsets`` (window move and four scrolls),
+       ``fbd_tb +test=order``
+   * - DR-5
+     - A memory reset during a write-back cleared the memory side's read pointer while the core
+       side's write pointer stood at P, so P old entries were replayed into the SDRAM, the
+       write-back never retired and the parser hung until ``rst_n``. Core and pixel resets did the
+       same to the other FIFOs.
+     - high
+     - A soft reset also resets the far side of each FIFO through that side's synchroniser, and
+       both ports stay not ready until each side has seen the release. Cut transfers retire their
+       entries, scanout restarts at a frame start, and the Interface chapter lists the tiles each
+       reset loses.
+     - ``fbd_tb +test=resets``
+   * - DR-6
+     - Palette tile A, a reload of entry 5, then tile B. The reload was applied while A's last
+       runs were still in ``palette_dec``, so A showed B's colour. An IRQ executed on arrival also
+       ended each throughput burst when it was handed over, so the figures read near zero.
+     - high
+     - Palette loads travel with the stream through ``palette_dec``. Other CONFIG writes and IRQ
+       wait until every earlier command's cache writes have landed.
+     - ``fbd_tb +test=order`` (reload between two tiles), ``fbd_tb +test=workload`` (figures
+       against the burst tile counts)
+   * - DR-7
+     - At offset (3,2) a destination tile needed six half-tile reads and two writes, all eight bank
+       cycles, so any write-back made it take 10. Five lookups and an LRU write on every hit needed
+       ten tag cycles.
+     - high
+     - The aligner keeps the shared source column (three reads, two writes a tile). Dirty and LRU
+       bits live in flops, so the tag SRAM is written only on allocation.
+     - ``fbd_tb +test=workload`` (``copy_cycles_per_tile`` over offsets (3,2), (7,7), (1,4) and
+       (5,6)), ``fbd_tb +test=copy_offsets``. The rate with write-backs in flight is to be added
+       to the workload run by a later stage, and ``fbd_tb +test=evict`` checks only its pixels.
+   * - DR-8
+     - At 16 lanes a tile with 24 coefficients still took 24 cycles of entropy decode, and an end
+       code cost three more.
+     - medium
+     - Coefficient counts travel in the tile header. At 16 lanes the entropy stage decodes two
+       pairs a cycle.
+     - ``fbd_tb +test=workload`` (``transform_cycles_per_tile`` at the chosen ``XFORM_LANES``)
+   * - DR-9
+     - With the SDRAM lag built from clock tree and clock-to-output delay, the fast corner left
+       0.14 to 0.43 ns at the pins against 0.85 ns needed, on all 36 outputs.
+     - high
+     - Outputs launch on the falling edge of ``clk_mem`` from registers at their pads, and
+       ``sdram_clk`` goes through a 1.5 to 2 ns delay line. The lag of every interface is derived
+       at both corners in the Specification.
+     - sign-off run (func mode at the slow and fast corners, output setup and hold on every SDRAM,
+       video and host pin)
+   * - DR-10
+     - At 53% the core is 2,172 um, but the north row needed 2,197 um and the column with the tag
+       store and 100 um channels was taller than the core. 100 um channels also had too few
+       tracks for about 290 signals.
+     - high
+     - Channels of 115 to 130 um, the tag store at the south edge, the palette below the command
+       queue, the scanout FIFO up the east side, and a 120 um street for the DQ registers. The
+       column height is the lower bound on the core side.
+     - placement run (global-route congestion), CI floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Writes of different engines to one tile were not kept in command order. A fill queued
+       behind a busy transform engine could land first and then be overwritten by the older tile.
+     - high
+     - Lookups are granted in command order, through an order queue of engine numbers that the
+       parser fills as it dispatches.
+     - ``fbd_tb +test=order`` (one tile written by every engine in turn), ``fbd_tb +test=same_set``
+   * - SR-2
+     - Tag valid bits were never cleared, so after a reset old tags hit and returned tiles that
+       were never refilled.
+     - high
+     - The tags are written invalid after each core reset, and a refill cut by a memory reset
+       invalidates its way.
+     - ``fbd_tb +test=resets``
+   * - SR-3
+     - A new tile could be written into its way before the dirty victim had been read out, and
+       the write-back then carried the new tile's rows.
+     - high
+     - The new way takes no engine or refill data until its victim has been read out.
+     - message model (``make model``), ``fbd_tb +test=evict``, ``fbd_tb +test=same_set``
+   * - SR-4
+     - A partial write to a tile that missed wrote only its covered pixels into the new way, and
+       the other pixels became whatever the way held before.
+     - high
+     - A write miss that does not cover the whole tile refills it before its beats are written.
+     - ``fbd_tb +test=fill_partial``
+   * - SR-5
+     - Scan capture was never timed. With ``scan_en`` low in test mode every domain clocks on one
+       edge that no mode constrains.
+     - medium
+     - Open. A capture mode with its own SDC is not built yet, and the item stays listed until it
+       is.
+     - none yet. A later stage adds the capture mode and its sign-off run.
+   * - SR-6
+     - A core reset during an SDRAM transfer left the memory side waiting for the rest of it, so
+       every later transfer was shifted by the missing words.
+     - high
+     - Before it releases, the memory side ends any open bridge transfer (missing words written
+       with ``sdram_dqm`` high, refill words discarded) and drops queued requests.
+     - ``fbd_tb +test=resets``

@@ -1,0 +1,383 @@
+Specification
+=============
+
+lujan-fbd is the compressed framebuffer decoder of a USB display adapter. An external USB 2.0
+bridge hands us the driver's screen updates on an 8-bit bus, and we decode them into 8x8 tiles,
+keep recent tiles in an on-chip cache, write them back to a framebuffer in a 16-bit SDR SDRAM
+and scan that framebuffer out as 720p60 RGB666. The chip is one flat level, ``fbd_chip``, in
+IHP SG13G2: the core ``fbd_core`` with 12 SRAM macros inside a 92-pad ring, about 30,000
+cells, implemented with OpenROAD-flow-scripts. We keep it flat because 30,000 cells and 12
+macros fit a flat run of a few hours, and a flat run needs no abstract views, split IR budgets
+or separate flat timing.
+
+What the chip does at its pins (commands, registers, order and resets) is defined in the
+Interface chapter. The cache and its write-back and refill protocol are described, with their
+model checking, in `Cache protocol <cache_protocol.rst>`_.
+
+Data flow
+---------
+
+Bytes arrive on the host bus at 50 MHz and are packed into 32-bit words in the command queue.
+The parser reads the queue in the core domain, executes configuration packets itself and hands
+tile commands to one of four engines. Each engine writes finished tile rows into the tile cache.
+Dirty tiles go back to the SDRAM when they are evicted or flushed, and missing copy sources and
+partly written tiles are refilled from it. The memory controller interleaves these transfers
+with scanout, which streams the framebuffer through the scanout FIFO to the video pins.
+
+================================  ===================  =======================================================================
+Unit                              Clock                Job
+================================  ===================  =======================================================================
+``host_if``                       clk_host             host bus receiver, packs bytes into words, drives ``host_ready``
+                                                       and ``host_irq``
+``cmd_queue``                     clk_host, clk_core   asynchronous FIFO on a 2P 256x32 SRAM, Gray pointers
+``cmd_parser``                    clk_core             command and CONFIG decode, configuration registers, command order
+``fill_unit``                     clk_core             rectangle fills, one 8-pixel row a cycle
+``palette_dec``                   clk_core             palette loads and runs, one run a cycle, palette in a 2P 256x16 SRAM
+``xform_dec``                     clk_core             Exp-Golomb run-level decode, inverse reversible Haar on YCoCg-R
+                                                       planes, colour conversion to RGB565
+``copy_engine``                   clk_core             blits at any pixel offset through the 512-bit aligner
+``tile_cache``                    clk_core             8 banks of 1P 512x64, tag store in 1P 64x64, in-flight table,
+                                                       victim choice, write-back and refill
+``mem_bridge``                    clk_core, clk_mem    asynchronous FIFOs for requests, write-back data and refill data
+``sdram_ctrl``, ``sdram_phy``     clk_mem, clk_mem_fb  SDRAM initialisation, refresh, arbitration, I/O registers
+``scan_fetch``                    clk_mem              framebuffer reads for scanout
+``scanout_fifo``                  clk_mem, clk_pix     asynchronous FIFO on a 2P 256x32 SRAM
+``video_timing``, ``video_out``   clk_pix              line and frame timing, RGB565 to RGB666, output registers
+``clock_reset``, ``shift_phase``  all                  clock muxes, clk_host divider, reset synchronisers, soft resets,
+                                                       shift phase count
+================================  ===================  =======================================================================
+
+SRAMs, clock gates, clock muxes and synchronisers are used only through wrappers (``sram_*``,
+``clock_gate``, ``clock_mux``, ``sync_2ff``). Every SRAM's read data is registered in the cycle it
+appears, in a register placed at the macro's pins, because the bank read path has little slack
+(see Floorplan). BIST ports are tied off and A_DLY and B_DLY are tied high.
+
+Tiles and cache
+---------------
+
+A tile is 64 RGB565 pixels, 1024 bits, and the cache holds 256 of them in 64 sets of four ways.
+Every tile is spread over all eight banks. Row r of the tile in slot s sits in banks 2(r mod 4)
+and 2(r mod 4) + 1 at word 2s + r/4, so one 512-bit access moves half a tile (four rows), and an
+engine that writes one row a cycle touches only two banks. For example, row 5 of slot 9 is in
+banks 2 and 3 at word 19.
+
+The set index is the low three bits of tx and of ty, so any aligned 16 x 16-tile region fits the
+cache exactly. The tag is the remaining 11 bits (tx[7:3] and ty[8:3]). Each 64-bit word of the
+tag store holds one set, 16 bits a way (tag and valid bit). Dirty bits and a 3-bit tree
+pseudo-LRU per set (448 flops) are kept out of the SRAM, so a hit writes no tag.
+
+A lookup takes three stages: the set address goes to the tag SRAM, the read data is registered,
+and then the tag compare and the in-flight check decide hit, miss or stall in one cycle. Stage 3
+compares its set with the allocations of the two lookups ahead of it and takes their new tag word
+through a bypass, so two misses to one set in consecutive cycles never pick the same way.
+Lookups are granted in command order. Only the engine at the head of the order queue gets them,
+so the writes of different engines to one tile land in stream order.
+
+The in-flight table has 12 entries (tile, set, way and kind). It holds every tile that an engine
+is writing, that is being written back or refilled, or that a copy reads as a source. Write,
+write-back and refill entries live until the last row lands, and for a write-back until the
+memory side has taken the last word. A source's read entry lives from its first read's lookup to
+its last read. A write lookup stalls on any entry for its tile, and a read lookup only on write,
+write-back and refill entries. The victim is chosen among ways with no entry, and a miss stalls
+while all four ways of its set have one.
+
+A newly allocated way takes no engine or refill data until its dirty victim has been read out,
+and a write miss that does not cover the whole tile refills the tile before its beats are
+written. After each core reset the tag store is written invalid (64 words) before the first
+lookup, and a refill cut by a memory reset invalidates its way.
+
+Memory
+------
+
+The tile address space is a surface 160 tiles wide and 409 tile rows tall. The framebuffer is
+the 90 tile rows from SCAN_BASE, and the rest is off-screen source area. The surface is
+4,188,160 words, which fills the 64 Mbit SDRAM (4 banks, 4096 rows, 256 columns) to 99.9%. A
+tile is 64 consecutive words, four tiles share a row, and neighbouring groups of four tiles
+alternate banks. A write-back or refill is then one activation and 64 data cycles, and a scanout
+line reads 40 rows in 32-word runs whose activations hide behind the other banks' data.
+
+The SDRAM budget sets how fast tiles can leave the cache.
+
+==============================================================  ================  =====
+Use                                                             Words a second    Share
+==============================================================  ================  =====
+scanout, 1280 x 720 x 60                                        55.3 M            55.3%
+refresh, 4096 rows in 64 ms at about 9 clocks each              0.6 M             0.6%
+activation and turnaround, about 6% of the cache transfers      2.7 M             2.7%
+write-backs and refills                                         41 M              41%
+==============================================================  ================  =====
+
+41 M words a second is about 640,000 tile transfers, one every 1.6 us. A full-screen update
+(14,400 tiles) is therefore SDRAM-bound at about 22 ms, and the engine rates below are burst
+rates into the cache.
+
+Throughput
+----------
+
+==========================  ============================================================  =========
+Tile kind                   What sets the rate                                            Cycles
+==========================  ============================================================  =========
+fill                        one row a cycle into two banks                                8
+copy, sources hitting       3 half-tile reads and 2 writes in 8 bank cycles, 5 lookups    8
+palette, r runs             one run a cycle, and at least one row a cycle                 max(8, r)
+transform, 24 coefficients  192 samples at ``XFORM_LANES`` = 8, and one pair a cycle      24
+==========================  ============================================================  =========
+
+A copy at a general offset needs four source tiles for each destination tile. The aligner keeps
+the source column that the next destination tile shares, so each destination tile reads three
+half-tiles and writes two, five of its eight bank cycles, and its five tag lookups (four sources
+and the destination) fit the eight cycles because hits write no tag. The three spare bank cycles
+carry write-back reads and refill writes.
+
+The transform decoder inverts three planes of 64 samples, so ``XFORM_LANES`` = 4, 8 or 16 gives
+48, 24 or 12 cycles a tile. Its coefficients are double-buffered so that entropy decoding of one
+tile overlaps the inverse transform of the one before. The entropy stage decodes one run-level
+pair a cycle, and the tile header carries each plane's count, so no cycle is spent on an end
+code. At 16 lanes the entropy stage must decode two pairs a cycle, or the rate stays at 24.
+
+The host bus delivers a byte every 2.4 core cycles at best, which is slower than every engine
+for commands that carry one tile each. A palette tile with 8 runs is 20 bytes, 48 core cycles on
+the bus against 8 in the engine. The rates are therefore measured at the pins on bursts queued
+behind WAIT_VBLANK, as the Interface chapter describes in its section Throughput.
+
+Clocks and modes
+----------------
+
+========================  ==================================  ===========  ==============================  =====
+Clock                     Source                              Period (ns)  Uncertainty, setup / hold (ns)  Mode
+========================  ==================================  ===========  ==============================  =====
+clk_core                  pad ``clk_core``                    8.333        0.25 / 0.05                     func
+clk_mem                   pad ``clk_mem``                     10.0         0.30 / 0.05                     func
+clk_pix                   pad ``clk_pix``                     13.468       0.404 / 0.05                    func
+clk_host                  clk_mem divided by 2                20.0         0.60 / 0.05                     func
+sdram_clk                 clk_mem through the delay line      10.0         0.30 / 0.05                     func
+host_clk                  clk_host at its pad                 20.0         0.60 / 0.05                     func
+video_clk                 clk_pix inverted, at its pad        13.468       0.404 / 0.05                    func
+clk_mem_fb                ``sdram_clk`` back through its pad  10.0         0.30 / 0.05                     func
+clk_test                  pad ``clk_core``                    10.0         0.30 / 0.05                     shift
+clk_shift0 to clk_shift3  clk_test, one pulse in four         40.0         1.20 / 0.05                     shift
+========================  ==================================  ===========  ==============================  =====
+
+clk_core, clk_mem and clk_pix are mutually asynchronous, and every multi-bit value that crosses
+between them does so as Gray pointers, as held data behind a synchronised toggle, or as a static
+value. The setup uncertainty is 3% of each period.
+
+The two modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1). In test
+mode every domain's root mux selects the ``clk_core`` pad, which the tester drives at 100 MHz.
+Every register sits behind a ``clock_gate`` (sg13g2_slgcp_1), whose wrapper drives GATE with
+``enable & ~scan_en`` and SCE with ``scan_en & phase[g]``. The phase is a one-hot count of
+clk_test, kept out of the chains. In shift, the registers of group g therefore see one edge every
+40 ns, 10 ns after group g - 1, whatever their functional enables hold. We stagger the groups
+because the tester supply and our ground pads cannot take every flop switching on one edge. It
+costs us hold paths between groups, which makes shift a full timing and IR mode. The shift SDC
+defines clk_shift0 to clk_shift3 on the gate outputs with edges {1 2 9}, {3 4 11}, {5 6 13} and
+{7 8 15} of clk_test. Every SRAM's MEN is held low while ``scan_en`` is high.
+
+There are 16 chains, four in each group, balanced within 5%. A chain never leaves its group, and
+it gets a lockup latch (sg13g2_dllrq_1, RESET_B tied high) where it passes from one clock tree to
+another. The scan stitching script sets group membership after placement, balances flops per
+group within 1% and spreads every group over the whole die.
+
+``rst_n`` resets all domains, asserted asynchronously and released through a synchroniser in each
+domain. CONFIG can also reset the core, memory and pixel domains one at a time, and the
+Interface chapter, section Resets, gives what each reset does to traffic and tiles. In test mode
+every domain's reset comes straight from ``rst_n`` through a mux placed after the synchronisers
+and soft-reset logic, because those are scanned and would otherwise reset a domain in mid-shift.
+The tester holds ``rst_n`` high during shift.
+
+Pads and I/O timing
+-------------------
+
+=====  ====  ======================================================================  ============================
+Side   Pads  Signals                                                                 Supplies
+=====  ====  ======================================================================  ============================
+North  22    ``host_data[7:0]``, ``host_valid``, ``host_ready``, ``host_irq``,       VDD x2, VSS, IOVDD x2, IOVSS
+             ``host_clk``, ``clk_core``, ``clk_mem``, ``clk_pix``, ``rst_n``
+West   22    ``sdram_dq[15:0]``, ``sdram_clk``                                       VDD, VSS x2, IOVDD, IOVSS
+South  24    ``sdram_a[11:0]``, ``sdram_ba[1:0]``, ``sdram_cs_n``, ``sdram_ras_n``,  VDD, VSS
+             ``sdram_cas_n``, ``sdram_we_n``, ``sdram_cke``, ``sdram_dqm``,
+             ``test_mode``, ``scan_en``
+East   24    ``video_r[5:0]``, ``video_g[5:0]``, ``video_b[5:0]``,                   VDD, VSS
+             ``video_hsync``, ``video_vsync``, ``video_de``, ``video_clk``
+=====  ====  ======================================================================  ============================
+
+One ``sdram_dqm`` pin drives both byte masks, because the controller always moves whole words.
+``sdram_clk`` uses a bidirectional pad so that its input side returns the clock as seen at the
+pin (clk_mem_fb), which captures read data.
+
+================  =======================================  =====================  ======================  ==========
+Interface         Reference at the pin                     Input delay min / max  Output delay min / max  Board load
+================  =======================================  =====================  ======================  ==========
+SDRAM             ``sdram_clk``                            2.5 / 5.5 ns           -0.8 / 4.5 ns           10 pF
+video             ``video_clk``                                                   0.0 / 5.0 ns            10 pF
+host bus          ``host_clk``                             0.0 / 9.0 ns           0.0 / 8.0 ns            10 pF
+scan, shift mode  clk_shift0 to 3 at the ``clk_core`` pin  0.0 / 10.0 ns          0.0 / 10.0 ns           10 pF
+================  =======================================  =====================  ======================  ==========
+
+The SDRAM minimum input delay is the device's output hold (2.5 ns) and the minimum output delay
+its 0.8 ns input hold. Output pads take 4.2 to 4.3 ns into 10 pF at the slow corner and 1.5 to
+1.9 ns at the fast corner, so every forwarded clock goes through the same pad type as its data,
+and only the logic ahead of the pads decides how far the data lags its clock at the pin.
+
+For each output interface we need the lag from a clock edge at the pin to the data change that
+follows it. It must be at least the hold requirement plus 0.05 ns, and at most the period less
+the maximum output delay and the setup uncertainty. A lag built only from clock tree and
+clock-to-output delay shrinks to under half at the fast corner and fails hold, so every
+interface launches its data half a period away from the edge that it forwards:
+
+- SDRAM outputs come from falling-edge ``clk_mem`` registers at their pads, and ``sdram_clk`` is
+  ``clk_mem`` through a delay line of 1.5 to 2 ns (slow corner). The lag is
+  5 ns + t_cq - t_delay + (t_pad,data - t_pad,clock).
+- Video outputs come from rising-edge ``clk_pix`` registers, and ``video_clk`` is ``clk_pix``
+  inverted, so the lag is 6.73 ns + t_cq - t_invert plus the pad difference.
+- ``host_ready`` and ``host_irq`` come from falling-edge ``clk_host`` registers, and ``host_clk`` is
+  ``clk_host`` itself, so the lag is 10 ns + t_cq plus the pad difference.
+
+Taking t_cq as 0.4 ns at the slow corner and 0.2 ns at the fast corner, the delay line as 1.5 to
+2.0 ns and 0.8 to 1.1 ns, t_invert as 0.3 and 0.15 ns, and 5% derate on each pad, we expect
+these lags:
+
+=========  ===============  ==============  ==============  ====================
+Interface  Allowed lag      Slow corner     Fast corner     Smallest margin
+=========  ===============  ==============  ==============  ====================
+SDRAM      0.85 to 5.2 ns   2.9 to 4.4 ns   3.7 to 4.7 ns   0.5 ns (setup, fast)
+video      0.05 to 8.06 ns  6.3 to 7.4 ns   6.4 to 7.1 ns   0.7 ns (setup, slow)
+host       0.05 to 11.4 ns  9.9 to 10.9 ns  9.9 to 10.6 ns  0.5 ns (setup, slow)
+=========  ===============  ==============  ==============  ====================
+
+These figures are estimates from the pad data and typical cell delays. The sign-off run checks
+every output pin at both corners against the delays in the table above.
+
+On the inputs, host data arrives at most 9 ns after ``host_clk`` leaves its pad, which is about
+5 ns after the internal ``clk_host`` edge at the slow corner. With 0.5 ns through the input pad,
+about 4.8 ns of the 20 ns period is left after uncertainty and setup. SDRAM read data is
+captured on clk_mem_fb, 10 ns after the forwarded edge less the 5.5 ns of device delay, which
+leaves 4.2 ns after the setup uncertainty. Its hold side leaves 2.45 ns, so the clk_mem_fb tree
+from the pad to the capture registers may be at most about 2 ns longer than the data path. The
+captured data then moves into clk_mem on a later edge. That path is timed, because clk_mem_fb is
+generated from clk_mem, and its skew is the round trip through the delay line and both sides of
+the pad.
+
+Floorplan
+---------
+
+The core is square and fixed at RTL freeze for 53% utilisation, counting standard cells and
+macros over the core area on the final database.
+
+========================  =============  =====  ==========  ============================================================
+Macro                     Size (um)      Count  Area (mm2)  Place
+========================  =============  =====  ==========  ============================================================
+bank, 1P 512x64           784.5 x 191.3  8      1.2006      one column from the north edge down, 120 um in from the west
+                                                            core edge, four facing pairs, upper bank R0 and lower bank
+                                                            MX, pins into the pair's shared channel
+tag store, 1P 64x64       784.5 x 64.4   1      0.0505      south edge, just east of the column, MX, pins up
+command queue, 2P 256x32  702.8 x 137    1      0.0963      north edge, just east of the column, R0, pins down
+palette, 2P 256x16        420 x 137      1      0.0575      below the command queue across an 80 um channel, R0
+scanout FIFO, 2P 256x32   702.8 x 137    1      0.0963      east side below the keep-out, pins towards the video logic
+total                                    12     1.5012
+========================  =============  =====  ==========  ============================================================
+
+With about 1.0 mm2 of cells, 2.50 mm2 at 53% needs a core of 4.72 mm2, a side of 2.172 mm, and
+the pad ring brings the die to about 2.93 mm. Every 0.1 mm2 of cells moves the core side by
+0.1 / (0.53 x 2 x 2.172) mm, about 43 um. The floorplan script derives every position from the
+core size and finds macros by master name. Macros never rotate, and have a halo of at least
+20 um wherever no channel is planned.
+
+The bank column sets a lower bound on the core side. Eight banks are 1,530 um tall, four
+channels of at least 115 um add 460 um and the three 20 um halos between pairs add 60 um, so the
+column needs 2,050 um. On a 2,172 um core that leaves 122 um, and the channels can grow to about
+145 um each. Each channel holds its two banks' read registers, tie cells and pixel-mask fan-out,
+and carries about 290 signals east on Metal3 and Metal5 at 0.42 um pitch. Over the banks only
+Metal5 is free. A 115 um channel has 2 x 273 horizontal tracks, and if the grid's via stacks take
+a quarter of them, 290 signals use 71% of the rest. We size channels for at most 70%, so they
+are 115 to 130 um. The share of tracks that the via stacks take is to be measured by the
+placement run.
+
+Across the north edge, the 120 um street, a bank (784.5 um), a halo, the command queue
+(702.8 um), another halo and the 250 um process-monitor keep-out need 1,897 um of the 2,172 um,
+which leaves 275 um. The keep-out is a 250 um square at the core's northeast corner with no cells
+or macros, and the power grid may cross it.
+
+The aligner and copy engine sit just east of the column at mid-height, so every channel is
+within about 1.5 mm of them, which a registered path covers in one cycle. The cache controller
+sits at the south beside the tag store, next to the memory controller, which also reaches the
+south pads. The west street holds the DQ pads' I/O registers and their wires south to the
+memory controller, so no DQ wire uses a bank channel. The parser and engines fill the east
+region below the command queue and palette, and video logic sits by the east pads beside the
+scanout FIFO.
+
+The bank read path sets the floorplan. At the slow corner the 512x64 macro gives data 6.4 to
+6.6 ns after its clock, and with 5% derate (6.93 ns), 0.25 ns of uncertainty and about 0.45 ns
+for setup and the scan mux, 0.7 ns of the 8.333 ns period is left for wire and skew. The tag
+store (5.3 ns) leaves 2.1 ns, and the two-port macros (5.1 to 5.4 ns) leave about 2.0 ns.
+
+Power
+-----
+
+Standard-cell rails are on Metal1. Metal5 straps cross every macro's Metal4 supply pins,
+TopMetal1 straps run north-south and TopMetal2 straps east-west over the whole core, and a core
+ring on TopMetal1 and TopMetal2 joins the five VDD and five VSS core pads. Signals use Metal1 to
+Metal5 only.
+
+The limit is 2% static drop per rail at 1.25 times each mode's peak power. Static drop scales
+with current, so the limit is 1.6% at the workload's own power, which is 19 mV of the 1.2 V
+supply. The functional peak is a full-screen transform-coded update with scanout running and the
+SDRAM saturated (``fbd_tb +test=workload``). The shift peak shifts random data through all chains
+(``fbd_tb +test=shift``). The peak power of each mode is to be measured by the placement run.
+
+Sizes
+-----
+
+=================================  ===============
+Unit                               Estimated cells
+=================================  ===============
+``xform_dec`` at 8 lanes           11,000
+``palette_dec``                    4,000
+``copy_engine``                    5,000
+``tile_cache`` logic               3,000
+``cmd_parser``, ``fill_unit``      2,000
+memory side                        3,000
+video, host, clocks and resets     1,500
+total                              29,500
+=================================  ===============
+
+Cells are counted at the first synthesis, and ``XFORM_LANES`` is then set to the value in 4 to
+16 that brings the total nearest 30,000. The transform decoder dominates because its width sets
+the tile rate.
+
+The 12 SRAMs are eight cache banks (256 Kbit, exactly 256 tiles), the tag store, the command
+queue and the scanout FIFO (256 words each), and the palette (256 RGB565 entries).
+
+Verification
+------------
+
+The reference model (``model/fbd_model.py``) decodes a command stream into the surface, the
+palette and the registers, and gives the frame that scanout shows. It also holds the encoder that
+the tests use, a forward S-transform through YCoCg-R with Exp-Golomb coding. Its self-test
+(``python3 model/fbd_model.py --selftest``) round-trips 200 random tiles through encoder and
+decoder and checks hand-computed pixels, codes and lifting steps. It passes, and it fails as it
+should when the rounding of the lifting step is changed.
+
+``tests/cases/gen_cases.py`` writes the bench's streams and expected SDRAM contents from the
+model. The testbench ``fbd_tb`` is written from this specification by someone other than the RTL's
+author, and has these runs:
+
+==============================  ======================================================================
+Run                             Checks
+==============================  ======================================================================
+``fbd_tb +test=workload``       the four throughput figures, final SDRAM contents, activity for power
+``fbd_tb +test=smoke``          one command of each engine
+``fbd_tb +test=fill_partial``   partial fills of uncached tiles, dropped rectangles
+``fbd_tb +test=copy_offsets``   copies at four offsets, a window move, overlapping scrolls
+``fbd_tb +test=same_set``       five tiles of one set from four engines, copies within one set
+``fbd_tb +test=order``          write order across engines, palette reload, copy of a fresh tile
+``fbd_tb +test=evict``          dirty evictions with write-backs in flight, reads of evicted tiles
+``fbd_tb +test=resets``         each reset alone in mid-traffic, and an access right after it
+``fbd_tb +test=backpressure``   long random gaps on the host bus
+``fbd_tb +test=shift``          random data through every chain in shift mode, activity for power
+==============================  ======================================================================
+
+The case runs compare every tile that their stream writes with the model and check the video
+pins against the SDRAM for at least one frame. The two Murphi models of the cache protocol run
+with ``make model``, and the chain shift simulation and the four-state reset simulation run with
+``make signoff``. Their results are kept in ``runs/``.
