@@ -44,7 +44,9 @@ First review
      - Stage 3 takes the allocations of the two lookups ahead through a bypass. Entries record set
        and way, the victim is chosen among ways with no entry, and a miss stalls while all four
        ways have one.
-     - tag-pipeline model (``make model``), ``fbd_tb +test=same_set``
+     - tag-pipeline model (``make model``), ``fbd_tb +test=same_set`` (a copy from (8,0) to (16,0)
+       missing twice in set 0, misses to set 0 from the fill unit, palette decoder and fill unit in
+       consecutive lookups, and copies whose source and destination share a set)
    * - DR-4
      - A copy hit its source S and read it over eight cycles, while a fill of S went to the idle
        fill unit, found no entry and wrote S first. The destination got the fill colour. Every
@@ -53,8 +55,9 @@ First review
      - Copy sources hold read entries until their last row is read. Writes stall on any entry,
        reads only on write, write-back and refill entries. The table grows to 12 entries, and
        overlapping copies run in memmove order.
-     - both models (``make model``), ``fbd_tb +test=copy_offsets`` (window move and four scrolls),
-       ``fbd_tb +test=order``
+     - both models (``make model``), ``fbd_tb +test=copy_offsets`` (two window moves with cached
+       sources, and scrolls up, down, left, right and diagonally over a cached area),
+       ``fbd_tb +test=order`` (a copy whose source the next fill overwrites)
    * - DR-5
      - A memory reset during a write-back cleared the memory side's read pointer while the core
        side's write pointer stood at P, so P old entries were replayed into the SDRAM, the
@@ -65,7 +68,10 @@ First review
        both ports stay not ready until each side has seen the release. Cut transfers retire their
        entries, scanout restarts at a frame start, and the Interface chapter lists the tiles each
        reset loses.
-     - ``fbd_tb +test=resets``
+     - ``fbd_tb +test=resets`` (each reset alone after traffic). A write-back cut by a memory
+       reset cannot be driven from the pins, because the parser applies SOFT_RESET only once the
+       cache is idle and ``rst_n`` resets every domain together. It needs a testbench of the tile
+       cache and memory bridge, which does not exist yet.
    * - DR-6
      - Palette tile A, a reload of entry 5, then tile B. The reload was applied while A's last
        runs were still in ``palette_dec``, so A showed B's colour. An IRQ executed on arrival also
@@ -73,8 +79,8 @@ First review
      - high
      - Palette loads travel with the stream through ``palette_dec``. Other CONFIG writes and IRQ
        wait until every earlier command's cache writes have landed.
-     - ``fbd_tb +test=order`` (reload between two tiles), ``fbd_tb +test=workload`` (figures
-       against the burst tile counts)
+     - ``fbd_tb +test=order`` (reload between two tiles, queued behind write-backs),
+       ``fbd_tb +test=workload`` (figures against the burst tile counts)
    * - DR-7
      - At offset (3,2) a destination tile needed six half-tile reads and two writes, all eight bank
        cycles, so any write-back made it take 10. Five lookups and an LRU write on every hit needed
@@ -83,8 +89,9 @@ First review
      - The aligner keeps the shared source column (three reads, two writes a tile). Dirty and LRU
        bits live in flops, so the tag SRAM is written only on allocation.
      - ``fbd_tb +test=workload`` (``copy_cycles_per_tile`` over offsets (3,2), (7,7), (1,4) and
-       (5,6)), ``fbd_tb +test=copy_offsets``. The rate with write-backs in flight is to be added
-       to the workload run by a later stage, and ``fbd_tb +test=evict`` checks only its pixels.
+       (5,6), every source hitting, each burst opening with a copy that queues 16 write-backs),
+       ``fbd_tb +test=copy_offsets``, ``fbd_tb +test=evict`` (pixels of copies during
+       write-backs)
    * - DR-8
      - At 16 lanes a tile with 24 coefficients still took 24 cycles of entropy decode, and an end
        code cost three more.
@@ -129,26 +136,33 @@ Second review
      - high
      - Lookups are granted in command order, through an order queue of engine numbers that the
        parser fills as it dispatches.
-     - ``fbd_tb +test=order`` (one tile written by every engine in turn), ``fbd_tb +test=same_set``
+     - ``fbd_tb +test=order`` (one tile written by every engine in turn, palette tiles inside a
+       fill of the whole cache), ``fbd_tb +test=same_set``
    * - SR-2
      - Tag valid bits were never cleared, so after a reset old tags hit and returned tiles that
        were never refilled.
      - high
      - The tags are written invalid after each core reset, and a refill cut by a memory reset
        invalidates its way.
-     - ``fbd_tb +test=resets``
+     - ``fbd_tb +test=resets``, ``fbd_tb +test=same_set`` (a copy as the first command after
+       ``rst_n``). A refill cut by a memory reset cannot be driven from the pins, because the parser
+       applies SOFT_RESET only once the cache is idle. It needs a testbench of the tile cache,
+       which does not exist yet.
    * - SR-3
      - A new tile could be written into its way before the dirty victim had been read out, and
        the write-back then carried the new tile's rows.
      - high
      - The new way takes no engine or refill data until its victim has been read out.
-     - message model (``make model``), ``fbd_tb +test=evict``, ``fbd_tb +test=same_set``
+     - message model (``make model``), ``fbd_tb +test=evict`` (five whole tiles of one set behind
+       16 queued write-backs, the fifth finding four dirty tiles), ``fbd_tb +test=same_set``
    * - SR-4
      - A partial write to a tile that missed wrote only its covered pixels into the new way, and
        the other pixels became whatever the way held before.
      - high
      - A write miss that does not cover the whole tile refills it before its beats are written.
-     - ``fbd_tb +test=fill_partial``
+     - ``fbd_tb +test=fill_partial`` (partial fills of uncached tiles, and of a tile right after
+       its eviction), ``fbd_tb +test=evict`` (partial fills of evicted tiles during their
+       write-backs)
    * - SR-5
      - Scan capture was never timed. With ``scan_en`` low in test mode every domain clocks on one
        edge that no mode constrains.
@@ -162,4 +176,6 @@ Second review
      - high
      - Before it releases, the memory side ends any open bridge transfer (missing words written
        with ``sdram_dqm`` high, refill words discarded) and drops queued requests.
-     - ``fbd_tb +test=resets``
+     - ``fbd_tb +test=resets`` (the core reset alone). An SDRAM transfer cut by a core reset cannot
+       be driven from the pins, because the parser applies SOFT_RESET only once the cache is idle.
+       It needs a testbench of the memory bridge, which does not exist yet.
