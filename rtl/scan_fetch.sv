@@ -1,0 +1,171 @@
+// Framebuffer reads for scanout. Line y of the frame is row y mod 8 of tile
+// row (SCAN_BASE + y/8) mod 409, fetched as runs of up to four tiles that
+// share one SDRAM row, eight words each, and packed two pixels a FIFO word.
+// A run is asked for only when the FIFO has room for all of it. Whenever the
+// FIFO's write side is held in reset we go back to the first line and drop
+// the words of runs still in flight.
+module scan_fetch (
+  input  logic clk_mem,
+  input  logic rst_mem_n,
+  input  logic scan_en,
+  input  logic [3:0] shift_phase,
+
+  input  logic [8:0] cfg_scan_base,
+  input  logic [11:0] cfg_h_active,
+  input  logic [11:0] cfg_v_active,
+
+  output logic run_valid,
+  input  logic run_ready,
+  output logic [1:0] run_bank,
+  output logic [11:0] run_row,
+  output logic [2:0] run_line,
+  output logic [1:0] run_tiles,
+  input  logic run_data_valid,
+  input  logic [15:0] run_data,
+
+  input  logic fifo_live,
+  input  logic [8:0] fifo_level,
+  output logic fifo_write,
+  output logic [31:0] fifo_data
+);
+
+  localparam int TILE_ROWS = 409;
+
+  // two pixels an entry, 256 entries
+  localparam int FIFO_WORDS = 512;
+  localparam int RUN_WORDS = 32;
+
+  logic gclk;
+  logic data_gclk;
+
+  logic [8:0] tiles_minus_one;
+  logic [6:0] last_group;
+  logic [11:0] last_line;
+  logic [8:0] first_tile_row;
+  logic [11:0] first_row_base;
+
+  logic [11:0] line;
+  logic [6:0] group;
+  logic [8:0] tile_row;
+  logic [11:0] row_base;
+  logic stale;
+  logic [9:0] outstanding;
+  logic half_valid;
+  logic [15:0] half_word;
+  logic [10:0] allocated;
+  logic room;
+  logic [5:0] run_words;
+  logic accept;
+  logic take_word;
+
+  clock_gate u_cg (
+    .clk        (clk_mem),
+    .enable     (1'b1),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[0]),
+    .gated_clk  (gclk)
+  );
+
+  clock_gate u_cg_data (
+    .clk        (clk_mem),
+    .enable     (take_word),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[1]),
+    .gated_clk  (data_gclk)
+  );
+
+  // frame geometry from the static configuration
+  assign tiles_minus_one = cfg_h_active[11:3] - 9'd1;
+  assign last_group = tiles_minus_one[8:2];
+  assign last_line = cfg_v_active - 12'd1;
+  assign first_tile_row = (cfg_scan_base >= TILE_ROWS) ? cfg_scan_base - 9'(TILE_ROWS) : cfg_scan_base;
+  assign first_row_base = {first_tile_row, 3'b000} + {2'b00, first_tile_row, 1'b0};
+
+  // Four tiles of a group share one SDRAM row, and groups take the banks in turn.
+  assign run_bank = group[1:0];
+  assign run_row = row_base + {7'd0, group[6:2]};
+  assign run_line = line[2:0];
+  assign run_tiles = (group == last_group) ? tiles_minus_one[1:0] : 2'd3;
+  assign run_words = {1'b0, run_tiles, 3'b000} + 6'd8;
+
+  // room counts the FIFO, the packer, the output register and the words in flight
+  assign allocated = {1'b0, fifo_level, 1'b0} + {10'd0, half_valid} + {9'd0, fifo_write, 1'b0} + {1'b0, outstanding};
+  assign run_valid = fifo_live && !stale && room;
+  assign accept = run_valid && run_ready;
+  assign take_word = run_data_valid && fifo_live && !stale;
+
+  // position in the frame
+  always_ff @(posedge gclk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      line <= '0;
+      group <= '0;
+      tile_row <= '0;
+      row_base <= '0;
+    end else if (!fifo_live) begin
+      line <= '0;
+      group <= '0;
+      tile_row <= first_tile_row;
+      row_base <= first_row_base;
+    end else if (accept) begin
+      if (group != last_group) begin
+        group <= group + 7'd1;
+      end else begin
+        group <= '0;
+        if (line == last_line) begin
+          line <= '0;
+          tile_row <= first_tile_row;
+          row_base <= first_row_base;
+        end else begin
+          line <= line + 12'd1;
+          if (line[2:0] == 3'd7) begin
+            if (tile_row == TILE_ROWS - 1) begin
+              tile_row <= '0;
+              row_base <= '0;
+            end else begin
+              tile_row <= tile_row + 9'd1;
+              row_base <= row_base + 12'd10;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // words in flight, and runs from before a restart
+  // The room check is registered, so it keeps a second run in hand for the
+  // cycle in which it lags an accepted run.
+  always_ff @(posedge gclk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      room <= 1'b0;
+      stale <= 1'b1;
+      outstanding <= '0;
+      half_valid <= 1'b0;
+      fifo_write <= 1'b0;
+    end else begin
+      room <= allocated <= FIFO_WORDS - 2 * RUN_WORDS;
+      outstanding <= outstanding + (accept ? {4'd0, run_words} : 10'd0) - {9'd0, run_data_valid};
+      if (!fifo_live) begin
+        stale <= 1'b1;
+      end else if (outstanding == '0) begin
+        stale <= 1'b0;
+      end
+
+      fifo_write <= take_word && half_valid;
+      if (!fifo_live || stale) begin
+        half_valid <= 1'b0;
+      end else if (run_data_valid) begin
+        half_valid <= !half_valid;
+      end
+    end
+  end
+
+  // pixel 2k in the low half
+  always_ff @(posedge data_gclk) begin
+    if (half_valid) begin
+      fifo_data <= {run_data, half_word};
+    end else begin
+      half_word <= run_data;
+    end
+  end
+
+endmodule

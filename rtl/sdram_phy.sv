@@ -1,0 +1,111 @@
+// SDRAM pad registers. Every output to the device leaves from a register on
+// the falling edge of clk_mem, and sdram_clk is clk_mem through the delay line,
+// so the pins change 3.5 to 4.7 ns after the forwarded edge at both corners.
+// Read data is caught on clk_mem_fb and moved into clk_mem on the next edge.
+module sdram_phy (
+  input  logic clk_mem,
+  input  logic rst_mem_n,
+  input  logic clk_mem_fb,
+  input  logic scan_en,
+  input  logic [3:0] shift_phase,
+
+  input  logic cmd_cs_n,
+  input  logic cmd_ras_n,
+  input  logic cmd_cas_n,
+  input  logic cmd_we_n,
+  input  logic cmd_cke,
+  input  logic cmd_dqm,
+  input  logic [1:0] cmd_bank,
+  input  logic [11:0] cmd_addr,
+  input  logic [15:0] cmd_dq_out,
+  input  logic cmd_dq_oe,
+  output logic [15:0] read_data,
+
+  output logic [11:0] sdram_a,
+  output logic [1:0] sdram_ba,
+  output logic sdram_cs_n,
+  output logic sdram_ras_n,
+  output logic sdram_cas_n,
+  output logic sdram_we_n,
+  output logic sdram_cke,
+  output logic sdram_dqm,
+  output logic [15:0] sdram_dq_out,
+  output logic sdram_dq_oe,
+  input  logic [15:0] sdram_dq_in,
+  output logic sdram_clk_out
+);
+
+  logic launch_clk;
+  logic capture_clk;
+  logic return_clk;
+  logic [15:0] captured;
+
+  clock_gate u_cg_launch (
+    .clk        (clk_mem),
+    .enable     (1'b1),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[0]),
+    .gated_clk  (launch_clk)
+  );
+
+  clock_gate u_cg_capture (
+    .clk        (clk_mem_fb),
+    .enable     (1'b1),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[1]),
+    .gated_clk  (capture_clk)
+  );
+
+  clock_gate u_cg_return (
+    .clk        (clk_mem),
+    .enable     (1'b1),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[2]),
+    .gated_clk  (return_clk)
+  );
+
+  // forwarded clock
+  clock_delay u_clock_delay (
+    .clk_in  (clk_mem),
+    .clk_out (sdram_clk_out)
+  );
+
+  // falling-edge launch, NOP with CKE high in reset
+  always_ff @(negedge launch_clk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      sdram_cs_n  <= 1'b0;
+      sdram_ras_n <= 1'b1;
+      sdram_cas_n <= 1'b1;
+      sdram_we_n  <= 1'b1;
+      sdram_cke   <= 1'b1;
+      sdram_dqm   <= 1'b1;
+      sdram_ba    <= '0;
+      sdram_a     <= '0;
+      sdram_dq_oe <= 1'b0;
+    end else begin
+      sdram_cs_n  <= cmd_cs_n;
+      sdram_ras_n <= cmd_ras_n;
+      sdram_cas_n <= cmd_cas_n;
+      sdram_we_n  <= cmd_we_n;
+      sdram_cke   <= cmd_cke;
+      sdram_dqm   <= cmd_dqm;
+      sdram_ba    <= cmd_bank;
+      sdram_a     <= cmd_addr;
+      sdram_dq_oe <= cmd_dq_oe;
+    end
+  end
+
+  always_ff @(negedge launch_clk) begin
+    sdram_dq_out <= cmd_dq_out;
+  end
+
+  // read capture
+  always_ff @(posedge capture_clk) begin
+    captured <= sdram_dq_in;
+  end
+
+  always_ff @(posedge return_clk) begin
+    read_data <= captured;
+  end
+
+endmodule

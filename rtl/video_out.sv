@@ -1,0 +1,85 @@
+// Video pins: scanout pixels in RGB666 with the raster timing, black until
+// a frame starts with the scanout FIFO running and well filled.
+module video_out (
+  input  logic clk_pix,
+  input  logic rst_pix_n,
+  input  logic scan_en,
+  input  logic [3:0] shift_phase,
+
+  input  logic timing_de,
+  input  logic timing_hsync,
+  input  logic timing_vsync,
+  input  logic timing_frame_start,
+
+  input  logic fifo_live,
+  input  logic fifo_valid,
+  output logic fifo_ready,
+  input  logic [31:0] fifo_data,
+  input  logic [8:0] fifo_level,
+  output logic fifo_restart,
+
+  output logic [5:0] video_r,
+  output logic [5:0] video_g,
+  output logic [5:0] video_b,
+  output logic video_hsync,
+  output logic video_vsync,
+  output logic video_de
+);
+
+  // Half the FIFO must be in hand at the frame start, so that a frame that
+  // begins just after the FIFO comes out of reset waits for the next one.
+  localparam logic [8:0] START_LEVEL = 9'd128;
+
+  logic gclk;
+  logic running;
+  logic showing;
+  logic odd_pixel;
+  logic underflow;
+  logic [15:0] pixel;
+
+  clock_gate u_cg (
+    .clk        (clk_pix),
+    .enable     (1'b1),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[0]),
+    .gated_clk  (gclk)
+  );
+
+  assign showing = fifo_live && (running || (timing_frame_start && fifo_level >= START_LEVEL));
+  assign pixel = odd_pixel ? fifo_data[31:16] : fifo_data[15:0];
+  assign fifo_ready = showing && timing_de && odd_pixel;
+
+  // A word missing in time would shift every later pixel, so the FIFO is
+  // restarted instead and the picture comes back at the next frame.
+  assign underflow = showing && timing_de && !fifo_valid;
+  assign fifo_restart = underflow;
+
+  always_ff @(posedge gclk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      running <= 1'b0;
+      odd_pixel <= 1'b0;
+      video_r <= '0;
+      video_g <= '0;
+      video_b <= '0;
+      video_hsync <= 1'b0;
+      video_vsync <= 1'b0;
+      video_de <= 1'b0;
+    end else begin
+      running <= showing && !underflow;
+      odd_pixel <= timing_de && !odd_pixel;
+      video_hsync <= timing_hsync;
+      video_vsync <= timing_vsync;
+      video_de <= timing_de;
+      if (showing && timing_de && fifo_valid) begin
+        video_r <= {pixel[15:11], pixel[15]};
+        video_g <= pixel[10:5];
+        video_b <= {pixel[4:0], pixel[4]};
+      end else begin
+        video_r <= '0;
+        video_g <= '0;
+        video_b <= '0;
+      end
+    end
+  end
+
+endmodule
