@@ -11,6 +11,7 @@ module cmd_queue (
   input  logic rst_core_n,
   input  logic scan_en,
   input  logic [3:0] shift_phase,
+  output logic write_reset_n,
   input  logic write_valid,
   output logic write_ready,
   input  logic [31:0] write_data,
@@ -65,6 +66,7 @@ module cmd_queue (
   );
 
   assign write_rst_n = write_active | scan_en;
+  assign write_reset_n = write_rst_n;
 
   clock_gate u_cg_write (
     .clk        (clk_host),

@@ -12,6 +12,7 @@ module host_if (
   input  logic host_valid,
   output logic host_ready,
   output logic host_irq,
+  input  logic queue_reset_n,
   output logic queue_write_valid,
   input  logic queue_write_ready,
   output logic [31:0] queue_write_data,
@@ -26,6 +27,7 @@ module host_if (
   logic [1:0] byte_count;
   logic irq_request;
   logic irq_event;
+  logic pack_rst_n;
 
   clock_gate u_cg (
     .clk        (clk_host),
@@ -35,13 +37,17 @@ module host_if (
     .gated_clk  (gated_clk)
   );
 
+  // The queue's write side also resets on a core reset, and the word being
+  // packed belongs to the commands that the reset discards.
+  assign pack_rst_n = rst_host_n & queue_reset_n;
+
   // bus capture
   always_ff @(posedge gated_clk) begin
     byte_data <= host_data;
   end
 
-  always_ff @(posedge gated_clk or negedge rst_host_n) begin
-    if (!rst_host_n) begin
+  always_ff @(posedge gated_clk or negedge pack_rst_n) begin
+    if (!pack_rst_n) begin
       byte_valid <= 1'b0;
     end else begin
       byte_valid <= host_valid & host_ready;
@@ -49,8 +55,8 @@ module host_if (
   end
 
   // word packing
-  always_ff @(posedge gated_clk or negedge rst_host_n) begin
-    if (!rst_host_n) begin
+  always_ff @(posedge gated_clk or negedge pack_rst_n) begin
+    if (!pack_rst_n) begin
       byte_count <= 2'd0;
       queue_write_valid <= 1'b0;
     end else begin

@@ -1,0 +1,69 @@
+# lujan-fbd build
+
+NUM_CORES = 8
+PYTHON = python3
+BUILD = build
+STAMPS = $(BUILD)/stamps
+RESULTS = $(BUILD)/flow/results/ihp-sg13g2/fbd_chip/base
+LOGS = $(BUILD)/flow/logs/ihp-sg13g2/fbd_chip/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(NUM_CORES)
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SETTINGS = flow/config.mk constraints/func.sdc
+
+.PHONY: all synth floorplan place timing-place clean-flow FORCE
+all: place
+
+# A stage reruns when the content of its inputs changes. Its stamp holds
+# their checksums and is rewritten only when one of them differs.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# synthesis
+$(STAMPS)/synth.sum: FORCE
+	$(call content_stamp,design.json $(RTL) $(FLOW_SETTINGS))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# floorplan: pads, scan flops, macros, grid
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb $(FLOW_SETTINGS) flow/pad_ring.tcl flow/keep_cells.tcl \
+  flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/floorplan.py flow/pdn.tcl
+
+$(STAMPS)/floorplan.sum: FORCE
+	$(call content_stamp,$(wildcard $(FLOORPLAN_INPUTS)))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_synth.odb
+	$(ORFS) do-2_1_floorplan
+	FLOORPLAN_IN=$(RESULTS)/2_1_floorplan.odb FLOORPLAN_OUT=$(RESULTS)/2_2_floorplan_macro.odb \
+	  openroad -python -exit flow/floorplan.py > $(LOGS)/2_2_floorplan_macro.log 2>&1 \
+	  || (cat $(LOGS)/2_2_floorplan_macro.log; exit 1)
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# placement
+$(STAMPS)/place.sum: FORCE
+	$(call content_stamp,$(wildcard $(RESULTS)/2_floorplan.odb) $(FLOW_SETTINGS))
+
+# Setup is repaired once the cells are placed, and the repaired database
+# becomes the stage's result.
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+place: $(RESULTS)/3_place.odb
+
+timing-place: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/reports
+	DATABASE=$(RESULTS)/3_place.odb SDC=constraints/func.sdc REPORT=$(BUILD)/reports/place \
+	  openroad -threads $(NUM_CORES) -exit flow/report_timing.tcl 2>&1 | tee $(BUILD)/reports/place.log
+
+clean-flow:
+	rm -rf $(BUILD)/flow $(STAMPS)

@@ -1,0 +1,93 @@
+# fbd_chip functional mode (test_mode and scan_en low)
+
+# Functional mode holds both test pins low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# clk_core
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_mem and its derived clocks
+create_clock -name clk_mem -period 10.0 [get_ports clk_mem]
+
+# The host clock is defined on the mux after the divider flop, because the
+# tree builder stops on a generated clock placed on a register output.
+create_generated_clock -name clk_host -source [get_ports clk_mem] -divide_by 2 \
+  [get_pins u_core.u_clock_reset.u_host_root.u_cell/X]
+
+create_generated_clock -name sdram_clk -source [get_ports clk_mem] -divide_by 1 \
+  [get_ports sdram_clk]
+
+# Read data is captured by the forwarded clock as it returns through the
+# input side of its own pad.
+create_generated_clock -name clk_mem_fb -source [get_ports sdram_clk] -master_clock sdram_clk \
+  -divide_by 1 [get_pins u_pad_sdram_clk/p2c]
+
+create_generated_clock -name host_clk -source [get_pins u_core.u_clock_reset.u_host_root.u_cell/X] \
+  -master_clock clk_host -divide_by 1 [get_ports host_clk]
+
+set_clock_uncertainty -setup 0.30 [get_clocks {clk_mem sdram_clk clk_mem_fb}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_mem sdram_clk clk_mem_fb}]
+set_clock_uncertainty -setup 0.60 [get_clocks {clk_host host_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_host host_clk}]
+
+# clk_pix and the forwarded video clock
+create_clock -name clk_pix -period 13.468 [get_ports clk_pix]
+create_generated_clock -name video_clk -source [get_ports clk_pix] -divide_by 1 -invert \
+  [get_ports video_clk]
+set_clock_uncertainty -setup 0.404 [get_clocks {clk_pix video_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_pix video_clk}]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# board
+set_load 10.0 [all_outputs]
+set_input_transition 0.5 [all_inputs]
+
+# clock domain crossings
+# The three pad clocks are asynchronous. Every path between their families
+# goes through a Gray-coded pointer, a toggle or a synchroniser, so it is
+# bounded by the faster period with clock latencies left out, and hold is not
+# checked across. Generated clocks have no period while this file is read, so
+# the bounds are written out.
+set core_family [get_clocks clk_core]
+set mem_family [get_clocks {clk_mem clk_host clk_mem_fb}]
+set pix_family [get_clocks clk_pix]
+set_max_delay 8.333 -ignore_clock_latency -from $core_family -to [concat $mem_family $pix_family]
+set_max_delay 8.333 -ignore_clock_latency -from [concat $mem_family $pix_family] -to $core_family
+set_max_delay 10.0 -ignore_clock_latency -from $mem_family -to $pix_family
+set_max_delay 10.0 -ignore_clock_latency -from $pix_family -to $mem_family
+set_false_path -hold -from $core_family -to [concat $mem_family $pix_family]
+set_false_path -hold -from [concat $mem_family $pix_family] -to $core_family
+set_false_path -hold -from $mem_family -to $pix_family
+set_false_path -hold -from $pix_family -to $mem_family
+
+# reset pin
+# rst_n is asynchronous to every clock. It asserts the resets at once and is
+# released through a synchroniser in each domain, so only a bound applies.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# host bus, against host_clk at its pin
+set host_inputs [get_ports {host_data[*] host_valid}]
+set host_outputs [get_ports {host_ready host_irq}]
+set_input_delay -clock host_clk -max 9.0 $host_inputs
+set_input_delay -clock host_clk -min 0.0 $host_inputs
+set_output_delay -clock host_clk -max 8.0 $host_outputs
+set_output_delay -clock host_clk -min 0.0 $host_outputs
+
+# SDRAM, against sdram_clk at its pin
+set sdram_outputs [get_ports {sdram_a[*] sdram_ba[*] sdram_cs_n sdram_ras_n sdram_cas_n sdram_we_n sdram_cke sdram_dqm sdram_dq[*]}]
+set_input_delay -clock sdram_clk -max 5.5 [get_ports {sdram_dq[*]}]
+set_input_delay -clock sdram_clk -min 2.5 [get_ports {sdram_dq[*]}]
+set_output_delay -clock sdram_clk -max 4.5 $sdram_outputs
+set_output_delay -clock sdram_clk -min -0.8 $sdram_outputs
+
+# video, against video_clk at its pin
+set video_outputs [get_ports {video_r[*] video_g[*] video_b[*] video_hsync video_vsync video_de}]
+set_output_delay -clock video_clk -max 5.0 $video_outputs
+set_output_delay -clock video_clk -min 0.0 $video_outputs

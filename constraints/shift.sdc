@@ -1,0 +1,89 @@
+# fbd_chip scan shift (test_mode and scan_en high)
+
+# Shift runs in test mode, where every root clock is the clk_core pad.
+set_case_analysis 1 [get_ports test_mode]
+
+# scan_en is left free. Held at 1 it holds every clock gate's GATE pin at 0,
+# and OpenSTA then takes the gated clocks as stopped, although SCE still
+# opens the gates. The functional paths that stay timed have 10 ns or more
+# between groups and are false in shift.
+
+# The tester holds rst_n high for the whole of shift.
+set_case_analysis 1 [get_ports rst_n]
+
+# The tester holds the host bus and the unused clock pads low in shift.
+set_case_analysis 0 [get_ports {host_data[*] host_valid clk_mem clk_pix}]
+
+# The sdram_clk pad drives a constant 0 in test mode.
+set_case_analysis 0 [get_ports sdram_clk]
+
+# scan_en is set before the first shift edge and held, so its paths get a
+# bound of one test-clock period and no hold check.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# clk_test
+create_clock -name clk_test -period 10.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.30 [get_clocks clk_test]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
+
+# shift clocks
+# Group g's clock gates pass one test-clock edge in four, the one after the
+# phase counter's bit g is set, so each group clock has a 40 ns period and
+# follows the one before by 10 ns. A gate belongs to the group of the phase
+# bit that reaches its SCE pin.
+proc gates_reached {pin} {
+  set gates {}
+  set waiting [list $pin]
+  set seen {}
+  while {[llength $waiting]} {
+    set driver [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set name [get_name $cell]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set master [get_property $cell ref_name]
+      if {$master eq "sg13g2_slgcp_1"} {
+        lappend gates [get_pins -of_objects $cell -filter "direction == output"]
+      } elseif {![string match sg13g2_*df* $master]} {
+        lappend waiting {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $gates
+}
+
+set group_edges {{1 2 9} {3 4 11} {5 6 13} {7 8 15}}
+foreach flop [get_cells u_core.u_shift_phase.phase*] {
+  regexp {phase\[(\d)\]} [get_name $flop] -> group
+  set gates [gates_reached [get_pins -of_objects $flop -filter "direction == output"]]
+  create_generated_clock -name clk_shift$group -source [get_ports clk_core] \
+    -edges [lindex $group_edges $group] $gates
+}
+set shift_clocks [get_clocks {clk_shift0 clk_shift1 clk_shift2 clk_shift3}]
+set_clock_uncertainty -setup 1.20 $shift_clocks
+set_clock_uncertainty -hold 0.05 $shift_clocks
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# tester
+set_load 10.0 [all_outputs]
+set_input_transition 0.5 [all_inputs]
+
+# scan data, chain i in group i / 4
+set scan_outputs [get_ports {video_r[*] video_g[*] video_b[0] video_b[1] video_b[2] video_b[3]}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set clock clk_shift[expr {$chain / 4}]
+  set scan_in [get_ports "sdram_dq\[$chain\]"]
+  set scan_out [lindex $scan_outputs $chain]
+  set_input_delay -clock $clock -max 10.0 $scan_in
+  set_input_delay -clock $clock -min 0.0 $scan_in
+  set_output_delay -clock $clock -max 10.0 $scan_in
+  set_output_delay -clock $clock -min 0.0 $scan_in
+  set_output_delay -clock $clock -max 10.0 $scan_out
+  set_output_delay -clock $clock -min 0.0 $scan_out
+}

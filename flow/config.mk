@@ -1,0 +1,71 @@
+# fbd_chip on ihp-sg13g2
+
+FBD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+        RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+export DESIGN_NAME = fbd_chip
+export DESIGN_NICKNAME = fbd_chip
+export PLATFORM = ihp-sg13g2
+
+# sources
+export VERILOG_FILES := $(addprefix $(FBD_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FBD_ROOT)/design.json))
+export SDC_FILE = $(FBD_ROOT)/constraints/func.sdc
+export FBD_SDC_FILE = $(SDC_FILE)
+
+# macros
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# synthesis
+# Pads are kept out of mapping, or ABC uses input pads as buffers.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS = sg13g2_IOPad*
+export SYNTH_MEMORY_MAX_BITS = 4096
+
+# floorplan
+# The core side is fixed for 53% utilisation. The die adds a 60 um gap for the
+# core ring, the 180 um pad cells and 140 um for bond pads and seal ring.
+export CORE_SIDE ?= 2170
+export PAD_GAP = 60
+DIE_SIDE := $(shell python3 -c 'print($(CORE_SIDE) + 2 * ($(PAD_GAP) + 180 + 140))')
+CORE_LOW := $(shell python3 -c 'print($(PAD_GAP) + 180 + 140)')
+CORE_HIGH := $(shell python3 -c 'print($(PAD_GAP) + 180 + 140 + $(CORE_SIDE))')
+export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
+export CORE_AREA = $(CORE_LOW) $(CORE_LOW) $(CORE_HIGH) $(CORE_HIGH)
+export FOOTPRINT_TCL = $(FBD_ROOT)/flow/pad_ring.tcl
+export PRE_FLOORPLAN_TCL = $(FBD_ROOT)/flow/keep_cells.tcl
+export POST_FLOORPLAN_TCL = $(FBD_ROOT)/flow/scan_replace.tcl
+export MAKE_TRACKS = $(FBD_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(FBD_ROOT)/flow/fastroute.tcl
+export PDN_TCL = $(FBD_ROOT)/flow/pdn.tcl
+export DONT_BUFFER_PORTS = 1
+export MACRO_PLACE_HALO = 20 20
+
+# placement
+export PLACE_DENSITY = 0.55
+# Timing-driven placement is off because its rebuffering stops with RSZ-2008
+# on a long-wire buffer, whether or not its changes are kept. Timing is
+# repaired after placement instead.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# reports
+export SKIP_REPORT_METRICS = 1

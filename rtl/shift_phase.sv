@@ -1,0 +1,31 @@
+// One-hot phase count of the test clock for the staggered shift groups.
+// Its flops are kept out of the scan chains, because they set which group
+// shifts and must keep counting while the chains move.
+module shift_phase (
+  input  logic clk_test,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic [3:0] phase
+);
+
+  logic gated_clk;
+
+  // The gate opens only in test mode. Its scan enable is tied low, so the
+  // counter sees every test-clock edge while scan_en is high.
+  clock_gate u_cg (
+    .clk        (clk_test),
+    .enable     (test_mode),
+    .scan_en    (1'b0),
+    .test_phase (1'b0),
+    .gated_clk  (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 4'b0001;
+    end else begin
+      phase <= {phase[2:0], phase[3]};
+    end
+  end
+
+endmodule
