@@ -12,7 +12,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SETTINGS = flow/config.mk constraints/func.sdc
 
-.PHONY: all synth floorplan place timing-place clean-flow FORCE
+.PHONY: all synth floorplan global-place place timing-place clean-flow FORCE \
+        model bench mutants early check-floorplan check-reset ci
 all: place
 
 # A stage reruns when the content of its inputs changes. Its stamp holds
@@ -60,6 +61,12 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
 
 place: $(RESULTS)/3_place.odb
 
+# global placement alone, for continuous integration
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+global-place: $(RESULTS)/3_3_place_gp.odb
+
 timing-place: $(RESULTS)/3_place.odb
 	@mkdir -p $(BUILD)/reports
 	DATABASE=$(RESULTS)/3_place.odb SDC=constraints/func.sdc REPORT=$(BUILD)/reports/place \
@@ -67,3 +74,29 @@ timing-place: $(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)/flow $(STAMPS)
+
+# cache protocol models (outside continuous integration)
+model:
+	$(MAKE) -C model
+
+# sign-off groups while the design is open; each gets its own folder
+SIGNOFF = signoff run signoff/fbd_chip.toml -j $(NUM_CORES)
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+early: $(RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
+
+# the project's own checks
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
+	  --config flow/config.mk --pending signoff/pending
+
+check-reset:
+	scripts/check_reset_x.sh $(BUILD)/reset_x
+
+ci: mutants global-place early check-floorplan check-reset

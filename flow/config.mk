@@ -33,13 +33,16 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export SYNTH_MEMORY_MAX_BITS = 4096
 
 # floorplan
-# The core side is fixed for 53% utilisation. The die adds a 60 um gap for the
+# The core side is fixed for 53% utilisation. It is rounded to a multiple of
+# 30.24 um, the least common multiple of the 3.78 um row and the 0.48 um site,
+# so that the rows fill a square core exactly. The die adds a 60 um gap for the
 # core ring, the 180 um pad cells and 140 um for bond pads and seal ring.
-export CORE_SIDE ?= 2170
+CORE_SIDE_TARGET ?= 2170
+export CORE_SIDE := $(shell python3 -c 'print(round(round($(CORE_SIDE_TARGET) / 30.24) * 30.24, 2))')
 export PAD_GAP = 60
-DIE_SIDE := $(shell python3 -c 'print($(CORE_SIDE) + 2 * ($(PAD_GAP) + 180 + 140))')
-CORE_LOW := $(shell python3 -c 'print($(PAD_GAP) + 180 + 140)')
-CORE_HIGH := $(shell python3 -c 'print($(PAD_GAP) + 180 + 140 + $(CORE_SIDE))')
+CORE_LOW := $(shell python3 -c 'import math; print(round(math.ceil(($(PAD_GAP) + 180 + 140) / 30.24) * 30.24, 2))')
+CORE_HIGH := $(shell python3 -c 'print(round($(CORE_LOW) + $(CORE_SIDE), 2))')
+DIE_SIDE := $(shell python3 -c 'print(round(2 * $(CORE_LOW) + $(CORE_SIDE), 2))')
 export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
 export CORE_AREA = $(CORE_LOW) $(CORE_LOW) $(CORE_HIGH) $(CORE_HIGH)
 export FOOTPRINT_TCL = $(FBD_ROOT)/flow/pad_ring.tcl
@@ -50,6 +53,10 @@ export FASTROUTE_TCL = $(FBD_ROOT)/flow/fastroute.tcl
 export PDN_TCL = $(FBD_ROOT)/flow/pdn.tcl
 export DONT_BUFFER_PORTS = 1
 export MACRO_PLACE_HALO = 20 20
+
+# signals route on Metal2 to Metal5, over Metal1 pins and rails
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.55

@@ -1,0 +1,20 @@
+Runs
+====
+
+One line a run of the flow that decided something. Slacks are at the slow corner
+(1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold, in ns.
+The record of each run is the ``.rst`` file of the same name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_core WNS
+     - TNS
+     - Hold WNS
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Record
