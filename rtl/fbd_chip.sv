@@ -62,7 +62,7 @@ module fbd_chip (
   logic core_sdram_cke;
   logic core_sdram_dqm;
   logic [15:0] core_sdram_dq_out;
-  logic core_sdram_dq_oe;
+  logic [15:0] core_sdram_dq_oe;
   logic core_sdram_clk;
   logic [5:0] core_video_r;
   logic [5:0] core_video_g;
@@ -86,7 +86,7 @@ module fbd_chip (
   logic sdram_we_n_out;
   logic sdram_cke_out;
   logic sdram_dqm_out;
-  logic sdram_dq_drive;
+  logic [15:0] sdram_dq_drive;
   logic sdram_clk_out;
   logic [1:0] video_b_high_out;
   logic video_hsync_out;
@@ -144,7 +144,7 @@ module fbd_chip (
   assign sdram_we_n_out = core_sdram_we_n | test_mode_in;
   assign sdram_cke_out = core_sdram_cke & ~test_mode_in;
   assign sdram_dqm_out = core_sdram_dqm | test_mode_in;
-  assign sdram_dq_drive = core_sdram_dq_oe & ~test_mode_in;
+  assign sdram_dq_drive = core_sdram_dq_oe & {16{~test_mode_in}};
   assign video_b_high_out = core_video_b[5:4] & {2{~test_mode_in}};
   assign video_hsync_out = core_video_hsync & ~test_mode_in;
   assign video_vsync_out = core_video_vsync & ~test_mode_in;
@@ -251,7 +251,7 @@ module fbd_chip (
     sg13g2_IOPadInOut30mA u_pad (
       .pad    (sdram_dq[bit_index]),
       .c2p    (core_sdram_dq_out[bit_index]),
-      .c2p_en (sdram_dq_drive),
+      .c2p_en (sdram_dq_drive[bit_index]),
       .p2c    (sdram_dq_in[bit_index])
     );
   end

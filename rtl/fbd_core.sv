@@ -24,7 +24,7 @@ module fbd_core #(
   output logic sdram_cke,
   output logic sdram_dqm,
   output logic [15:0] sdram_dq_out,
-  output logic sdram_dq_oe,
+  output logic [15:0] sdram_dq_oe,
   input  logic [15:0] sdram_dq_in,
   output logic sdram_clk_out,
   output logic [5:0] video_r,

@@ -27,6 +27,8 @@ module mem_bridge_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
   localparam int POINTER_BITS = ADDR_BITS + 1;
+  localparam int LANE_BITS = 16;
+  localparam int LANES = (WIDTH + LANE_BITS - 1) / LANE_BITS;
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
     return value ^ (value >> 1);
@@ -54,6 +56,7 @@ module mem_bridge_fifo #(
   logic [POINTER_BITS-1:0] write_next;
   logic [POINTER_BITS-1:0] read_next;
   logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [LANES-1:0][ADDR_BITS-1:0] read_select;
 
   clock_gate u_cg_write (
     .clk        (write_clk),
@@ -169,6 +172,26 @@ module mem_bridge_fifo #(
   assign read_level = write_pointer_seen - read_pointer;
   assign read_empty = write_pointer_seen == read_pointer;
   assign read_far_zero = write_pointer_seen == '0;
-  assign read_data = storage[read_pointer[ADDR_BITS-1:0]];
+
+  // read mux, one select register per 16-bit lane
+  // The copies keep the storage mux off the read pointer, which also feeds
+  // the empty flag. The keep stops synthesis from merging them again.
+  (* keep *)
+  always_ff @(posedge read_gclk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_select <= '0;
+    end else if (read_clear) begin
+      read_select <= '0;
+    end else if (read_pop) begin
+      read_select <= {LANES{read_next[ADDR_BITS-1:0]}};
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_read_lane
+    localparam int LOW = lane * LANE_BITS;
+    localparam int LANE_WIDTH = (WIDTH - LOW < LANE_BITS) ? WIDTH - LOW : LANE_BITS;
+
+    assign read_data[LOW +: LANE_WIDTH] = storage[read_select[lane]][LOW +: LANE_WIDTH];
+  end
 
 endmodule

@@ -36,8 +36,10 @@ module scan_fetch (
   localparam int RUN_WORDS = 32;
 
   logic gclk;
-  logic data_gclk;
+  logic low_gclk;
+  logic pair_gclk;
 
+  logic [8:0] base_tile_row;
   logic [8:0] tiles_minus_one;
   logic [6:0] last_group;
   logic [11:0] last_line;
@@ -66,20 +68,42 @@ module scan_fetch (
     .gated_clk  (gclk)
   );
 
-  clock_gate u_cg_data (
+  // The packer steers words with two gates, so half_valid drives no data mux.
+  clock_gate u_cg_low (
     .clk        (clk_mem),
-    .enable     (take_word),
+    .enable     (take_word && !half_valid),
     .scan_en    (scan_en),
     .test_phase (shift_phase[1]),
-    .gated_clk  (data_gclk)
+    .gated_clk  (low_gclk)
+  );
+
+  clock_gate u_cg_pair (
+    .clk        (clk_mem),
+    .enable     (take_word && half_valid),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[2]),
+    .gated_clk  (pair_gclk)
   );
 
   // frame geometry from the static configuration
-  assign tiles_minus_one = cfg_h_active[11:3] - 9'd1;
+  // The configuration comes from the core domain. It is registered here so
+  // that its timed paths end at these flops and not at the frame counters.
+  assign base_tile_row = (cfg_scan_base >= TILE_ROWS) ? cfg_scan_base - 9'(TILE_ROWS) : cfg_scan_base;
   assign last_group = tiles_minus_one[8:2];
-  assign last_line = cfg_v_active - 12'd1;
-  assign first_tile_row = (cfg_scan_base >= TILE_ROWS) ? cfg_scan_base - 9'(TILE_ROWS) : cfg_scan_base;
-  assign first_row_base = {first_tile_row, 3'b000} + {2'b00, first_tile_row, 1'b0};
+
+  always_ff @(posedge gclk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      tiles_minus_one <= '0;
+      last_line <= '0;
+      first_tile_row <= '0;
+      first_row_base <= '0;
+    end else begin
+      tiles_minus_one <= cfg_h_active[11:3] - 9'd1;
+      last_line <= cfg_v_active - 12'd1;
+      first_tile_row <= base_tile_row;
+      first_row_base <= {base_tile_row, 3'b000} + {2'b00, base_tile_row, 1'b0};
+    end
+  end
 
   // Four tiles of a group share one SDRAM row, and groups take the banks in turn.
   assign run_bank = group[1:0];
@@ -160,12 +184,12 @@ module scan_fetch (
   end
 
   // pixel 2k in the low half
-  always_ff @(posedge data_gclk) begin
-    if (half_valid) begin
-      fifo_data <= {run_data, half_word};
-    end else begin
-      half_word <= run_data;
-    end
+  always_ff @(posedge low_gclk) begin
+    half_word <= run_data;
+  end
+
+  always_ff @(posedge pair_gclk) begin
+    fifo_data <= {run_data, half_word};
   end
 
 endmodule

@@ -106,6 +106,7 @@ module sdram_ctrl #(
 
   logic gclk;
   logic data_gclk;
+  logic run_gclk;
 
   logic [2:0] init_step;
   logic [15:0] init_count;
@@ -126,6 +127,8 @@ module sdram_ctrl #(
   transfer_t upcoming;
   logic parked_valid;
   transfer_t parked;
+  logic run_held;
+  transfer_t run_waiting;
 
   logic [READ_STAGES-1:0] tag_valid;
   logic [READ_STAGES-1:0] tag_bridge;
@@ -176,6 +179,14 @@ module sdram_ctrl #(
     .scan_en    (scan_en),
     .test_phase (shift_phase[1]),
     .gated_clk  (data_gclk)
+  );
+
+  clock_gate u_cg_run (
+    .clk        (clk_mem),
+    .enable     (!run_held),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[2]),
+    .gated_clk  (run_gclk)
   );
 
   assign init_done = init_step == INIT_DONE;
@@ -249,32 +260,34 @@ module sdram_ctrl #(
                 && !bridge_flush
                 && data_time_ok
                 && !data_available
-                && (run_valid || refresh_due || upcoming_valid);
+                && (run_held || refresh_due || upcoming_valid);
 
   assign current_leaving = current_done || park;
   assign promote = upcoming_valid && upcoming_open && !drop_upcoming && (!current_valid || current_leaving);
 
   // slot selection
-  assign upcoming_free = !upcoming_valid || promote || drop_upcoming;
+  // The next transfer is chosen only into an empty slot, a cycle after the
+  // promotion, so the slot choice does not wait for this cycle's data decision.
+  assign upcoming_free = !upcoming_valid;
   assign selecting = init_done && !refresh_due && upcoming_free;
   assign bridge_held = (current_valid && current.bridge) || (upcoming_valid && upcoming.bridge) || parked_valid;
 
-  assign take_run = selecting && run_valid;
+  assign take_run = selecting && run_held;
 
   assign take_parked = selecting
-                       && !run_valid
+                       && !run_held
                        && parked_valid
                        && !bridge_flush
                        && (parked.write ? bridge_wdata_valid : bridge_rdata_room);
 
   assign take_request = selecting
-                        && !run_valid
+                        && !run_held
                         && !bridge_held
                         && !bridge_flush
                         && bridge_req_valid
                         && (bridge_req_write ? bridge_wdata_start : bridge_rdata_start);
 
-  assign run_ready = take_run;
+  assign run_ready = !run_held;
   assign bridge_req_ready = take_request;
 
   always_comb begin
@@ -479,7 +492,7 @@ module sdram_ctrl #(
       if (take_run) begin
         upcoming_valid <= 1'b1;
         upcoming_open <= 1'b0;
-        upcoming <= run_transfer;
+        upcoming <= run_waiting;
       end else if (take_parked) begin
         upcoming_valid <= 1'b1;
         upcoming_open <= 1'b0;
@@ -501,6 +514,23 @@ module sdram_ctrl #(
         parked_valid <= 1'b0;
       end
     end
+  end
+
+  // scanout run in hand
+  // A run is taken into this register first, so that run_ready comes from a
+  // flop and the slot choice never reaches back into scan_fetch.
+  always_ff @(posedge gclk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      run_held <= 1'b0;
+    end else if (!run_held) begin
+      run_held <= run_valid;
+    end else if (take_run) begin
+      run_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge run_gclk) begin
+    run_waiting <= run_transfer;
   end
 
   // read data return

@@ -30,7 +30,7 @@ module sdram_phy (
   output logic sdram_cke,
   output logic sdram_dqm,
   output logic [15:0] sdram_dq_out,
-  output logic sdram_dq_oe,
+  output logic [15:0] sdram_dq_oe,
   input  logic [15:0] sdram_dq_in,
   output logic sdram_clk_out
 );
@@ -81,7 +81,6 @@ module sdram_phy (
       sdram_dqm   <= 1'b1;
       sdram_ba    <= '0;
       sdram_a     <= '0;
-      sdram_dq_oe <= 1'b0;
     end else begin
       sdram_cs_n  <= cmd_cs_n;
       sdram_ras_n <= cmd_ras_n;
@@ -91,8 +90,25 @@ module sdram_phy (
       sdram_dqm   <= cmd_dqm;
       sdram_ba    <= cmd_bank;
       sdram_a     <= cmd_addr;
-      sdram_dq_oe <= cmd_dq_oe;
     end
+  end
+
+  // one output enable per DQ pad
+  // The keep stops synthesis from merging the sixteen copies. One register
+  // with a buffer tree along the pad street misses the output setup.
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_dq_oe
+    logic enable;
+
+    (* keep *)
+    always_ff @(negedge launch_clk or negedge rst_mem_n) begin
+      if (!rst_mem_n) begin
+        enable <= 1'b0;
+      end else begin
+        enable <= cmd_dq_oe;
+      end
+    end
+
+    assign sdram_dq_oe[bit_index] = enable;
   end
 
   always_ff @(negedge launch_clk) begin
