@@ -1,8 +1,9 @@
 // Palette decoder. Palette entries and runs are issued one a cycle in stream
 // order, so a load never reaches the SRAM ahead of a read for an earlier
-// tile. A run reads its colour from the palette SRAM and two cycles later
-// paints its pixel span into one of two 64-pixel tile buffers, while the
-// other buffer sends its tile to the cache one row a cycle.
+// tile. A run reads its colour from the palette SRAM and paints its pixel
+// span into a single 64-pixel tile buffer, which sends its rows to the cache
+// one a cycle. The next tile is painted into the same buffer behind the
+// outgoing rows: a span may write a row once the tile before has sent it.
 module palette_dec
   import fbd_pkg::*;
 (
@@ -28,14 +29,21 @@ module palette_dec
   output logic wr_last_tile
 );
 
-  localparam int PAINT_DEPTH = 4;
+  localparam int CREDITS = 4;
+  localparam int QUEUE_DEPTH = CREDITS - 1;
+  localparam int SPAN_BITS = 46;
 
   logic control_clk;
   logic header_clk;
+  logic current_clk;
   logic head_word_clk;
   logic spare_word_clk;
   logic stage_clk;
+  logic span_clk;
+  logic geometry_clk;
+  logic payload_clk;
   logic beat_clk;
+  logic row_clk;
 
   // command header
   logic header_valid;
@@ -67,8 +75,9 @@ module palette_dec
   logic [6:0] current_position;
   logic operation;
   logic item_last;
-  logic [7:0] run_sum;
-  logic [6:0] run_end;
+  logic [6:0] run_sum;
+  logic [5:0] run_last;
+  logic [6:0] run_next;
 
   // run pipeline
   logic [2:0] credits;
@@ -76,42 +85,77 @@ module palette_dec
   logic stage1_valid;
   logic stage2_valid;
   logic [6:0] stage1_start;
-  logic [6:0] stage1_end;
-  logic stage1_last;
+  logic [5:0] stage1_last;
+  logic stage1_final;
   logic [15:0] stage1_tile;
   logic [6:0] stage2_start;
-  logic [6:0] stage2_end;
-  logic stage2_last;
+  logic [5:0] stage2_last;
+  logic stage2_final;
   logic [15:0] stage2_tile;
   logic [15:0] palette_colour;
 
-  // paint queue
-  logic [2:0] paint_count;
-  logic [46:0] stage2_span;
-  logic [46:0] paint_entry [PAINT_DEPTH];
-  logic paint_pending;
-  logic paint;
-  logic [15:0] span_colour;
-  logic [6:0] span_start;
-  logic [6:0] span_end;
-  logic span_last;
-  logic [15:0] span_tile;
-  logic [63:0] span_enable;
-  logic [63:0] span_inside;
+  // span queue
+  logic [1:0] queue_count;
+  logic [QUEUE_DEPTH-1:0] queue_write;
+  logic [QUEUE_DEPTH-1:0] queue_read;
+  logic queue_push;
+  logic take_queue;
+  logic take_stage2;
+  logic [SPAN_BITS-1:0] stage2_span;
+  logic [SPAN_BITS-1:0] queue_entry [QUEUE_DEPTH];
 
-  // tile buffers
-  logic paint_select;
-  logic [1:0] buffer_full;
-  logic [15:0] buffer_tile [2];
-  logic [15:0] buffer_pixel [2][64];
+  // span decode
+  logic [1:0] count_next;
+  logic [QUEUE_DEPTH-1:0] read_next;
+  logic [QUEUE_DEPTH:0] pick_next;
+  logic [QUEUE_DEPTH:0] pick_geometry;
+  logic [QUEUE_DEPTH:0] pick_payload;
+  logic [SPAN_BITS-1:0] geometry_span;
+  logic [SPAN_BITS-1:0] payload_span;
+  logic [15:0] next_colour;
+  logic [6:0] next_start;
+  logic [5:0] next_last;
+  logic next_final;
+  logic [15:0] next_tile;
+  logic [63:0] next_mask;
+  logic [7:0] next_wait_row;
+  logic [7:0] next_complete;
+
+  // span register
+  logic span_valid;
+  logic span_load;
+  logic [63:0] span_mask;
+  logic [15:0] span_colour [2];
+  logic [7:0] span_wait_row;
+  logic [7:0] span_complete;
+  logic span_final;
+  logic [5:0] span_last;
+  logic [15:0] span_tile;
+  logic retire;
+
+  // buffer ownership
+  logic paint_parity;
+  logic read_parity;
+  logic same_tile;
+  logic [7:0] rows_done;
+  logic [7:0] rows_read;
+  logic [7:0] row_ok;
+  logic [7:0] row_go;
+  logic [15:0] slot_tile [2];
+  logic [5:0] slot_last [2];
+  logic [15:0] buffer_pixel [64];
 
   // row output
-  logic out_select;
-  logic [2:0] out_row;
-  logic [15:0] row_select;
-  logic beat_load;
+  logic row_ready;
+  logic read_go;
+  logic [2:0] read_row;
+  logic [7:0] row_here;
+  logic [7:0] row_select [4];
+  logic [5:0] keep_last;
+  logic [7:0] column_keep;
   logic [127:0] row_pixels;
   logic [127:0] beat_pixels;
+  logic [3:0] beat_quarter;
 
   clock_gate u_cg_control (
     .clk        (clk_core),
@@ -123,17 +167,25 @@ module palette_dec
 
   clock_gate u_cg_header (
     .clk        (clk_core),
-    .enable     (accept_header | header_move),
+    .enable     (accept_header),
     .scan_en    (scan_en),
     .test_phase (shift_phase[1]),
     .gated_clk  (header_clk)
+  );
+
+  clock_gate u_cg_current (
+    .clk        (clk_core),
+    .enable     (header_move),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[2]),
+    .gated_clk  (current_clk)
   );
 
   clock_gate u_cg_head_word (
     .clk        (clk_core),
     .enable     (head_from_spare | head_from_input),
     .scan_en    (scan_en),
-    .test_phase (shift_phase[2]),
+    .test_phase (shift_phase[3]),
     .gated_clk  (head_word_clk)
   );
 
@@ -141,7 +193,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (accept_word),
     .scan_en    (scan_en),
-    .test_phase (shift_phase[3]),
+    .test_phase (shift_phase[0]),
     .gated_clk  (spare_word_clk)
   );
 
@@ -149,27 +201,46 @@ module palette_dec
     .clk        (clk_core),
     .enable     (run_issue | stage1_valid),
     .scan_en    (scan_en),
-    .test_phase (shift_phase[0]),
+    .test_phase (shift_phase[1]),
     .gated_clk  (stage_clk)
+  );
+
+  clock_gate u_cg_span (
+    .clk        (clk_core),
+    .enable     (take_queue | take_stage2),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[2]),
+    .gated_clk  (span_clk)
   );
 
   clock_gate u_cg_beat (
     .clk        (clk_core),
-    .enable     (beat_load),
+    .enable     (read_go),
     .scan_en    (scan_en),
-    .test_phase (shift_phase[1]),
+    .test_phase (shift_phase[3]),
     .gated_clk  (beat_clk)
+  );
+
+  clock_gate u_cg_row (
+    .clk        (clk_core),
+    .enable     (read_go),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[0]),
+    .gated_clk  (row_clk)
   );
 
   // operation issue
   assign item = head_upper ? head_word[31:16] : head_word[15:0];
   assign item_last = current_left == 8'd0;
-  assign operation = current_active & head_valid & (current_load | (credits != PAINT_DEPTH[2:0]));
+  assign operation = current_active & head_valid & (current_load | (credits != CREDITS[2:0]));
   assign run_issue = operation & ~current_load;
   assign head_done = operation & (head_upper | item_last);
   assign header_move = header_valid & (~current_active | (operation & item_last));
-  assign run_sum = {1'b0, current_position} + {2'b0, item[13:8]} + 8'd1;
-  assign run_end = (run_sum > 8'd64) ? 7'd64 : run_sum[6:0];
+
+  // Runs past pixel 63 become empty spans that start at 64.
+  assign run_sum = current_position + {1'b0, item[13:8]};
+  assign run_last = run_sum[6] ? 6'd63 : run_sum[5:0];
+  assign run_next = run_sum[6] ? 7'd64 : run_sum + 7'd1;
 
   // command input
   // Data words queue two deep, so the parser can hand over the next tile's
@@ -181,16 +252,15 @@ module palette_dec
   assign head_from_input = accept_word & ~spare_valid & (~head_valid | head_done);
 
   always_ff @(posedge header_clk) begin
-    if (accept_header) begin
-      header_load <= cmd_data[31:28] == OP_PALETTE_LOAD;
-      header_count <= (cmd_data[31:28] == OP_PALETTE_LOAD) ? cmd_data[7:0] : {2'b0, cmd_data[13:8]};
-      header_index <= cmd_data[15:8];
-      header_tile <= {cmd_data[24:16], 7'd0} + {2'd0, cmd_data[24:16], 5'd0} + {8'd0, cmd_data[7:0]};
-    end
-    if (header_move) begin
-      current_load <= header_load;
-      current_tile <= header_tile;
-    end
+    header_load <= cmd_data[31:28] == OP_PALETTE_LOAD;
+    header_count <= (cmd_data[31:28] == OP_PALETTE_LOAD) ? cmd_data[7:0] : {2'b0, cmd_data[13:8]};
+    header_index <= cmd_data[15:8];
+    header_tile <= {cmd_data[24:16], 7'd0} + {2'd0, cmd_data[24:16], 5'd0} + {8'd0, cmd_data[7:0]};
+  end
+
+  always_ff @(posedge current_clk) begin
+    current_load <= header_load;
+    current_tile <= header_tile;
   end
 
   always_ff @(posedge head_word_clk) begin
@@ -243,7 +313,7 @@ module palette_dec
         current_active <= ~item_last;
         current_left <= current_left - 8'd1;
         current_address <= current_address + 8'd1;
-        current_position <= run_end;
+        current_position <= run_next;
       end
     end
   end
@@ -259,21 +329,21 @@ module palette_dec
     .read_addr    (item[7:0]),
     .read_data    (palette_colour),
     .scan_en      (scan_en),
-    .test_phase   (shift_phase[2])
+    .test_phase   (shift_phase[1])
   );
 
   // run pipeline
-  // A run holds a credit from its SRAM read until it is painted. Four
-  // credits cover the read latency and the paint queue, so runs issue every
-  // cycle unless a full tile buffer holds up painting.
+  // A run holds a credit from its SRAM read until its span retires. Four
+  // credits cover the read latency and the span register, so runs issue
+  // every cycle unless a span waits for a row still to be sent.
   always_ff @(posedge stage_clk) begin
     stage1_start <= current_position;
-    stage1_end <= run_end;
-    stage1_last <= item_last;
+    stage1_last <= run_last;
+    stage1_final <= item_last;
     stage1_tile <= current_tile;
     stage2_start <= stage1_start;
-    stage2_end <= stage1_end;
     stage2_last <= stage1_last;
+    stage2_final <= stage1_final;
     stage2_tile <= stage1_tile;
   end
 
@@ -282,121 +352,263 @@ module palette_dec
       credits <= '0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
-      paint_count <= '0;
+      queue_count <= '0;
+      queue_write <= 3'b001;
+      queue_read <= 3'b001;
+      span_valid <= 1'b0;
     end else begin
-      credits <= credits + {2'b0, run_issue} - {2'b0, paint};
+      credits <= credits + {2'b0, run_issue} - {2'b0, retire};
       stage1_valid <= run_issue;
       stage2_valid <= stage1_valid;
-      paint_count <= paint_count + {2'b0, stage2_valid} - {2'b0, paint};
+      queue_count <= count_next;
+      queue_write <= queue_push ? {queue_write[QUEUE_DEPTH-2:0], queue_write[QUEUE_DEPTH-1]} : queue_write;
+      queue_read <= read_next;
+      span_valid <= take_queue | take_stage2 | (span_valid & ~retire);
     end
   end
 
-  // paint queue
-  // Entry 0 is always the oldest span, so the span decode below reads
-  // registers directly instead of a pointer-selected entry.
-  assign stage2_span = {palette_colour, stage2_start, stage2_end, stage2_last, stage2_tile};
+  // span queue
+  // A span goes straight from the SRAM stage to the span register when the
+  // queue is empty. The queue is a ring, so that a retiring span steers only
+  // clock gate enables and pointers, never a wide multiplexer.
+  assign stage2_span = {palette_colour, stage2_start, stage2_last, stage2_final, stage2_tile};
+  assign span_load = ~span_valid | retire;
+  assign take_queue = span_load & (queue_count != 2'd0);
+  assign take_stage2 = span_load & (queue_count == 2'd0) & stage2_valid;
+  assign queue_push = stage2_valid & ~take_stage2;
 
-  for (genvar i = 0; i < PAINT_DEPTH; i++) begin : g_paint_queue
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic entry_clk;
-    logic entry_load;
-    logic [46:0] entry;
-    logic [46:0] entry_next;
-
-    assign entry_load = stage2_valid && (paint_count - {2'b0, paint}) == 3'(i);
-
-    if (i == PAINT_DEPTH - 1) begin : g_last
-      assign entry_next = stage2_span;
-    end else begin : g_shift
-      assign entry_next = entry_load ? stage2_span : paint_entry[i + 1];
-    end
+    logic [SPAN_BITS-1:0] entry;
 
     clock_gate u_cg_entry (
       .clk        (clk_core),
-      .enable     (paint | entry_load),
+      .enable     (queue_push & queue_write[i]),
       .scan_en    (scan_en),
-      .test_phase (shift_phase[(i + 3) % 4]),
+      .test_phase (shift_phase[(i + 2) % 4]),
       .gated_clk  (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= entry_next;
+      entry <= stage2_span;
     end
 
-    assign paint_entry[i] = entry;
+    assign queue_entry[i] = entry;
   end
-
-  assign paint_pending = paint_count != '0;
-  assign paint = paint_pending & ~buffer_full[paint_select];
-  assign {span_colour, span_start, span_end, span_last, span_tile} = paint_entry[0];
 
   // span decode
-  // The last run of a tile also clears every pixel after its span, so each
-  // pixel of the buffer is written once per tile and needs no clear cycle.
-  always_comb begin
-    for (int p = 0; p < 64; p++) begin
-      span_inside[p] = 7'(p) < span_end;
-      span_enable[p] = (7'(p) >= span_start) & (span_inside[p] | span_last);
+  // The source of the next span is decoded a cycle early and held twice,
+  // once for the pixel range and once for colour and tile, so that no select
+  // drives more than about 30 multiplexer inputs. Separate gates keep
+  // synthesis from merging the two copies.
+  assign count_next = queue_count + {1'b0, queue_push} - {1'b0, take_queue};
+  assign read_next = take_queue ? {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]} : queue_read;
+  assign pick_next = (count_next == 2'd0) ? 4'b0001 : {read_next, 1'b0};
+
+  clock_gate u_cg_geometry (
+    .clk        (clk_core),
+    .enable     (queue_push | take_queue),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[1]),
+    .gated_clk  (geometry_clk)
+  );
+
+  clock_gate u_cg_payload (
+    .clk        (clk_core),
+    .enable     (queue_push | take_queue),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[2]),
+    .gated_clk  (payload_clk)
+  );
+
+  always_ff @(posedge geometry_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pick_geometry <= 4'b0001;
+    end else begin
+      pick_geometry <= pick_next;
     end
   end
 
-  // tile buffers
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    for (genvar p = 0; p < 64; p++) begin : g_pixel
-      logic pixel_clk;
-      logic [15:0] pixel;
+  always_ff @(posedge payload_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pick_payload <= 4'b0001;
+    end else begin
+      pick_payload <= pick_next;
+    end
+  end
 
-      clock_gate u_cg_pixel (
-        .clk        (clk_core),
-        .enable     (paint && paint_select == 1'(b) && span_enable[p]),
-        .scan_en    (scan_en),
-        .test_phase (shift_phase[(b * 64 + p) % 4]),
-        .gated_clk  (pixel_clk)
-      );
+  always_comb begin
+    geometry_span = stage2_span & {SPAN_BITS{pick_geometry[0]}};
+    payload_span = stage2_span & {SPAN_BITS{pick_payload[0]}};
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      geometry_span = geometry_span | (queue_entry[i] & {SPAN_BITS{pick_geometry[i + 1]}});
+      payload_span = payload_span | (queue_entry[i] & {SPAN_BITS{pick_payload[i + 1]}});
+    end
+  end
 
-      always_ff @(posedge pixel_clk) begin
-        pixel <= span_inside[p] ? span_colour : 16'h0000;
+  assign next_colour = payload_span[45:30];
+  assign next_start = geometry_span[29:23];
+  assign next_last = geometry_span[22:17];
+  assign next_final = geometry_span[16];
+  assign next_tile = payload_span[15:0];
+
+  // The final span of a tile waits for row 7 of the tile before, so the
+  // buffer never holds more than two tiles. Row 7 counts as done only on the
+  // final span, because cut runs past pixel 63 may still follow.
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        next_mask[8 * r + c] = ~next_start[6]
+                             & ((3'(r) > next_start[5:3]) | ((3'(r) == next_start[5:3]) & (3'(c) >= next_start[2:0])))
+                             & ((3'(r) < next_last[5:3]) | ((3'(r) == next_last[5:3]) & (3'(c) <= next_last[2:0])));
+      end
+      next_wait_row[r] = next_final ? (r == 7) : (3'(r) == next_last[5:3]);
+      next_complete[r] = (r < 7) & ((3'(r) < next_last[5:3]) | ((3'(r) == next_last[5:3]) & (next_last[2:0] == 3'd7)));
+    end
+  end
+
+  // span register
+  // The colour is held twice, one copy for each half of the buffer, to keep
+  // the load on each copy at 32 pixel inputs. Each half has its own gate, which
+  // also keeps synthesis from merging the two copies.
+  for (genvar h = 0; h < 2; h++) begin : g_span_half
+    logic half_clk;
+    logic [15:0] colour;
+    logic [31:0] mask;
+
+    clock_gate u_cg_half (
+      .clk        (clk_core),
+      .enable     (take_queue | take_stage2),
+      .scan_en    (scan_en),
+      .test_phase (shift_phase[(h + 3) % 4]),
+      .gated_clk  (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      colour <= next_colour;
+      mask <= next_mask[32 * h +: 32];
+    end
+
+    assign span_colour[h] = colour;
+    assign span_mask[32 * h +: 32] = mask;
+  end
+
+  always_ff @(posedge span_clk) begin
+    span_wait_row <= next_wait_row;
+    span_complete <= next_complete;
+    span_final <= next_final;
+    span_last <= next_last;
+    span_tile <= next_tile;
+  end
+
+  // buffer ownership
+  // A span may paint any row that the tile before has already sent, or sends
+  // in this cycle. It paints every such row at once and retires once the row
+  // it waits for is free. Painting a row twice with one colour is harmless.
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      row_ok[r] = same_tile | rows_read[r] | (row_here[r] & read_go);
+      row_go[r] = span_valid & row_ok[r];
+    end
+  end
+
+  assign retire = span_valid & ((span_wait_row & row_ok) != 8'd0);
+
+  always_ff @(posedge control_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      paint_parity <= 1'b0;
+      rows_done <= '0;
+      same_tile <= 1'b1;
+    end else begin
+      if (retire) begin
+        paint_parity <= paint_parity ^ span_final;
+        rows_done <= span_final ? 8'd0 : span_complete;
       end
 
-      assign buffer_pixel[b][p] = pixel;
+      // Painter and reader are on one tile until exactly one of them moves on.
+      same_tile <= same_tile ^ (retire & span_final) ^ (read_go & (read_row == 3'd7));
     end
   end
 
-  always_ff @(posedge control_clk) begin
-    if (paint && span_last) begin
-      buffer_tile[paint_select] <= span_tile;
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic slot_clk;
+    logic [15:0] tile;
+    logic [5:0] last;
+
+    clock_gate u_cg_slot (
+      .clk        (clk_core),
+      .enable     (retire && paint_parity == 1'(s)),
+      .scan_en    (scan_en),
+      .test_phase (shift_phase[(s + 1) % 4]),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      tile <= span_tile;
+      last <= span_last;
+    end
+
+    assign slot_tile[s] = tile;
+    assign slot_last[s] = last;
+  end
+
+  // tile buffer
+  for (genvar p = 0; p < 64; p++) begin : g_pixel
+    logic pixel_clk;
+    logic [15:0] pixel;
+
+    clock_gate u_cg_pixel (
+      .clk        (clk_core),
+      .enable     (span_mask[p] & row_go[p / 8]),
+      .scan_en    (scan_en),
+      .test_phase (shift_phase[(p + 3) % 4]),
+      .gated_clk  (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      pixel <= span_colour[p / 32];
+    end
+
+    assign buffer_pixel[p] = pixel;
+  end
+
+  // row output
+  // The span logic sees a row leave in the cycle it is sent, so a span of the
+  // next tile can paint that row at the same edge and tiles follow each other
+  // without a gap.
+  assign row_ready = ~same_tile | ((row_here & rows_done) != 8'd0);
+  assign read_go = row_ready & (~wr_valid | wr_ready);
+
+  // The row select is held five times: four copies each drive two columns of
+  // the row multiplexer, and the fifth drives the span logic.
+  always_ff @(posedge row_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      row_here <= 8'h01;
+      for (int k = 0; k < 4; k++) begin
+        row_select[k] <= 8'h01;
+      end
+    end else begin
+      row_here <= {row_here[6:0], row_here[7]};
+      for (int k = 0; k < 4; k++) begin
+        row_select[k] <= {row_select[k][6:0], row_select[k][7]};
+      end
     end
   end
 
   always_ff @(posedge control_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      paint_select <= 1'b0;
-      buffer_full <= '0;
-      out_select <= 1'b0;
-      out_row <= '0;
-      row_select <= 16'h0001;
+      read_row <= '0;
+      read_parity <= 1'b0;
+      rows_read <= '0;
       wr_valid <= 1'b0;
     end else begin
-      if (paint && span_last) begin
-        paint_select <= ~paint_select;
+      if (read_go) begin
+        read_row <= read_row + 3'd1;
+        read_parity <= read_parity ^ (read_row == 3'd7);
+        rows_read <= (read_row == 3'd7) ? 8'd0 : (rows_read | row_here);
       end
 
-      for (int b = 0; b < 2; b++) begin
-        if (paint && span_last && paint_select == 1'(b)) begin
-          buffer_full[b] <= 1'b1;
-        end else if (beat_load && out_row == 3'd7 && out_select == 1'(b)) begin
-          buffer_full[b] <= 1'b0;
-        end
-      end
-
-      if (beat_load) begin
-        row_select <= {row_select[14:0], row_select[15]};
-        out_row <= out_row + 3'd1;
-        if (out_row == 3'd7) begin
-          out_select <= ~out_select;
-        end
-      end
-
-      if (beat_load) begin
+      if (read_go) begin
         wr_valid <= 1'b1;
       end else if (wr_ready) begin
         wr_valid <= 1'b0;
@@ -404,36 +616,45 @@ module palette_dec
     end
   end
 
-  // row output
-  assign beat_load = buffer_full[out_select] & (~wr_valid | wr_ready);
+  // Pixels after the last painted one read as 0x0000, which saves clearing
+  // them in the buffer.
+  assign keep_last = slot_last[read_parity];
 
-  // row_select is a one-hot copy of {out_select, out_row}. Decoding that
-  // count would sit in front of a 128-bit wide select, which is the longest
-  // path of the unit.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      column_keep[c] = (read_row < keep_last[5:3]) | ((read_row == keep_last[5:3]) & (3'(c) <= keep_last[2:0]));
+    end
+  end
+
   always_comb begin
     row_pixels = '0;
-    for (int r = 0; r < 16; r++) begin
-      for (int c = 0; c < 8; c++) begin
-        row_pixels[16 * c +: 16] = row_pixels[16 * c +: 16] | (buffer_pixel[r / 8][8 * (r % 8) + c] & {16{row_select[r]}});
+    for (int c = 0; c < 8; c++) begin
+      for (int r = 0; r < 8; r++) begin
+        row_pixels[16 * c +: 16] = row_pixels[16 * c +: 16] | (buffer_pixel[8 * r + c] & {16{row_select[c / 2][r]}});
       end
+      row_pixels[16 * c +: 16] = row_pixels[16 * c +: 16] & {16{column_keep[c]}};
     end
   end
 
   always_ff @(posedge beat_clk) begin
-    wr_tile <= buffer_tile[out_select];
-    wr_half <= out_row[2];
-    wr_mask <= 32'h0000_00ff << {out_row[1:0], 3'd0};
-    wr_first <= out_row == 3'd0;
-    wr_last <= out_row == 3'd7;
+    wr_tile <= slot_tile[read_parity];
+    wr_half <= read_row[2];
+    beat_quarter <= 4'b0001 << read_row[1:0];
+    wr_first <= read_row == 3'd0;
+    wr_last <= read_row == 3'd7;
     beat_pixels <= row_pixels;
   end
 
   // A row beat carries its eight pixels in every row slot of the half-tile,
   // and the mask picks the slot.
+  for (genvar q = 0; q < 4; q++) begin : g_beat_mask
+    assign wr_mask[8 * q +: 8] = {8{beat_quarter[q]}};
+  end
+
   assign wr_data = {4{beat_pixels}};
   assign wr_whole = 1'b1;
   assign wr_last_tile = 1'b1;
 
-  assign idle = ~header_valid & ~current_active & ~head_valid & ~spare_valid & (credits == '0) & (buffer_full == '0) & ~wr_valid;
+  assign idle = ~header_valid & ~current_active & ~head_valid & ~spare_valid & (credits == '0) & same_tile & ~wr_valid;
 
 endmodule
