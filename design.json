@@ -15,6 +15,12 @@
     "rtl/cmd_parser.sv",
     "rtl/fill_unit.sv",
     "rtl/palette_dec.sv",
+    "rtl/xform_pair.sv",
+    "rtl/xform_entropy.sv",
+    "rtl/xform_rows.sv",
+    "rtl/xform_columns.sv",
+    "rtl/xform_rowpass.sv",
+    "rtl/xform_output.sv",
     "rtl/xform_dec.sv",
     "rtl/copy_aligner.sv",
     "rtl/copy_sequencer.sv",

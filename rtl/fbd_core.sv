@@ -1,6 +1,9 @@
 // Decoder core: clock and reset roots, the shift phase counter and every unit
 module fbd_core #(
-  parameter int XFORM_LANES = 8
+  // The first synthesis came to about 57,000 cells at 8 lanes and 55,000 at
+  // 4, so the sizing rule (nearest 30,000) takes 4: 48 core cycles a
+  // transform-coded tile instead of 24.
+  parameter int XFORM_LANES = 4
 ) (
   input  logic clk_core_pad,
   input  logic clk_mem_pad,
