@@ -5,9 +5,9 @@ lujan-fbd is the compressed framebuffer decoder of a USB display adapter. An ext
 bridge hands us the driver's screen updates on an 8-bit bus, and we decode them into 8x8 tiles,
 keep recent tiles in an on-chip cache, write them back to a framebuffer in a 16-bit SDR SDRAM
 and scan that framebuffer out as 720p60 RGB666. The chip is one flat level, ``fbd_chip``, in
-IHP SG13G2: the core ``fbd_core`` with 12 SRAM macros inside a 92-pad ring, about 30,000
-cells, implemented with OpenROAD-flow-scripts. We keep it flat because 30,000 cells and 12
-macros fit a flat run of a few hours, and a flat run needs no abstract views, split IR budgets
+IHP SG13G2: the core ``fbd_core`` with 12 SRAM macros inside a 92-pad ring, planned at about
+30,000 cells and synthesised at about 56,000 (see Sizes), implemented with OpenROAD-flow-scripts.
+We keep it flat because that many cells and 12 macros fit a flat run of a few hours, and a flat run needs no abstract views, split IR budgets
 or separate flat timing.
 
 What the chip does at its pins (commands, registers, order and resets) is defined in the
@@ -328,22 +328,30 @@ SDRAM saturated (``fbd_tb +test=workload``). The shift peak shifts random data t
 Sizes
 -----
 
-=================================  ===============
-Unit                               Estimated cells
-=================================  ===============
-``xform_dec`` at 8 lanes           11,000
-``palette_dec``                    4,000
-``copy_engine``                    5,000
-``tile_cache`` logic               3,000
-``cmd_parser``, ``fill_unit``      2,000
-memory side                        3,000
-video, host, clocks and resets     1,500
-total                              29,500
-=================================  ===============
+The plan estimated 29,500 cells. The first synthesis of each unit (Yosys and ABC on the IHP
+Liberty, SRAM macros and tie cells not counted) came out at about twice that:
+
+=================================  ===============  =====================
+Unit                               Estimated cells  First synthesis
+=================================  ===============  =====================
+``xform_dec`` at 4 / 8 / 16 lanes  11,000 at 8      12,735 / 14,779 / 30,563
+``palette_dec``                    4,000            6,355, then 3,752
+``copy_engine``                    5,000            14,630
+``tile_cache`` logic               3,000            14,907
+``cmd_parser``, ``fill_unit``      2,000            2,228
+memory side                        3,000            5,333
+video, host, clocks and resets     1,500            1,300
+total at 8 lanes                   29,500           about 57,800
+=================================  ===============  =====================
 
 Cells are counted at the first synthesis, and ``XFORM_LANES`` is then set to the value in 4 to
-16 that brings the total nearest 30,000. The transform decoder dominates because its width sets
-the tile rate.
+16 that brings the total nearest 30,000. Every width leaves the total far above the estimate, so
+the rule takes 4 lanes (about 55,800 cells), which gives 48 core cycles a transform-coded tile
+instead of 24. Note that a full-screen update stays SDRAM-bound at either width: 48 cycles at
+120 MHz is 2.5 million tiles a second against about 600,000 that the SDRAM can write back. The
+overrun comes mainly from the copy engine and the tile cache, whose 512-bit datapaths (aligner
+stages, engine write ports, bank read registers and write-back buffer) are several times the
+plan's allowance. The palette decoder was reworked to one tile buffer after the first count.
 
 The 12 SRAMs are eight cache banks (256 Kbit, exactly 256 tiles), the tag store, the command
 queue and the scanout FIFO (256 words each), and the palette (256 RGB565 entries).
