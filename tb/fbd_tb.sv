@@ -1,0 +1,762 @@
+`timescale 1ns / 1ps
+
+// Chip-level testbench of fbd_chip
+module fbd_tb;
+
+  localparam real MEM_PERIOD_NS = 10.0;
+  localparam real PIX_PERIOD_NS = 13.468;
+  localparam real TEST_PERIOD_NS = 10.0;
+  localparam int TILES = 65536;
+  localparam int TILES_WIDE = 160;
+  localparam int WORDS = TILES * 64;
+  localparam string CASES = "tests/cases/";
+
+  // pins
+  logic        clk_core;
+  logic        clk_mem;
+  logic        clk_pix;
+  logic        rst_n = 0;
+  logic        test_mode;
+  logic        scan_en;
+  wire  [7:0]  host_data;
+  wire         host_valid;
+  wire         host_ready;
+  wire         host_irq;
+  wire         host_clk;
+  wire  [15:0] sdram_dq;
+  wire         sdram_clk;
+  wire  [11:0] sdram_a;
+  wire  [1:0]  sdram_ba;
+  wire         sdram_cs_n;
+  wire         sdram_ras_n;
+  wire         sdram_cas_n;
+  wire         sdram_we_n;
+  wire         sdram_cke;
+  wire         sdram_dqm;
+  wire  [5:0]  video_r;
+  wire  [5:0]  video_g;
+  wire  [5:0]  video_b;
+  wire         video_hsync;
+  wire         video_vsync;
+  wire         video_de;
+  wire         video_clk;
+
+  fbd_chip dut (
+    .clk_core    (clk_core),
+    .clk_mem     (clk_mem),
+    .clk_pix     (clk_pix),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .host_data   (host_data),
+    .host_valid  (host_valid),
+    .host_ready  (host_ready),
+    .host_irq    (host_irq),
+    .host_clk    (host_clk),
+    .sdram_dq    (sdram_dq),
+    .sdram_clk   (sdram_clk),
+    .sdram_a     (sdram_a),
+    .sdram_ba    (sdram_ba),
+    .sdram_cs_n  (sdram_cs_n),
+    .sdram_ras_n (sdram_ras_n),
+    .sdram_cas_n (sdram_cas_n),
+    .sdram_we_n  (sdram_we_n),
+    .sdram_cke   (sdram_cke),
+    .sdram_dqm   (sdram_dqm),
+    .video_r     (video_r),
+    .video_g     (video_g),
+    .video_b     (video_b),
+    .video_hsync (video_hsync),
+    .video_vsync (video_vsync),
+    .video_de    (video_de),
+    .video_clk   (video_clk)
+  );
+
+  // board
+  logic        sdram_armed = 0;
+  logic        monitor_enable = 0;
+  logic [8:0]  scan_base;
+  logic [11:0] h_active;
+  logic [11:0] h_front;
+  logic [11:0] h_sync;
+  logic [11:0] h_back;
+  logic [11:0] v_active;
+  logic [11:0] v_front;
+  logic [11:0] v_sync;
+  logic [11:0] v_back;
+  logic        tester_drive = 0;
+  logic [15:0] tester_data = '0;
+
+  assign sdram_dq = tester_drive ? tester_data : 16'bz;
+
+  sdram_model sdram (
+    .armed (sdram_armed),
+    .clk   (sdram_clk),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dqm   (sdram_dqm),
+    .dq    (sdram_dq)
+  );
+
+  host_driver host (
+    .rst_n      (rst_n),
+    .host_clk   (host_clk),
+    .host_ready (host_ready),
+    .host_irq   (host_irq),
+    .host_data  (host_data),
+    .host_valid (host_valid)
+  );
+
+  video_monitor video (
+    .video_clk   (video_clk),
+    .video_r     (video_r),
+    .video_g     (video_g),
+    .video_b     (video_b),
+    .video_hsync (video_hsync),
+    .video_vsync (video_vsync),
+    .video_de    (video_de),
+    .enable      (monitor_enable),
+    .scan_base   (scan_base),
+    .h_active    (h_active),
+    .h_front     (h_front),
+    .h_sync      (h_sync),
+    .h_back      (h_back),
+    .v_active    (v_active),
+    .v_front     (v_front),
+    .v_sync      (v_sync),
+    .v_back      (v_back)
+  );
+
+  // run settings
+  string test_name;
+  string case_name;
+  real core_period_ns;
+  int timeout_us;
+  string waiting_for;
+
+  // command stream and what it implies
+  logic [31:0] words [$];
+  int last_config_end;
+  int irq_total;
+  string burst_kind [$];
+  int burst_tiles [$];
+  int burst_irq [$];
+
+  // expected SDRAM contents, from a case file or from the commands the bench writes
+  int expect_tile [$];
+  logic [15:0] expect_pixel [$];
+  bit listed [TILES];
+  logic [15:0] expected [];
+  bit loose [];
+  int unsafe [$];
+  logic [15:0] colours [$];
+
+  task automatic fail(string text);
+    $display("BENCH FAIL %s at %0.1f ns", text, $realtime);
+    $fatal(1);
+  endtask
+
+  function automatic logic [15:0] pattern(int tile, int pixel);
+    return {tile[9:0], pixel[5:0]};
+  endfunction
+
+  // clocks, reset and the run
+  initial begin
+    int seed;
+
+    test_name = "smoke";
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name == "backpressure" ? "order" : test_name;
+    void'($value$plusargs("case=%s", case_name));
+    core_period_ns = 8.333;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    timeout_us = test_name == "workload" ? 6000 : test_name == "resets" ? 3000 : 2000;
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    test_mode = test_name == "shift";
+    scan_en = test_name == "shift";
+    clk_core = 0;
+    clk_mem = 0;
+    clk_pix = 0;
+    waiting_for = "reset";
+    set_default_timing();
+
+    // The three clocks start at unrelated phases. In shift only the core pad toggles, at 100 MHz.
+    fork
+      begin
+        #0.9;
+        forever #((test_name == "shift" ? TEST_PERIOD_NS : core_period_ns) / 2.0) clk_core = ~clk_core;
+      end
+      if (test_name != "shift") begin
+        #2.3;
+        forever #(MEM_PERIOD_NS / 2.0) clk_mem = ~clk_mem;
+      end
+      if (test_name != "shift") begin
+        #4.1;
+        forever #(PIX_PERIOD_NS / 2.0) clk_pix = ~clk_pix;
+      end
+      begin
+        #(timeout_us * 1000.0);
+        fail($sformatf("watchdog after %0d us, waiting for %s", timeout_us, waiting_for));
+      end
+    join_none
+
+    case (test_name)
+      "shift": run_shift();
+      "resets": run_resets();
+      "workload": begin
+        host.idle_percent = 0;
+        run_case(case_name, 1);
+      end
+      "backpressure": begin
+        host.burst_longest = 64;
+        host.pause_longest = 400;
+        run_case(case_name, 0);
+      end
+      default: run_case(case_name, 0);
+    endcase
+
+    sdram.final_check();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // reset at power-up; the SDRAM model judges its pins once the reset has acted
+  task automatic power_up();
+    #100;
+    sdram_armed = 1;
+    @(posedge clk_mem);
+    #3;
+    rst_n = 1;
+  endtask
+
+  // configuration
+  task automatic set_default_timing();
+    scan_base = 0;
+    h_active = 1280;
+    h_front = 110;
+    h_sync = 40;
+    h_back = 220;
+    v_active = 720;
+    v_front = 5;
+    v_sync = 5;
+    v_back = 20;
+  endtask
+
+  task automatic apply_config(logic [7:0] register, logic [31:0] value);
+    case (register)
+      8'h01: scan_base = value[8:0];
+      8'h02: {h_front, h_active} = {value[27:16], value[11:0]};
+      8'h03: {h_back, h_sync} = {value[27:16], value[11:0]};
+      8'h04: {v_front, v_active} = {value[27:16], value[11:0]};
+      8'h05: {v_back, v_sync} = {value[27:16], value[11:0]};
+      default: ;
+    endcase
+  endtask
+
+  // files
+  task automatic read_hex(string path, output logic [31:0] values [$]);
+    int file;
+    string text;
+    logic [31:0] value;
+
+    values.delete();
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail($sformatf("cannot read %s", path));
+    while ($fgets(text, file) != 0)
+      if ($sscanf(text, "%h", value) == 1)
+        values.push_back(value);
+    $fclose(file);
+  endtask
+
+  task automatic read_expect(string path);
+    logic [31:0] values [$];
+    int position;
+
+    read_hex(path, values);
+    expect_tile.delete();
+    expect_pixel.delete();
+    foreach (listed[tile])
+      listed[tile] = 0;
+    position = 0;
+    while (position < values.size() && values[position] != 32'hffff) begin
+      if (position + 65 > values.size())
+        fail($sformatf("%s ends inside the record at line %0d", path, position));
+      expect_tile.push_back(values[position]);
+      listed[values[position][15:0]] = 1;
+      for (int pixel = 0; pixel < 64; pixel++)
+        expect_pixel.push_back(values[position + 1 + pixel][15:0]);
+      position += 65;
+    end
+    if (position >= values.size())
+      fail($sformatf("%s has no closing FFFF", path));
+  endtask
+
+  // stream layout
+  function automatic int command_length(int position);
+    logic [31:0] head = words[position];
+    case (head[31:28])
+      4'h1: return 2;
+      4'h5: return 3;
+      4'h6: return 4;
+      4'h7: return 1 + (int'(head[7:0]) + 2) / 2;
+      4'h8: return 1 + (int'(head[13:8]) + 2) / 2;
+      4'h9: return position + 1 < words.size() ? 2 + int'(words[position + 1][31:24]) : 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic bit inside_surface(logic [31:0] origin, logic [31:0] size);
+    int x = origin[10:0];
+    int y = origin[27:16];
+    int width = size[10:0];
+    int height = size[27:16];
+    return width >= 1 && height >= 1 && x + width <= 1280 && y + height <= 3272;
+  endfunction
+
+  function automatic int rectangle_tiles(logic [31:0] origin, logic [31:0] size);
+    int x = origin[10:0];
+    int y = origin[27:16];
+    int width = size[10:0];
+    int height = size[27:16];
+    return ((x + width - 1) / 8 - x / 8 + 1) * ((y + height - 1) / 8 - y / 8 + 1);
+  endfunction
+
+  // Walk the stream for its configuration, its IRQ count and its timed bursts (WAIT_VBLANK up
+  // to the next IRQ), counting the tiles each burst writes.
+  task automatic scan_stream();
+    int position = 0;
+    bit in_burst = 0;
+    string kind;
+    int tiles;
+
+    set_default_timing();
+    irq_total = 0;
+    last_config_end = 0;
+    burst_kind.delete();
+    burst_tiles.delete();
+    burst_irq.delete();
+
+    while (position < words.size()) begin
+      logic [31:0] head = words[position];
+      int length = command_length(position);
+      string found = "";
+      int count = 0;
+
+      if (position + length > words.size())
+        fail($sformatf("stream ends inside the command at word %0d", position));
+      case (head[31:28])
+        4'h1: begin
+          apply_config(head[7:0], words[position + 1]);
+          last_config_end = position + length;
+        end
+        4'h2: begin
+          if (in_burst) begin
+            burst_kind.push_back(kind);
+            burst_tiles.push_back(tiles);
+            burst_irq.push_back(irq_total);
+          end
+          in_burst = 0;
+          irq_total++;
+        end
+        4'h3: begin
+          if (in_burst)
+            fail($sformatf("second WAIT_VBLANK in a burst at word %0d", position));
+          in_burst = 1;
+          kind = "";
+          tiles = 0;
+        end
+        4'h5: begin
+          found = "fill";
+          if (inside_surface(words[position + 1], words[position + 2]))
+            count = rectangle_tiles(words[position + 1], words[position + 2]);
+        end
+        4'h6: begin
+          found = "copy";
+          if (inside_surface(words[position + 1], words[position + 3]) &&
+              inside_surface(words[position + 2], words[position + 3]))
+            count = rectangle_tiles(words[position + 2], words[position + 3]);
+        end
+        4'h8: begin
+          found = "palette";
+          count = head[7:0] < 160 && head[24:16] < 409;
+        end
+        4'h9: begin
+          found = "transform";
+          count = head[7:0] < 160 && head[24:16] < 409;
+        end
+        default: ;
+      endcase
+
+      if (in_burst && found != "") begin
+        if (kind != "" && kind != found)
+          fail($sformatf("burst mixes %s and %s commands at word %0d", kind, found, position));
+        kind = found;
+        tiles += count;
+      end
+      position += length;
+    end
+  endtask
+
+  // host side
+  task automatic wait_irqs(int count);
+    waiting_for = $sformatf("host_irq pulse %0d (%0d seen)", count, host.irq_count);
+    wait (host.irq_count >= count);
+  endtask
+
+  // Every word that the memory side has accepted must reach the SDRAM within 10 us.
+  task automatic wait_write_backs();
+    waiting_for = "the last write-backs";
+    #10000;
+  endtask
+
+  task automatic check_frames(int count);
+    int target;
+
+    monitor_enable = 1;
+    target = video.frames_checked + count;
+    waiting_for = $sformatf("%0d checked video frames", count);
+    wait (video.frames_checked >= target);
+  endtask
+
+  // SDRAM against the case file, and every tile the file leaves out against the preload
+  task automatic compare_expect(string name);
+    int wrong = 0;
+    int strays = 0;
+
+    foreach (expect_tile[record]) begin
+      int tile = expect_tile[record];
+      for (int pixel = 0; pixel < 64; pixel++) begin
+        logic [15:0] stored = sdram.peek(tile, pixel);
+        logic [15:0] wanted = expect_pixel[64 * record + pixel];
+        if (stored != wanted) begin
+          wrong++;
+          if (wrong <= 8)
+            $display("tile (%0d,%0d) pixel %0d: SDRAM %04x, expected %04x",
+                     tile % TILES_WIDE, tile / TILES_WIDE, pixel, stored, wanted);
+        end
+      end
+    end
+
+    for (int tile = 0; tile < TILES; tile++)
+      if (!listed[tile])
+        for (int pixel = 0; pixel < 64; pixel++)
+          if (sdram.peek(tile, pixel) != pattern(tile, pixel)) begin
+            strays++;
+            if (strays <= 8)
+              $display("tile (%0d,%0d) pixel %0d: SDRAM %04x, but the stream never writes this tile",
+                       tile % TILES_WIDE, tile / TILES_WIDE, pixel, sdram.peek(tile, pixel));
+          end
+
+    if (wrong != 0 || strays != 0)
+      fail($sformatf("%s: %0d listed pixels wrong, %0d pixels written outside the listed tiles",
+                     name, wrong, strays));
+    $display("%s: %0d tiles match", name, expect_tile.size());
+  endtask
+
+  // throughput from the start of vertical blanking to host_irq
+  function automatic real burst_time_ns(int burst);
+    real irq_ns = host.irq_ns[burst_irq[burst]];
+    real start_ns = -1.0;
+
+    foreach (video.vblank_ns[index])
+      if (video.vblank_ns[index] < irq_ns)
+        start_ns = video.vblank_ns[index];
+    return start_ns < 0.0 ? -1.0 : irq_ns - start_ns;
+  endfunction
+
+  task automatic report_throughput();
+    string kinds [4] = '{"fill", "copy", "palette", "transform"};
+    int frame_lines = int'(v_active) + int'(v_front) + int'(v_sync) + int'(v_back);
+    int line_clocks = int'(h_active) + int'(h_front) + int'(h_sync) + int'(h_back);
+    real frame_ns = real'(frame_lines * line_clocks) * PIX_PERIOD_NS;
+
+    foreach (kinds[kind]) begin
+      int shortest = -1;
+      int longest = -1;
+      real short_ns;
+      real long_ns;
+
+      foreach (burst_kind[burst])
+        if (burst_kind[burst] == kinds[kind]) begin
+          if (shortest < 0 || burst_tiles[burst] < burst_tiles[shortest])
+            shortest = burst;
+          if (longest < 0 || burst_tiles[burst] > burst_tiles[longest])
+            longest = burst;
+        end
+      if (shortest < 0 || burst_tiles[longest] == burst_tiles[shortest])
+        fail($sformatf("workload has no short and long %s bursts", kinds[kind]));
+
+      short_ns = burst_time_ns(shortest);
+      long_ns = burst_time_ns(longest);
+      $display("%s bursts: %0d tiles in %0.1f ns, %0d tiles in %0.1f ns", kinds[kind],
+               burst_tiles[shortest], short_ns, burst_tiles[longest], long_ns);
+
+      // A burst longer than a frame would be timed from the wrong blanking, and then the long
+      // burst usually reads shorter than the short one.
+      if (short_ns < 0.0 || long_ns <= short_ns || long_ns > 0.8 * frame_ns)
+        fail($sformatf("%s bursts cannot be timed (%0.1f ns and %0.1f ns, frame %0.1f ns)",
+                       kinds[kind], short_ns, long_ns, frame_ns));
+      $display("FIGURE %s_cycles_per_tile %0.2f", kinds[kind],
+               (long_ns - short_ns) / real'(burst_tiles[longest] - burst_tiles[shortest]) / core_period_ns);
+    end
+  endtask
+
+  task automatic compare_burst_file(string path);
+    int file;
+    string text;
+    string kind;
+    int tiles;
+    int count = 0;
+
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail($sformatf("cannot read %s", path));
+    while ($fgets(text, file) != 0)
+      if ($sscanf(text, "%s %d", kind, tiles) == 2) begin
+        if (count >= burst_kind.size() || burst_kind[count] != kind || burst_tiles[count] != tiles)
+          fail($sformatf("%s line %0d (%s %0d) does not match burst %0d of the stream", path,
+                         count + 1, kind, tiles, count));
+        count++;
+      end
+    $fclose(file);
+    if (count != burst_kind.size())
+      fail($sformatf("%s lists %0d bursts, the stream has %0d", path, count, burst_kind.size()));
+  endtask
+
+  // a case from the reference model
+  task automatic run_case(string name, bit timed);
+    read_hex({CASES, name, ".words.hex"}, words);
+    scan_stream();
+    read_expect({CASES, name, ".expect.hex"});
+    if (timed)
+      compare_burst_file({CASES, name, ".bursts.txt"});
+    $display("%s: %0d words, %0d IRQ, %0d timed bursts", name, words.size(), irq_total, burst_kind.size());
+
+    // the first byte waits at the pins through the reset
+    foreach (words[position])
+      host.push_word(words[position]);
+    host.offer_now();
+    power_up();
+
+    // Scanout is judged once the timing registers are written and the SDRAM is set up, and
+    // from the next whole frame on, for the rest of the run.
+    fork
+      begin
+        wait (sdram.initialised && host.bytes_sent >= 4 * last_config_end);
+        #5000;
+        monitor_enable = 1;
+      end
+    join_none
+
+    wait_irqs(irq_total);
+    wait_write_backs();
+    if (host.busy())
+      fail("host_irq count reached with bytes still unsent");
+    compare_expect(name);
+    if (timed)
+      report_throughput();
+    check_frames(1);
+  endtask
+
+  // commands written by the bench, with their expected result
+  task automatic send_config(logic [7:0] register, logic [31:0] value);
+    host.push_word({4'h1, 20'h0, register});
+    host.push_word(value);
+    apply_config(register, value);
+  endtask
+
+  task automatic send_fill(logic [15:0] colour, int x, int y, int width, int height);
+    host.push_word({4'h5, 12'h0, colour});
+    host.push_word({4'h0, 12'(y), 5'h0, 11'(x)});
+    host.push_word({4'h0, 12'(height), 5'h0, 11'(width)});
+    colours.push_back(colour);
+    for (int row = y; row < y + height; row++)
+      for (int column = x; column < x + width; column++) begin
+        int index = 64 * ((row / 8) * TILES_WIDE + column / 8) + 8 * (row % 8) + column % 8;
+        expected[index] = colour;
+        loose[index] = 0;
+        unsafe.push_back(index);
+      end
+  endtask
+
+  task automatic send_short_frame();
+    send_config(8'h04, {4'h0, 12'd1, 4'h0, 12'd8});
+    send_config(8'h05, {4'h0, 12'd1, 4'h0, 12'd1});
+  endtask
+
+  task automatic send_end();
+    host.push_word({4'h4, 28'h0});
+    host.push_word({4'h2, 28'h0});
+  endtask
+
+  // Pixels written since the last flushed and checked point may be lost by a reset, in part or
+  // whole, so from here on each may hold its value from before or any colour written so far.
+  task automatic lose_unsafe();
+    foreach (unsafe[index])
+      loose[unsafe[index]] = 1;
+    unsafe.delete();
+  endtask
+
+  task automatic finish_phase(string name, int irqs);
+    wait_irqs(irqs);
+    wait_write_backs();
+    unsafe.delete();
+    check_written(name);
+  endtask
+
+  task automatic check_written(string name);
+    int wrong = 0;
+
+    for (int tile = 0; tile < TILES; tile++)
+      for (int pixel = 0; pixel < 64; pixel++) begin
+        int index = 64 * tile + pixel;
+        logic [15:0] stored = sdram.peek(tile, pixel);
+        bit good = stored == expected[index];
+        if (!good && loose[index]) begin
+          good = stored == pattern(tile, pixel);
+          foreach (colours[colour])
+            good |= stored == colours[colour];
+        end
+        if (!good) begin
+          wrong++;
+          if (wrong <= 8)
+            $display("tile (%0d,%0d) pixel %0d: SDRAM %04x, expected %04x%s", tile % TILES_WIDE,
+                     tile / TILES_WIDE, pixel, stored, expected[index], loose[index] ? " or older" : "");
+        end
+      end
+    if (wrong != 0)
+      fail($sformatf("after the %s: %0d pixels wrong", name, wrong));
+    $display("after the %s: SDRAM as expected at %0.1f us", name, $realtime / 1000.0);
+  endtask
+
+  task automatic wait_for_write_backs(longint count);
+    longint target = sdram.write_count + count;
+    waiting_for = "write-back traffic";
+    wait (sdram.write_count >= target);
+  endtask
+
+  // every reset alone, in mid-traffic, with an access as soon as it ends
+  task automatic run_resets();
+    int irqs;
+
+    expected = new[WORDS];
+    loose = new[WORDS];
+    for (int index = 0; index < WORDS; index++) begin
+      expected[index] = pattern(index / 64, index % 64);
+      loose[index] = 0;
+    end
+
+    // chip reset at power-up, first byte waiting
+    send_short_frame();
+    send_fill(16'h07e0, 163, 961, 40, 30);
+    send_end();
+    host.offer_now();
+    power_up();
+    irqs = 1;
+    finish_phase("power-up reset", irqs);
+
+    // A column two tiles wide and 40 high puts a fifth tile into 16 sets near its end, so the
+    // reset behind it meets write-backs in flight.
+
+    // core: write-backs in flight, then a byte offered while host_ready is low
+    send_fill(16'hf800, 128, 800, 16, 320);
+    send_config(8'h06, 32'h1);
+    waiting_for = "the core soft reset to drop host_ready";
+    while (host.busy() || host.ready_low_edges == 0)
+      @(posedge host_clk);
+    lose_unsafe();
+    send_fill(16'h001f, 141, 1003, 40, 90);
+    send_end();
+    host.offer_now();
+    irqs++;
+    finish_phase("core soft reset", irqs);
+
+    // Memory: the fill right after the reset may lose a tile whose refill the reset cuts, so
+    // only the fill behind the next FLUSH is held exactly.
+    send_fill(16'hffe0, 384, 1120, 16, 320);
+    send_config(8'h06, 32'h2);
+    send_fill(16'h07ff, 389, 1300, 40, 60);
+    lose_unsafe();
+    host.push_word({4'h4, 28'h0});
+    send_fill(16'h39e7, 380, 1290, 30, 40);
+    send_end();
+    irqs++;
+    finish_phase("memory soft reset", irqs);
+
+    // chip: rst_n in the middle of write-backs, away from an SDRAM clock edge
+    send_fill(16'h4208, 512, 1440, 16, 320);
+    send_end();
+    wait_for_write_backs(1000);
+    @(posedge clk_mem);
+    #3;
+    rst_n = 0;
+    host.abort();
+    lose_unsafe();
+    irqs = host.irq_count + 1;
+    set_default_timing();
+    send_short_frame();
+    send_fill(16'hc618, 517, 1600, 50, 70);
+    send_end();
+    host.offer_now();
+    #300;
+    @(posedge clk_mem);
+    #3;
+    rst_n = 1;
+    finish_phase("chip reset", irqs);
+
+    // pixel: nothing may be lost, and the next whole frame must be right
+    send_fill(16'hf81f, 40, 1, 200, 6);
+    send_config(8'h06, 32'h4);
+    send_fill(16'h8410, 600, 0, 160, 8);
+    send_end();
+    irqs++;
+    finish_phase("pixel soft reset", irqs);
+    check_frames(1);
+  endtask
+
+  // scan shift: random data into every chain for 2 us
+  task automatic run_shift();
+    logic [31:0] held;
+    logic [15:0] sent;
+
+    tester_drive = 1;
+    fork
+      forever begin
+        @(negedge clk_core);
+        tester_data = 16'($urandom);
+      end
+    join_none
+
+    #100;
+    rst_n = 1;
+    #100;
+    held = outputs_held();
+
+    repeat (200) begin
+      @(posedge clk_core);
+      if ($isunknown({video_r, video_g, video_b}))
+        fail("unknown value on a scan output");
+      if (outputs_held() != held)
+        fail($sformatf("output that is not a scan output changed in shift (%08x, was %08x)", outputs_held(), held));
+      if (sdram_dq != tester_data)
+        fail($sformatf("sdram_dq driven by the chip in test mode (%04x, tester %04x)", sdram_dq, tester_data));
+    end
+  endtask
+
+  function automatic logic [31:0] outputs_held();
+    return {sdram_a, sdram_ba, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke, sdram_dqm,
+            sdram_clk, video_b[5:4], video_hsync, video_vsync, video_de, video_clk, host_ready,
+            host_irq, host_clk};
+  endfunction
+
+endmodule

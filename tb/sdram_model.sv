@@ -1,0 +1,465 @@
+`timescale 1ns / 1ps
+
+// 16-bit SDR SDRAM, 4 banks x 4096 rows x 256 columns, with protocol and pin timing checks
+module sdram_model (
+  input  logic        armed,
+  input  logic        clk,
+  input  logic        cke,
+  input  logic        cs_n,
+  input  logic        ras_n,
+  input  logic        cas_n,
+  input  logic        we_n,
+  input  logic [1:0]  ba,
+  input  logic [11:0] a,
+  input  logic        dqm,
+  inout  wire  [15:0] dq
+);
+
+  // timing in clocks
+  localparam int T_RCD = 2;
+  localparam int T_RP = 2;
+  localparam int T_RAS = 5;
+  localparam int T_RC = 7;
+  localparam int T_WR = 2;
+  localparam int T_RRD = 2;
+  localparam int T_RFC = 7;
+  localparam int T_MRD = 2;
+  localparam int CAS_LATENCY = 2;
+
+  // timing in ns
+  localparam real T_REFRESH_NS = 7800.0;
+  localparam real T_RAS_MAX_NS = 100000.0;
+  localparam real T_POWER_UP_NS = 100000.0;
+  localparam real T_SETUP_NS = 1.5;
+  localparam real T_HOLD_NS = 0.8;
+  localparam real T_AC_NS = 5.5;
+
+  localparam int WORDS = 1 << 22;
+  localparam int RING = 16;
+  localparam longint NEVER = -1000;
+
+  // Storage, and the two values before the current one for the video check. The history is kept
+  // only for words written so far, and the storage is allocated at run time, to keep start-up short.
+  logic [15:0] memory [];
+  logic [15:0] older [int];
+  logic [15:0] oldest [int];
+  real written_ns [int];
+  real older_ns [int];
+
+  // bank state
+  bit open [4];
+  int open_row [4];
+  longint activated [4];
+  longint precharged [4];
+  longint last_write [4];
+  longint auto_precharge [4];
+  real activated_ns [4];
+
+  // device state
+  longint cycle = 0;
+  longint last_activate = NEVER;
+  longint last_refresh = NEVER;
+  longint last_mode = NEVER;
+  real last_refresh_ns = -1.0;
+  real power_up_ns = -1.0;
+  bit cke_previous = 0;
+  bit initialised = 0;
+  bit sequence_precharged = 0;
+  int sequence_refreshes = 0;
+  int burst_length = 1;
+  bit single_write = 0;
+  string deferred = "";
+
+  // scheduled data beats, indexed by edge
+  bit read_due [RING];
+  logic [15:0] read_word [RING];
+  int write_due_index [RING];
+  bit write_due [RING];
+  bit dqm_at [RING];
+  longint last_read_edge = NEVER;
+  longint last_write_edge = NEVER;
+
+  // pins as seen by the checks
+  real edge_ns = -100.0;
+  real control_changed_ns = 0.0;
+  real data_changed_ns = 0.0;
+  real sampled_edge_ns = -100.0;
+  bit driving = 0;
+  logic [15:0] drive_value = '0;
+
+  // figures for the bench
+  longint write_count = 0;
+
+  assign dq = driving ? drive_value : 16'bz;
+
+  // preload
+  initial begin
+    memory = new[WORDS];
+    for (int index = 0; index < WORDS; index++)
+      memory[index] = pattern(tile_of(index), index & 63);
+    for (int bank = 0; bank < 4; bank++) begin
+      open[bank] = 0;
+      activated[bank] = NEVER;
+      precharged[bank] = NEVER;
+      last_write[bank] = NEVER;
+      auto_precharge[bank] = -1;
+      activated_ns[bank] = 0.0;
+    end
+    for (int slot = 0; slot < RING; slot++) begin
+      read_due[slot] = 0;
+      write_due[slot] = 0;
+      dqm_at[slot] = 0;
+    end
+  end
+
+  // address map
+  function automatic logic [15:0] pattern(int tile, int pixel);
+    return {tile[9:0], pixel[5:0]};
+  endfunction
+
+  function automatic int tile_of(int index);
+    return ((index >> 8) & 12'hfff) << 4 | ((index >> 20) & 3) << 2 | ((index >> 6) & 3);
+  endfunction
+
+  function automatic int locate(int tile, int pixel);
+    return (tile >> 2 & 3) << 20 | (tile >> 4 & 12'hfff) << 8 | (tile & 3) << 6 | (pixel & 63);
+  endfunction
+
+  // access for the bench and the video monitor
+  function automatic logic [15:0] peek(int tile, int pixel);
+    return memory[locate(tile, pixel)];
+  endfunction
+
+  function automatic bit held_since(int tile, int pixel, logic [15:0] value, real since_ns);
+    int index = locate(tile, pixel);
+    if (memory[index] == value)
+      return 1;
+    if (!written_ns.exists(index) || written_ns[index] < since_ns)
+      return 0;
+    if (older[index] == value)
+      return 1;
+    return older_ns.exists(index) && older_ns[index] >= since_ns && oldest[index] == value;
+  endfunction
+
+  // reporting
+  task automatic violation(string text);
+    $display("BENCH FAIL sdram at %0.1f ns: %s", $realtime, text);
+    $error("sdram: %s", text);
+  endtask
+
+  task automatic defer(string text);
+    if (deferred == "")
+      deferred = text;
+  endtask
+
+  // Refresh gaps and long-open banks are forgiven only when the controller follows them with a
+  // full initialisation (PRECHARGE ALL, two AUTO REFRESH, LOAD MODE), which is what a memory
+  // reset does. Any other command after them reports the fault.
+  task automatic settle_deferred();
+    if (deferred != "")
+      violation(deferred);
+  endtask
+
+  task automatic final_check();
+    real now = $realtime;
+    if (initialised && last_refresh_ns >= 0.0 && now - last_refresh_ns > T_REFRESH_NS)
+      violation($sformatf("no AUTO REFRESH for %0.1f us", (now - last_refresh_ns) / 1000.0));
+    settle_deferred();
+  endtask
+
+  // timing against earlier commands
+  task automatic require(longint since, int clocks, string what);
+    if (cycle - since < clocks)
+      violation($sformatf("%s: %0d clocks, %0d needed", what, cycle - since, clocks));
+  endtask
+
+  task automatic close_finished_auto_precharge(int bank);
+    if (auto_precharge[bank] >= 0 && cycle >= auto_precharge[bank]) begin
+      open[bank] = 0;
+      precharged[bank] = auto_precharge[bank] > activated[bank] + T_RAS ?
+                         auto_precharge[bank] : activated[bank] + T_RAS;
+      auto_precharge[bank] = -1;
+    end
+  endtask
+
+  task automatic close_bank(int bank);
+    if (!open[bank])
+      return;
+    require(activated[bank], T_RAS, $sformatf("PRECHARGE bank %0d after ACTIVE (tRAS)", bank));
+    require(last_write[bank], T_WR, $sformatf("PRECHARGE bank %0d after write data (tWR)", bank));
+    if ($realtime - activated_ns[bank] > T_RAS_MAX_NS)
+      defer($sformatf("bank %0d open for %0.1f us (tRAS max)", bank,
+                      ($realtime - activated_ns[bank]) / 1000.0));
+    open[bank] = 0;
+    precharged[bank] = cycle;
+  endtask
+
+  task automatic cancel_bursts(longint from_edge);
+    for (longint edge_index = from_edge; edge_index < from_edge + RING - 1; edge_index++)
+      write_due[edge_index % RING] = 0;
+  endtask
+
+  task automatic cancel_reads(longint from_edge);
+    for (longint edge_index = from_edge; edge_index < from_edge + RING - 1; edge_index++)
+      read_due[edge_index % RING] = 0;
+  endtask
+
+  task automatic require_idle_banks(string what);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (open[bank] || auto_precharge[bank] >= 0)
+        violation($sformatf("%s with bank %0d active", what, bank));
+      require(precharged[bank], T_RP, $sformatf("%s after PRECHARGE of bank %0d (tRP)", what, bank));
+    end
+  endtask
+
+  // column access
+  task automatic column_access(bit write, int bank, int column, bit auto);
+    int base;
+    if (!initialised)
+      violation("READ or WRITE before initialisation");
+    settle_deferred();
+    close_finished_auto_precharge(bank);
+    if (!open[bank] || auto_precharge[bank] >= 0) begin
+      violation($sformatf("%s to bank %0d with no open row", write ? "WRITE" : "READ", bank));
+      return;
+    end
+    require(activated[bank], T_RCD, $sformatf("%s after ACTIVE of bank %0d (tRCD)", write ? "WRITE" : "READ", bank));
+    require(last_mode, T_MRD, "column access after LOAD MODE (tMRD)");
+
+    // a new access ends any burst under way
+    cancel_bursts(cycle);
+    if (write)
+      cancel_reads(cycle);
+    else
+      cancel_reads(cycle + CAS_LATENCY);
+
+    base = column & ~(burst_length - 1);
+    for (int beat = 0; beat < (write && single_write ? 1 : burst_length); beat++) begin
+      int index = bank << 20 | open_row[bank] << 8 | (base | ((column + beat) & (burst_length - 1)));
+      if (write) begin
+        write_due[(cycle + beat) % RING] = 1;
+        write_due_index[(cycle + beat) % RING] = index;
+      end
+      else begin
+        read_due[(cycle + CAS_LATENCY + beat) % RING] = 1;
+        read_word[(cycle + CAS_LATENCY + beat) % RING] = memory[index];
+      end
+    end
+
+    if (auto)
+      auto_precharge[bank] = write ? cycle + (single_write ? 1 : burst_length) - 1 + T_WR
+                                   : cycle + burst_length;
+  endtask
+
+  // Read data at the pins, valid from tAC after the edge before the one that samples it. The
+  // device holds the old word until then instead of driving an invalid value from tOH, which
+  // saves a simulation time step per word. A capture that comes early then takes the previous
+  // word, which the data checks see.
+  event read_edge;
+
+  always @(read_edge) begin
+    longint next_edge;
+    bit this_beat;
+    bit next_beat;
+    logic [15:0] next_word;
+
+    next_edge = cycle + 1;
+    this_beat = driving;
+    next_beat = read_due[next_edge % RING] && !dqm_at[(next_edge - 2) % RING];
+    next_word = read_word[next_edge % RING];
+    read_due[next_edge % RING] = 0;
+    if (next_beat) begin
+      if (next_edge - last_write_edge < 2)
+        violation("read data on the edge after write data: controller and device both drive dq");
+      last_read_edge = next_edge;
+    end
+
+    if (this_beat || next_beat) begin
+      #(T_AC_NS);
+      driving = next_beat;
+      drive_value = next_word;
+    end
+  end
+
+  // command decode
+  always @(posedge clk) begin
+    logic [3:0] command;
+    bit accepted;
+    int bank;
+    int index;
+    real now;
+
+    now = $realtime;
+    cycle++;
+    edge_ns = now;
+    bank = ba;
+    command = {cs_n, ras_n, cas_n, we_n};
+    accepted = armed && cke_previous && !cs_n && command != 4'b0111;
+    cke_previous = armed && cke;
+
+    // power-up wait starts at the first clock with CKE high
+    if (!initialised && !(armed && cke))
+      power_up_ns = -1.0;
+    else if (!initialised && power_up_ns < 0.0)
+      power_up_ns = now;
+
+    // pin timing at edges that sample something
+    if (accepted || write_due[cycle % RING] || read_due[(cycle + 2) % RING]) begin
+      if (now - control_changed_ns < T_SETUP_NS)
+        violation($sformatf("command or address setup %0.2f ns", now - control_changed_ns));
+      sampled_edge_ns = now;
+    end
+
+    if (accepted) begin
+      if (!initialised && (power_up_ns < 0.0 || now - power_up_ns < T_POWER_UP_NS))
+        violation("command within 100 us of power-up");
+      require(last_refresh, T_RFC, "command after AUTO REFRESH (tRFC)");
+
+      case (command[2:0])
+        // ACTIVE
+        3'b011: begin
+          if (!initialised)
+            violation("ACTIVE before initialisation");
+          settle_deferred();
+          sequence_precharged = 0;
+          close_finished_auto_precharge(bank);
+          if (open[bank] || auto_precharge[bank] >= 0)
+            violation($sformatf("ACTIVE to bank %0d, which is already active", bank));
+          require(precharged[bank], T_RP, $sformatf("ACTIVE after PRECHARGE of bank %0d (tRP)", bank));
+          require(activated[bank], T_RC, $sformatf("ACTIVE after ACTIVE of bank %0d (tRC)", bank));
+          require(last_activate, T_RRD, "ACTIVE after ACTIVE of another bank (tRRD)");
+          require(last_mode, T_MRD, "ACTIVE after LOAD MODE (tMRD)");
+          open[bank] = 1;
+          open_row[bank] = a;
+          activated[bank] = cycle;
+          activated_ns[bank] = now;
+          last_activate = cycle;
+        end
+
+        // READ and WRITE
+        3'b101: column_access(0, bank, a[7:0], a[10]);
+        3'b100: column_access(1, bank, a[7:0], a[10]);
+
+        // BURST TERMINATE
+        3'b110: begin
+          cancel_bursts(cycle);
+          cancel_reads(cycle + CAS_LATENCY);
+        end
+
+        // PRECHARGE
+        3'b010: begin
+          for (int other = 0; other < 4; other++)
+            close_finished_auto_precharge(other);
+          if (a[10]) begin
+            for (int other = 0; other < 4; other++)
+              close_bank(other);
+            sequence_precharged = 1;
+            sequence_refreshes = 0;
+          end
+          else begin
+            if (auto_precharge[bank] >= 0)
+              violation($sformatf("PRECHARGE of bank %0d during auto precharge", bank));
+            close_bank(bank);
+          end
+          cancel_bursts(cycle);
+          cancel_reads(cycle + CAS_LATENCY);
+        end
+
+        // AUTO REFRESH
+        3'b001: begin
+          for (int other = 0; other < 4; other++)
+            close_finished_auto_precharge(other);
+          require_idle_banks("AUTO REFRESH");
+          if (initialised && last_refresh_ns >= 0.0 && now - last_refresh_ns > T_REFRESH_NS)
+            defer($sformatf("AUTO REFRESH %0.2f us after the one before", (now - last_refresh_ns) / 1000.0));
+          if (sequence_precharged)
+            sequence_refreshes++;
+          last_refresh = cycle;
+          last_refresh_ns = now;
+        end
+
+        // LOAD MODE
+        3'b000: begin
+          for (int other = 0; other < 4; other++)
+            close_finished_auto_precharge(other);
+          require_idle_banks("LOAD MODE");
+          if (!sequence_precharged || sequence_refreshes < 2)
+            violation("LOAD MODE without PRECHARGE ALL and two AUTO REFRESH ahead of it");
+          if (ba != 0 || a[11:10] != 0 || a[8:7] != 0)
+            violation($sformatf("LOAD MODE with reserved bits set (ba %0d, a 0x%03x)", ba, a));
+          if (a[6:4] != CAS_LATENCY)
+            violation($sformatf("CAS latency %0d programmed, %0d expected", a[6:4], CAS_LATENCY));
+          if (a[3])
+            violation("interleaved burst programmed");
+          case (a[2:0])
+            3'd0: burst_length = 1;
+            3'd1: burst_length = 2;
+            3'd2: burst_length = 4;
+            3'd3: burst_length = 8;
+            default: violation($sformatf("burst length code %0d not supported", a[2:0]));
+          endcase
+          single_write = a[9];
+          if (deferred != "")
+            $display("sdram: re-initialised at %0.1f ns after: %s", now, deferred);
+          deferred = "";
+          initialised = 1;
+          sequence_precharged = 0;
+          last_mode = cycle;
+        end
+
+        default: ;
+      endcase
+    end
+
+    // data beats at this edge
+    dqm_at[cycle % RING] = dqm;
+    if (write_due[cycle % RING]) begin
+      index = write_due_index[cycle % RING];
+      write_due[cycle % RING] = 0;
+      if (now - data_changed_ns < T_SETUP_NS)
+        violation($sformatf("write data setup %0.2f ns", now - data_changed_ns));
+      // The device holds dq until about tAC after its last read edge (tHZ is close to tAC on real
+      // parts), while write data is launched half a clock before its edge.
+      if (cycle - last_read_edge < 2)
+        violation("write data on the edge after read data: controller and device both drive dq");
+      if (!dqm) begin
+        if (written_ns.exists(index)) begin
+          oldest[index] = older[index];
+          older_ns[index] = written_ns[index];
+        end
+        older[index] = memory[index];
+        memory[index] = dq;
+        written_ns[index] = now;
+        write_count++;
+      end
+      last_write_edge = cycle;
+      last_write[index >> 20] = cycle;
+    end
+
+    if (driving || read_due[(cycle + 1) % RING])
+      -> read_edge;
+  end
+
+  // setup and hold
+  always @(cke or cs_n or ras_n or cas_n or we_n or ba or a or dqm) begin
+    real now;
+    now = $realtime;
+    if (armed && now - sampled_edge_ns < T_HOLD_NS)
+      violation($sformatf("command or address hold %0.2f ns (pins now cke %0d cs_n %0d ras_n %0d cas_n %0d we_n %0d ba %0d a 0x%03x dqm %0d)",
+                          now - sampled_edge_ns, cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm));
+    control_changed_ns = now;
+  end
+
+  always @(dq) begin
+    real now;
+    now = $realtime;
+    if (driving && dq !== drive_value)
+      violation($sformatf("dq driven by both sides (device 0x%04x, pins 0x%04x)", drive_value, dq));
+    if (!driving) begin
+      if (armed && now - edge_ns < T_HOLD_NS && last_write_edge == cycle)
+        violation($sformatf("write data hold %0.2f ns", now - edge_ns));
+      data_changed_ns = now;
+    end
+  end
+
+endmodule

@@ -1,0 +1,142 @@
+`timescale 1ns / 1ps
+
+// Video receiver: checks sync geometry and every displayed pixel against the SDRAM framebuffer
+module video_monitor (
+  input  logic        video_clk,
+  input  logic [5:0]  video_r,
+  input  logic [5:0]  video_g,
+  input  logic [5:0]  video_b,
+  input  logic        video_hsync,
+  input  logic        video_vsync,
+  input  logic        video_de,
+  input  logic        enable,
+  input  logic [8:0]  scan_base,
+  input  logic [11:0] h_active,
+  input  logic [11:0] h_front,
+  input  logic [11:0] h_sync,
+  input  logic [11:0] h_back,
+  input  logic [11:0] v_active,
+  input  logic [11:0] v_front,
+  input  logic [11:0] v_sync,
+  input  logic [11:0] v_back
+);
+
+  localparam int TILE_ROWS = 409;
+  localparam int TILES_WIDE = 160;
+  localparam int REPORTED = 8;
+
+  // results for the bench
+  int frames_checked = 0;
+  real vblank_ns [$];
+
+  bit locked = 0;
+  int lines_checked = 0;
+  int line = 0;
+  int pixel = 0;
+  int mismatches = 0;
+  int active_lines = 0;
+  bit de_before = 0;
+  bit vsync_before = 0;
+  real edge_ns = 0.0;
+  real period_ns = 13.468;
+
+  task automatic fail(string text);
+    $display("BENCH FAIL video at %0.1f ns, line %0d pixel %0d: %s", $realtime, line, pixel, text);
+    $fatal(1);
+  endtask
+
+  function automatic logic [17:0] expand(logic [15:0] colour);
+    return {colour[15:11], colour[15], colour[10:5], colour[4:0], colour[4]};
+  endfunction
+
+  // Scanout fetches ahead of display, so a pixel may show any value that the SDRAM held since
+  // the fetch. We allow the vertical blanking plus two lines of lead.
+  function automatic real fetch_lead_ns();
+    int line_clocks = h_active + h_front + h_sync + h_back;
+    return real'((v_front + v_sync + v_back + 2) * line_clocks) * period_ns;
+  endfunction
+
+  task automatic check_pixel();
+    int tile_row = (scan_base + line / 8) % TILE_ROWS;
+    int tile = tile_row * TILES_WIDE + pixel / 8;
+    int position = 8 * (line % 8) + pixel % 8;
+    logic [15:0] stored = fbd_tb.sdram.peek(tile, position);
+    logic [17:0] seen = {video_r, video_g, video_b};
+    logic [15:0] shown = {video_r[5:1], video_g, video_b[5:1]};
+
+    if (seen == expand(stored))
+      return;
+    if (seen == expand(shown) && fbd_tb.sdram.held_since(tile, position, shown, $realtime - fetch_lead_ns()))
+      return;
+    mismatches++;
+    if (mismatches <= REPORTED)
+      $display("video: line %0d pixel %0d (tile %0d,%0d pixel %0d) shows %02x %02x %02x, SDRAM holds %04x (%02x %02x %02x)",
+               line, pixel, pixel / 8, tile_row, position, video_r, video_g, video_b, stored,
+               expand(stored) >> 12, expand(stored) >> 6 & 6'h3f, expand(stored) & 6'h3f);
+  endtask
+
+  always @(posedge video_clk) begin
+    int line_clocks;
+    int frame_lines;
+    bit expect_de;
+    bit expect_hsync;
+    bit expect_vsync;
+
+    period_ns = $realtime - edge_ns;
+    edge_ns = $realtime;
+    line_clocks = h_active + h_front + h_sync + h_back;
+    frame_lines = v_active + v_front + v_sync + v_back;
+
+    // vertical blanking starts where the last active line of a frame drops video_de
+    if (video_vsync)
+      active_lines = 0;
+    if (de_before && !video_de) begin
+      active_lines++;
+      if (active_lines == v_active)
+        vblank_ns.push_back($realtime);
+    end
+
+    if (!enable)
+      locked = 0;
+
+    // lock where vertical sync ends, which is pixel 0 of the first back porch line
+    else if (!locked && vsync_before && !video_vsync) begin
+      locked = 1;
+      lines_checked = 0;
+      line = v_active + v_front + v_sync;
+      pixel = 0;
+    end
+
+    if (locked) begin
+      expect_de = line < v_active && pixel < h_active;
+      expect_hsync = pixel >= h_active + h_front && pixel < h_active + h_front + h_sync;
+      expect_vsync = line >= v_active + v_front && line < v_active + v_front + v_sync;
+      if (video_de != expect_de || video_hsync != expect_hsync || video_vsync != expect_vsync)
+        fail($sformatf("de %0d hsync %0d vsync %0d, expected %0d %0d %0d", video_de, video_hsync,
+                       video_vsync, expect_de, expect_hsync, expect_vsync));
+      if (expect_de)
+        check_pixel();
+      else if ({video_r, video_g, video_b} != 0)
+        fail("colour outside the active area");
+
+      pixel++;
+      if (pixel == line_clocks) begin
+        if (mismatches > 0)
+          fail($sformatf("%0d pixels differ from the framebuffer", mismatches));
+        pixel = 0;
+        line = line + 1 == frame_lines ? 0 : line + 1;
+
+        // a frame's worth of lines from the lock point covers every line once
+        lines_checked++;
+        if (lines_checked == frame_lines) begin
+          lines_checked = 0;
+          frames_checked++;
+        end
+      end
+    end
+
+    de_before = video_de;
+    vsync_before = video_vsync;
+  end
+
+endmodule
