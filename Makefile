@@ -12,12 +12,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SETTINGS = flow/config.mk constraints/func.sdc
 
-.PHONY: all synth floorplan global-place place timing-place clean-flow FORCE \
+.PHONY: all synth floorplan global-place place timing-place views-place clean-flow FORCE \
         model bench mutants early check-floorplan check-reset ci
 all: place
 
 # A stage reruns when the content of its inputs changes. Its stamp holds
-# their checksums and is rewritten only when one of them differs.
+# their checksums and is rewritten only when one of them differs. The
+# previous stage's result is an ordinary prerequisite and stays out of the
+# stamp, because it may not exist yet when the stamp is taken.
 define content_stamp
 	@mkdir -p $(STAMPS)
 	@sha256sum $(1) > $@.new
@@ -34,11 +36,11 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 synth: $(RESULTS)/1_synth.odb
 
 # floorplan: pads, scan flops, macros, grid
-FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb $(FLOW_SETTINGS) flow/pad_ring.tcl flow/keep_cells.tcl \
-  flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/floorplan.py flow/pdn.tcl
+FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/pad_ring.tcl flow/keep_cells.tcl flow/scan_replace.tcl \
+  flow/make_tracks.tcl flow/fastroute.tcl flow/floorplan.py flow/pdn.tcl flow/connect_supplies.tcl
 
 $(STAMPS)/floorplan.sum: FORCE
-	$(call content_stamp,$(wildcard $(FLOORPLAN_INPUTS)))
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_synth.odb
 	$(ORFS) do-2_1_floorplan
@@ -50,8 +52,10 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement
+PLACE_INPUTS = $(FLOW_SETTINGS) flow/connect_supplies.tcl flow/scan_stitch.tcl flow/scan_stitch.py
+
 $(STAMPS)/place.sum: FORCE
-	$(call content_stamp,$(wildcard $(RESULTS)/2_floorplan.odb) $(FLOW_SETTINGS))
+	$(call content_stamp,$(PLACE_INPUTS))
 
 # Setup is repaired once the cells are placed, and the repaired database
 # becomes the stage's result.
@@ -67,10 +71,20 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
 
 global-place: $(RESULTS)/3_3_place_gp.odb
 
+# slow-corner setup and fast-corner hold, one corner a session
 timing-place: $(RESULTS)/3_place.odb
 	@mkdir -p $(BUILD)/reports
-	DATABASE=$(RESULTS)/3_place.odb SDC=constraints/func.sdc REPORT=$(BUILD)/reports/place \
-	  openroad -threads $(NUM_CORES) -exit flow/report_timing.tcl 2>&1 | tee $(BUILD)/reports/place.log
+	for corner in slow fast; do \
+	  CORNER=$$corner DATABASE=$(RESULTS)/3_place.odb SDC=constraints/func.sdc REPORT=$(BUILD)/reports/place \
+	    openroad -threads $(NUM_CORES) -exit flow/report_timing.tcl > $(BUILD)/reports/place_$$corner.log 2>&1 \
+	    || { cat $(BUILD)/reports/place_$$corner.log; exit 1; }; \
+	done
+
+# layout picture and RUDY map
+views-place: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/reports
+	openroad -python -exit flow/place_views.py --odb $(RESULTS)/3_place.odb \
+	  --picture $(BUILD)/reports/place_layout.png --rudy $(BUILD)/reports/place_rudy.csv
 
 clean-flow:
 	rm -rf $(BUILD)/flow $(STAMPS)
@@ -100,3 +114,15 @@ check-reset:
 	scripts/check_reset_x.sh $(BUILD)/reset_x
 
 ci: mutants global-place early check-floorplan check-reset
+
+# scan chains, stitched by flow/scan_stitch.tcl after global placement
+.PHONY: stitch check-scan
+REPORTS = $(BUILD)/flow/reports/ihp-sg13g2/fbd_chip/base
+SCAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+stitch: $(RESULTS)/3_3_place_gp.odb
+	cat $(REPORTS)/scan_chains.rpt
+
+# shift through every chain on the netlist of SCAN_ODB (for example 6_final.odb)
+check-scan: $(SCAN_ODB)
+	scripts/check_scan_shift.sh $(SCAN_ODB) $(REPORTS)/scan_chains.rpt $(BUILD)/scan_shift

@@ -17,19 +17,22 @@ create_clock -name clk_mem -period 10.0 [get_ports clk_mem]
 create_generated_clock -name clk_host -source [get_ports clk_mem] -divide_by 2 \
   [get_pins u_core.u_clock_reset.u_host_root.u_cell/X]
 
-create_generated_clock -name sdram_clk -source [get_ports clk_mem] -divide_by 1 \
-  [get_ports sdram_clk]
-
-# Read data is captured by the forwarded clock as it returns through the
-# input side of its own pad.
-create_generated_clock -name clk_mem_fb -source [get_ports sdram_clk] -master_clock sdram_clk \
-  -divide_by 1 [get_pins u_pad_sdram_clk/p2c]
-
 create_generated_clock -name host_clk -source [get_pins u_core.u_clock_reset.u_host_root.u_cell/X] \
   -master_clock clk_host -divide_by 1 [get_ports host_clk]
 
-set_clock_uncertainty -setup 0.30 [get_clocks {clk_mem sdram_clk clk_mem_fb}]
-set_clock_uncertainty -hold 0.05 [get_clocks {clk_mem sdram_clk clk_mem_fb}]
+# sdram_clk is defined on the pad pin behind its port. The port is
+# bidirectional, and OpenSTA gives a generated clock on a bidirectional port
+# no source latency, so the pin would see the forwarded edge at 0 ns.
+create_generated_clock -name sdram_clk -source [get_ports clk_mem] -divide_by 1 \
+  [get_pins u_pad_sdram_clk/pad]
+
+# The read capture registers are clocked by sdram_clk itself, which reaches
+# them through the input side of its pad and the u_mem_fb_root mux. A separate
+# clk_mem_fb on that side would start again at 0 ns, because OpenSTA carries
+# no generated-clock latency through the pad, and would miss the round trip.
+
+set_clock_uncertainty -setup 0.30 [get_clocks {clk_mem sdram_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_mem sdram_clk}]
 set_clock_uncertainty -setup 0.60 [get_clocks {clk_host host_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_host host_clk}]
 
@@ -39,6 +42,22 @@ create_generated_clock -name video_clk -source [get_ports clk_pix] -divide_by 1 
   [get_ports video_clk]
 set_clock_uncertainty -setup 0.404 [get_clocks {clk_pix video_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_pix video_clk}]
+
+# forwarded clocks before the tree
+# Until the tree is built every register is ideal at 0 ns, and so is each
+# forwarded clock, although its pad alone takes 4.4 ns at the slow corner.
+# Each gets the slow-corner delay of its own path past the root (delay line
+# or inverter, hold mux and output pad) as source latency, so that placement
+# repairs the port paths about as they will be after the tree. Once the tree
+# is built all clocks are propagated instead.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {!$tree_built} {
+  set_clock_latency -source 6.8 [get_clocks sdram_clk]
+  set_clock_latency -source 5.1 [get_clocks video_clk]
+  set_clock_latency -source 4.9 [get_clocks host_clk]
+} else {
+  set_propagated_clock [all_clocks]
+}
 
 # derates
 set_timing_derate -early 0.95
@@ -55,7 +74,7 @@ set_input_transition 0.5 [all_inputs]
 # checked across. Generated clocks have no period while this file is read, so
 # the bounds are written out.
 set core_family [get_clocks clk_core]
-set mem_family [get_clocks {clk_mem clk_host clk_mem_fb}]
+set mem_family [get_clocks {clk_mem clk_host sdram_clk}]
 set pix_family [get_clocks clk_pix]
 set_max_delay 8.333 -ignore_clock_latency -from $core_family -to [concat $mem_family $pix_family]
 set_max_delay 8.333 -ignore_clock_latency -from [concat $mem_family $pix_family] -to $core_family
@@ -72,7 +91,15 @@ set_false_path -hold -from $pix_family -to $mem_family
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# port budgets
+# Every interface is budgeted against its forwarded clock at our pin, as the
+# board sees it, and not from the mean clock arrival at our registers, so
+# at_mean_arrival is not used. Each data path then counts from the same root
+# as its clock, and the tree's skew between them shows in the slack.
+
 # host bus, against host_clk at its pin
+# host_ready and host_irq launch on the falling clk_host edge and are caught
+# on the next rising host_clk edge, 10 ns later, which is the default pair.
 set host_inputs [get_ports {host_data[*] host_valid}]
 set host_outputs [get_ports {host_ready host_irq}]
 set_input_delay -clock host_clk -max 9.0 $host_inputs
@@ -81,6 +108,9 @@ set_output_delay -clock host_clk -max 8.0 $host_outputs
 set_output_delay -clock host_clk -min 0.0 $host_outputs
 
 # SDRAM, against sdram_clk at its pin
+# Outputs launch on the falling clk_mem edge and are caught on the next
+# rising sdram_clk edge, 5 ns later plus the delay line. Read data is caught
+# by sdram_clk back through its pad one period after the edge that sent it.
 set sdram_outputs [get_ports {sdram_a[*] sdram_ba[*] sdram_cs_n sdram_ras_n sdram_cas_n sdram_we_n sdram_cke sdram_dqm sdram_dq[*]}]
 set_input_delay -clock sdram_clk -max 5.5 [get_ports {sdram_dq[*]}]
 set_input_delay -clock sdram_clk -min 2.5 [get_ports {sdram_dq[*]}]
@@ -88,6 +118,18 @@ set_output_delay -clock sdram_clk -max 4.5 $sdram_outputs
 set_output_delay -clock sdram_clk -min -0.8 $sdram_outputs
 
 # video, against video_clk at its pin
+# video_clk is clk_pix inverted, so data launched on a rising clk_pix edge is
+# caught by the video_clk edge half a period later. That is the default pair
+# and the one the display uses, so no multicycle path is set.
 set video_outputs [get_ports {video_r[*] video_g[*] video_b[*] video_hsync video_vsync video_de}]
 set_output_delay -clock video_clk -max 5.0 $video_outputs
 set_output_delay -clock video_clk -min 0.0 $video_outputs
+
+# output hold before the tree
+# OpenSTA takes a source latency for both corners, and the forwarded clocks
+# are 2 ns to 4 ns earlier at the fast corner than the latencies above. Hold
+# on these outputs is therefore judged only once the tree is built, to keep
+# placement from adding hold buffers that the real clocks do not need.
+if {!$tree_built} {
+  set_false_path -hold -to [concat $host_outputs $sdram_outputs $video_outputs]
+}

@@ -33,11 +33,17 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export SYNTH_MEMORY_MAX_BITS = 4096
 
 # floorplan
-# The core side is fixed for 53% utilisation. It is rounded to a multiple of
-# 30.24 um, the least common multiple of the 3.78 um row and the 0.48 um site,
-# so that the rows fill a square core exactly. The die adds a 60 um gap for the
-# core ring, the 180 um pad cells and 140 um for bond pads and seal ring.
-CORE_SIDE_TARGET ?= 2170
+# The core side is fixed for 53% utilisation of the placed design, before
+# the repair steps add their buffers. Synthesis leaves 1.327 mm2 of logic
+# (67,339 cells) without ABC's buffers. Scan adds 0.256 mm2 (17,639 flops at
+# 14.5 um2), and 16,489 tie cells for constant pins add 0.120 mm2, which
+# makes 1.703 mm2 of cells. With 1.501 mm2 of macros that is 3.204 mm2 and
+# a 2,459 um side. The side is rounded to a multiple of 30.24 um, the least
+# common multiple of the 3.78 um row and the 0.48 um site, so that the rows
+# fill a square core exactly (2,449.44 um, 53.4%). The die adds a 60 um gap
+# for the core ring, the 180 um pad cells and 140 um for bond pads and seal
+# ring.
+CORE_SIDE_TARGET ?= 2459
 export CORE_SIDE := $(shell python3 -c 'print(round(round($(CORE_SIDE_TARGET) / 30.24) * 30.24, 2))')
 export PAD_GAP = 60
 CORE_LOW := $(shell python3 -c 'import math; print(round(math.ceil(($(PAD_GAP) + 180 + 140) / 30.24) * 30.24, 2))')
@@ -51,12 +57,14 @@ export POST_FLOORPLAN_TCL = $(FBD_ROOT)/flow/scan_replace.tcl
 export MAKE_TRACKS = $(FBD_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(FBD_ROOT)/flow/fastroute.tcl
 export PDN_TCL = $(FBD_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
 export DONT_BUFFER_PORTS = 1
 export MACRO_PLACE_HALO = 20 20
 
 # signals route on Metal2 to Metal5, over Metal1 pins and rails
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -69,10 +77,19 @@ export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
+# Scan chains are stitched by location once the cells are placed.
+export POST_GLOBAL_PLACE_TCL = $(FBD_ROOT)/flow/scan_stitch.tcl
+
+# Repair steps add cells with their supply pins open, so each is followed
+# by a global_connect, here and after the tree and global routing.
+export POST_RESIZE_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
+
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -93,8 +93,10 @@ def main():
     # bank column
     # Four facing pairs from the north edge down, back to back across a halo.
     # The channels share what the banks leave of the core height.
+    # A channel is kept 0.1 um under its limit, so that rounding the positions
+    # to the grid never takes it past.
     spare = side - 8 * bank_height - 3 * HALO
-    channel = min(CHANNEL_MAX, spare / 4)
+    channel = min(CHANNEL_MAX - 0.1, spare / 4)
     if channel < CHANNEL_MIN:
         raise SystemExit(f"floorplan: a {side:.1f} um core leaves {channel:.1f} um channels, {CHANNEL_MIN} needed")
     column_x = plan.x0 + STREET

@@ -18,3 +18,13 @@ The record of each run is the ``.rst`` file of the same name.
      - DRC
      - Cell area (um2)
      - Record
+   * - place-1
+     - 9f65cf4 and working tree
+     - placement with timing repair, no tree
+     - -2.33
+     - -2,746
+     - 0.00
+     - not routed
+     - not run
+     - 1,798,617
+     - place-1.rst
