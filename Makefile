@@ -110,8 +110,8 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
 	  --config flow/config.mk --pending signoff/pending
 
-check-reset:
-	scripts/check_reset_x.sh $(BUILD)/reset_x
+check-reset: $(RESULTS)/1_synth.odb
+	scripts/check_reset_x.sh $(RESULTS)/1_2_yosys.v $(BUILD)/reset_x
 
 ci: mutants global-place early check-floorplan check-reset
 

@@ -75,7 +75,10 @@
   "bench": {
     "top": "fbd_tb",
     "files": [
-      "tb/*.sv"
+      "tb/sdram_model.sv",
+      "tb/host_driver.sv",
+      "tb/video_monitor.sv",
+      "tb/fbd_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -186,7 +186,9 @@ and the colour pins are 0 elsewhere.
 Active line y shows surface row 8 ((SCAN_BASE + y/8) mod 409) + y mod 8, pixels 0 to
 h_active - 1. A pixel {R5, G6, B5} appears as ``video_r = {R5, R5[4]}``, ``video_g = G6`` and
 ``video_b = {B5, B5[4]}``. Scanout reads the SDRAM, never the cache, so a tile shows new
-content only after it has been written back.
+content only after it has been written back. A frame's fetch may begin at the start of the
+vertical blanking before it, so each displayed pixel shows either what its SDRAM word holds at
+that moment or a value that the word held at some time since that start, and never an older one.
 
 Vertical blanking starts when line v_active - 1 ends its active pixels, where ``video_de`` falls
 for the last time in the frame. This is the event that WAIT_VBLANK waits for.
@@ -301,14 +303,14 @@ transform, 24 nonzero coefficients in all planes  24           ``FIGURE transfor
 ================================================  ===========  ======================================
 
 The host bus brings a byte every 2.4 core cycles at best, which is slower than every engine, so
-the rates are measured at the pins with bursts that are already queued. Each burst is sent as
-WAIT_VBLANK, the burst and IRQ, and its time T runs from the start of vertical blanking at the
-video pins (the last fall of ``video_de`` in the frame) to the rising edge of ``host_irq``. Two
-bursts of one kind with N_short and N_long tiles give the figure
-(T_long - T_short) / (N_long - N_short), in ``clk_core`` periods, so the latency of the wait and
-of the IRQ cancels. The tile counts of each burst are listed in ``tests/cases/workload.bursts.txt``.
+the rates are measured at the pins with bursts that are already queued. A WAIT_VBLANK lets the
+command queue fill, and an IRQ follows it and every burst. A burst's time T runs from the rising
+edge of ``host_irq`` before it to the one after it. Two bursts of one kind with N_short and
+N_long tiles give the figure (T_long - T_short) / (N_long - N_short), in ``clk_core`` periods,
+so the latency of the IRQ cancels. The tile counts of each burst are listed in
+``tests/cases/workload.bursts.txt``.
 
-Each T carries up to one ``clk_core`` period of uncertainty from the blanking synchroniser and one
-``host_clk`` period (2.4 core cycles) from the IRQ synchroniser. The figure is therefore known to
-within 3.4 cycles divided by N_long - N_short, which is 0.004 cycles for fill (768 tiles),
-0.018 for copy (192), 0.085 for palette (40) and 0.14 for transform (24).
+Each edge of ``host_irq`` is placed to within one ``host_clk`` period (2.4 core cycles) by the IRQ
+synchroniser, so a figure is known to within 9.6 cycles divided by N_long - N_short. That is
+0.025 cycles for fill (384 tiles), 0.05 for copy (192), 0.23 for palette (42) and 0.44 for
+transform (22).

@@ -8,7 +8,6 @@ module fbd_tb;
   localparam real TEST_PERIOD_NS = 10.0;
   localparam int TILES = 65536;
   localparam int TILES_WIDE = 160;
-  localparam int WORDS = TILES * 64;
   localparam string CASES = "tests/cases/";
 
   // pins
@@ -145,14 +144,14 @@ module fbd_tb;
   int irq_total;
   string burst_kind [$];
   int burst_tiles [$];
-  int burst_irq [$];
+  int burst_first_irq [$];
 
   // expected SDRAM contents, from a case file or from the commands the bench writes
   int expect_tile [$];
   logic [15:0] expect_pixel [$];
   bit listed [TILES];
-  logic [15:0] expected [];
-  bit loose [];
+  logic [15:0] expected [int];
+  bit loose [int];
   int unsafe [$];
   logic [15:0] colours [$];
 
@@ -175,7 +174,7 @@ module fbd_tb;
     void'($value$plusargs("case=%s", case_name));
     core_period_ns = 8.333;
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    timeout_us = test_name == "workload" ? 6000 : test_name == "resets" ? 3000 : 2000;
+    timeout_us = test_name == "workload" ? 2500 : 1000;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -331,11 +330,13 @@ module fbd_tb;
     return ((x + width - 1) / 8 - x / 8 + 1) * ((y + height - 1) / 8 - y / 8 + 1);
   endfunction
 
-  // Walk the stream for its configuration, its IRQ count and its timed bursts (WAIT_VBLANK up
-  // to the next IRQ), counting the tiles each burst writes.
+  // Walk the stream for its configuration, its IRQ count and its timed bursts, counting the tiles
+  // each burst writes. A WAIT_VBLANK opens a run of bursts, each from one IRQ to the next, and any
+  // command other than a tile command or IRQ closes it.
   task automatic scan_stream();
     int position = 0;
-    bit in_burst = 0;
+    bit timing = 0;
+    int first_irq = -1;
     string kind;
     int tiles;
 
@@ -344,7 +345,7 @@ module fbd_tb;
     last_config_end = 0;
     burst_kind.delete();
     burst_tiles.delete();
-    burst_irq.delete();
+    burst_first_irq.delete();
 
     while (position < words.size()) begin
       logic [31:0] head = words[position];
@@ -354,24 +355,31 @@ module fbd_tb;
 
       if (position + length > words.size())
         fail($sformatf("stream ends inside the command at word %0d", position));
+      if (!(head[31:28] inside {4'h2, 4'h5, 4'h6, 4'h8, 4'h9})) begin
+        if (timing && kind != "")
+          fail($sformatf("burst of %s commands not closed by IRQ at word %0d", kind, position));
+        timing = 0;
+      end
+
       case (head[31:28])
         4'h1: begin
           apply_config(head[7:0], words[position + 1]);
           last_config_end = position + length;
         end
         4'h2: begin
-          if (in_burst) begin
+          if (timing && kind != "") begin
             burst_kind.push_back(kind);
             burst_tiles.push_back(tiles);
-            burst_irq.push_back(irq_total);
+            burst_first_irq.push_back(first_irq);
           end
-          in_burst = 0;
+          first_irq = irq_total;
+          kind = "";
+          tiles = 0;
           irq_total++;
         end
         4'h3: begin
-          if (in_burst)
-            fail($sformatf("second WAIT_VBLANK in a burst at word %0d", position));
-          in_burst = 1;
+          timing = 1;
+          first_irq = -1;
           kind = "";
           tiles = 0;
         end
@@ -397,7 +405,9 @@ module fbd_tb;
         default: ;
       endcase
 
-      if (in_burst && found != "") begin
+      if (timing && found != "") begin
+        if (first_irq < 0)
+          fail($sformatf("burst with no IRQ ahead of it at word %0d", position));
         if (kind != "" && kind != found)
           fail($sformatf("burst mixes %s and %s commands at word %0d", kind, found, position));
         kind = found;
@@ -413,10 +423,16 @@ module fbd_tb;
     wait (host.irq_count >= count);
   endtask
 
-  // Every word that the memory side has accepted must reach the SDRAM within 10 us.
+  // Every word that the memory side has accepted must reach the SDRAM within 10 us. We stop
+  // waiting once the SDRAM has taken no write for 2 us, or at 10 us.
   task automatic wait_write_backs();
+    longint count;
     waiting_for = "the last write-backs";
-    #10000;
+    for (int quiet = 0, waited = 0; quiet < 2 && waited < 10; waited++) begin
+      count = sdram.write_count;
+      #1000;
+      quiet = sdram.write_count == count ? quiet + 1 : 0;
+    end
   endtask
 
   task automatic check_frames(int count);
@@ -432,6 +448,8 @@ module fbd_tb;
   task automatic compare_expect(string name);
     int wrong = 0;
     int strays = 0;
+    int written_tiles [$];
+    int written_pixels [$];
 
     foreach (expect_tile[record]) begin
       int tile = expect_tile[record];
@@ -447,15 +465,17 @@ module fbd_tb;
       end
     end
 
-    for (int tile = 0; tile < TILES; tile++)
-      if (!listed[tile])
-        for (int pixel = 0; pixel < 64; pixel++)
-          if (sdram.peek(tile, pixel) != pattern(tile, pixel)) begin
-            strays++;
-            if (strays <= 8)
-              $display("tile (%0d,%0d) pixel %0d: SDRAM %04x, but the stream never writes this tile",
-                       tile % TILES_WIDE, tile / TILES_WIDE, pixel, sdram.peek(tile, pixel));
-          end
+    sdram.written_words(written_tiles, written_pixels);
+    foreach (written_tiles[word]) begin
+      int tile = written_tiles[word];
+      int pixel = written_pixels[word];
+      if (!listed[tile] && sdram.peek(tile, pixel) != pattern(tile, pixel)) begin
+        strays++;
+        if (strays <= 8)
+          $display("tile (%0d,%0d) pixel %0d: SDRAM %04x, but the stream never writes this tile",
+                   tile % TILES_WIDE, tile / TILES_WIDE, pixel, sdram.peek(tile, pixel));
+      end
+    end
 
     if (wrong != 0 || strays != 0)
       fail($sformatf("%s: %0d listed pixels wrong, %0d pixels written outside the listed tiles",
@@ -463,22 +483,14 @@ module fbd_tb;
     $display("%s: %0d tiles match", name, expect_tile.size());
   endtask
 
-  // throughput from the start of vertical blanking to host_irq
+  // throughput, each burst timed between the host_irq pulses around it
   function automatic real burst_time_ns(int burst);
-    real irq_ns = host.irq_ns[burst_irq[burst]];
-    real start_ns = -1.0;
-
-    foreach (video.vblank_ns[index])
-      if (video.vblank_ns[index] < irq_ns)
-        start_ns = video.vblank_ns[index];
-    return start_ns < 0.0 ? -1.0 : irq_ns - start_ns;
+    int first = burst_first_irq[burst];
+    return host.irq_ns[first + 1] - host.irq_ns[first];
   endfunction
 
   task automatic report_throughput();
     string kinds [4] = '{"fill", "copy", "palette", "transform"};
-    int frame_lines = int'(v_active) + int'(v_front) + int'(v_sync) + int'(v_back);
-    int line_clocks = int'(h_active) + int'(h_front) + int'(h_sync) + int'(h_back);
-    real frame_ns = real'(frame_lines * line_clocks) * PIX_PERIOD_NS;
 
     foreach (kinds[kind]) begin
       int shortest = -1;
@@ -501,13 +513,14 @@ module fbd_tb;
       $display("%s bursts: %0d tiles in %0.1f ns, %0d tiles in %0.1f ns", kinds[kind],
                burst_tiles[shortest], short_ns, burst_tiles[longest], long_ns);
 
-      // A burst longer than a frame would be timed from the wrong blanking, and then the long
-      // burst usually reads shorter than the short one.
-      if (short_ns < 0.0 || long_ns <= short_ns || long_ns > 0.8 * frame_ns)
-        fail($sformatf("%s bursts cannot be timed (%0.1f ns and %0.1f ns, frame %0.1f ns)",
-                       kinds[kind], short_ns, long_ns, frame_ns));
-      $display("FIGURE %s_cycles_per_tile %0.2f", kinds[kind],
+      if (short_ns <= 0.0 || long_ns <= short_ns)
+        fail($sformatf("%s bursts cannot be timed (%0.1f ns and %0.1f ns)", kinds[kind], short_ns, long_ns));
+
+      // Each time has two host_irq pulses, each placed to within one host_clk period.
+      $display("FIGURE %s_cycles_per_tile %0.3f", kinds[kind],
                (long_ns - short_ns) / real'(burst_tiles[longest] - burst_tiles[shortest]) / core_period_ns);
+      $display("%s figure resolution %0.3f cycles a tile", kinds[kind],
+               4.0 * 20.0 / real'(burst_tiles[longest] - burst_tiles[shortest]) / core_period_ns);
     end
   endtask
 
@@ -563,9 +576,15 @@ module fbd_tb;
     if (host.busy())
       fail("host_irq count reached with bytes still unsent");
     compare_expect(name);
-    if (timed)
+
+    // The workload's frame is long, so its video is judged only over the frames seen during the run.
+    if (timed) begin
       report_throughput();
-    check_frames(1);
+      if (video.frames_checked == 0)
+        fail("no whole video frame was checked");
+    end
+    else
+      check_frames(1);
   endtask
 
   // commands written by the bench, with their expected result
@@ -589,8 +608,11 @@ module fbd_tb;
       end
   endtask
 
+  // 64 x 16 pixels, with most of each line blank to leave the SDRAM free for the cache
   task automatic send_short_frame();
-    send_config(8'h04, {4'h0, 12'd1, 4'h0, 12'd8});
+    send_config(8'h02, {4'h0, 12'd8, 4'h0, 12'd64});
+    send_config(8'h03, {4'h0, 12'd48, 4'h0, 12'd8});
+    send_config(8'h04, {4'h0, 12'd1, 4'h0, 12'd16});
     send_config(8'h05, {4'h0, 12'd1, 4'h0, 12'd1});
   endtask
 
@@ -614,26 +636,40 @@ module fbd_tb;
     check_written(name);
   endtask
 
+  // every pixel that the bench or the chip has written
   task automatic check_written(string name);
     int wrong = 0;
+    int written_tiles [$];
+    int written_pixels [$];
+    int indices [$];
 
-    for (int tile = 0; tile < TILES; tile++)
-      for (int pixel = 0; pixel < 64; pixel++) begin
-        int index = 64 * tile + pixel;
-        logic [15:0] stored = sdram.peek(tile, pixel);
-        bit good = stored == expected[index];
-        if (!good && loose[index]) begin
-          good = stored == pattern(tile, pixel);
-          foreach (colours[colour])
-            good |= stored == colours[colour];
-        end
-        if (!good) begin
-          wrong++;
-          if (wrong <= 8)
-            $display("tile (%0d,%0d) pixel %0d: SDRAM %04x, expected %04x%s", tile % TILES_WIDE,
-                     tile / TILES_WIDE, pixel, stored, expected[index], loose[index] ? " or older" : "");
-        end
+    sdram.written_words(written_tiles, written_pixels);
+    foreach (written_tiles[word])
+      if (!expected.exists(64 * written_tiles[word] + written_pixels[word]))
+        indices.push_back(64 * written_tiles[word] + written_pixels[word]);
+    foreach (expected[index])
+      indices.push_back(index);
+
+    foreach (indices[entry]) begin
+      int index = indices[entry];
+      int tile = index / 64;
+      int pixel = index % 64;
+      logic [15:0] stored = sdram.peek(tile, pixel);
+      logic [15:0] wanted = expected.exists(index) ? expected[index] : pattern(tile, pixel);
+      bit good = stored == wanted;
+      bit older = expected.exists(index) && loose[index];
+      if (!good && older) begin
+        good = stored == pattern(tile, pixel);
+        foreach (colours[colour])
+          good |= stored == colours[colour];
       end
+      if (!good) begin
+        wrong++;
+        if (wrong <= 8)
+          $display("tile (%0d,%0d) pixel %0d: SDRAM %04x, expected %04x%s", tile % TILES_WIDE,
+                   tile / TILES_WIDE, pixel, stored, wanted, older ? " or older" : "");
+      end
+    end
     if (wrong != 0)
       fail($sformatf("after the %s: %0d pixels wrong", name, wrong));
     $display("after the %s: SDRAM as expected at %0.1f us", name, $realtime / 1000.0);
@@ -648,13 +684,6 @@ module fbd_tb;
   // every reset alone, in mid-traffic, with an access as soon as it ends
   task automatic run_resets();
     int irqs;
-
-    expected = new[WORDS];
-    loose = new[WORDS];
-    for (int index = 0; index < WORDS; index++) begin
-      expected[index] = pattern(index / 64, index % 64);
-      loose[index] = 0;
-    end
 
     // chip reset at power-up, first byte waiting
     send_short_frame();

@@ -34,17 +34,16 @@ module sdram_model (
   localparam real T_HOLD_NS = 0.8;
   localparam real T_AC_NS = 5.5;
 
-  localparam int WORDS = 1 << 22;
   localparam int RING = 16;
   localparam longint NEVER = -1000;
 
-  // Storage, and the two values before the current one for the video check. The history is kept
-  // only for words written so far, and the storage is allocated at run time, to keep start-up short.
-  logic [15:0] memory [];
-  logic [15:0] older [int];
-  logic [15:0] oldest [int];
-  real written_ns [int];
-  real older_ns [int];
+  // Only written words are stored, and every other word reads as its preload pattern, to keep
+  // start-up and the final checks short. Each stored word also keeps the value that every write
+  // replaced, with the write's time, for the video check.
+  logic [15:0] memory [int];
+  real replaced_ns [int][$];
+  logic [15:0] replaced_value [int][$];
+  real history_start_ns = 0.0;
 
   // bank state
   bit open [4];
@@ -92,11 +91,7 @@ module sdram_model (
 
   assign dq = driving ? drive_value : 16'bz;
 
-  // preload
   initial begin
-    memory = new[WORDS];
-    for (int index = 0; index < WORDS; index++)
-      memory[index] = pattern(tile_of(index), index & 63);
     for (int bank = 0; bank < 4; bank++) begin
       open[bank] = 0;
       activated[bank] = NEVER;
@@ -125,21 +120,47 @@ module sdram_model (
     return (tile >> 2 & 3) << 20 | (tile >> 4 & 12'hfff) << 8 | (tile & 3) << 6 | (pixel & 63);
   endfunction
 
-  // access for the bench and the video monitor
-  function automatic logic [15:0] peek(int tile, int pixel);
-    return memory[locate(tile, pixel)];
+  function automatic logic [15:0] stored(int index);
+    return memory.exists(index) ? memory[index] : pattern(tile_of(index), index & 63);
   endfunction
 
+  // access for the bench and the video monitor
+  function automatic logic [15:0] peek(int tile, int pixel);
+    return stored(locate(tile, pixel));
+  endfunction
+
+  task automatic written_words(output int tiles [$], output int pixels [$]);
+    tiles.delete();
+    pixels.delete();
+    foreach (memory[index]) begin
+      tiles.push_back(tile_of(index));
+      pixels.push_back(index & 63);
+    end
+  endtask
+
+  // The word held value at some time from since_ns to now. since_ns must not be earlier than the
+  // last history_start_ns, before which replaced values may have been dropped.
   function automatic bit held_since(int tile, int pixel, logic [15:0] value, real since_ns);
     int index = locate(tile, pixel);
-    if (memory[index] == value)
+    if (stored(index) == value)
       return 1;
-    if (!written_ns.exists(index) || written_ns[index] < since_ns)
+    if (!replaced_ns.exists(index))
       return 0;
-    if (older[index] == value)
-      return 1;
-    return older_ns.exists(index) && older_ns[index] >= since_ns && oldest[index] == value;
+    foreach (replaced_ns[index][write])
+      if (replaced_ns[index][write] >= since_ns && replaced_value[index][write] == value)
+        return 1;
+    return 0;
   endfunction
+
+  task automatic record_write(int index, logic [15:0] value, real now);
+    while (replaced_ns[index].size() != 0 && replaced_ns[index][0] < history_start_ns) begin
+      void'(replaced_ns[index].pop_front());
+      void'(replaced_value[index].pop_front());
+    end
+    replaced_ns[index].push_back(now);
+    replaced_value[index].push_back(stored(index));
+    memory[index] = value;
+  endtask
 
   // reporting
   task automatic violation(string text);
@@ -242,7 +263,7 @@ module sdram_model (
       end
       else begin
         read_due[(cycle + CAS_LATENCY + beat) % RING] = 1;
-        read_word[(cycle + CAS_LATENCY + beat) % RING] = memory[index];
+        read_word[(cycle + CAS_LATENCY + beat) % RING] = stored(index);
       end
     end
 
@@ -423,13 +444,7 @@ module sdram_model (
       if (cycle - last_read_edge < 2)
         violation("write data on the edge after read data: controller and device both drive dq");
       if (!dqm) begin
-        if (written_ns.exists(index)) begin
-          oldest[index] = older[index];
-          older_ns[index] = written_ns[index];
-        end
-        older[index] = memory[index];
-        memory[index] = dq;
-        written_ns[index] = now;
+        record_write(index, dq, now);
         write_count++;
       end
       last_write_edge = cycle;

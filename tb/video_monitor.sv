@@ -25,20 +25,16 @@ module video_monitor (
   localparam int TILES_WIDE = 160;
   localparam int REPORTED = 8;
 
-  // results for the bench
   int frames_checked = 0;
-  real vblank_ns [$];
 
   bit locked = 0;
   int lines_checked = 0;
   int line = 0;
   int pixel = 0;
   int mismatches = 0;
-  int active_lines = 0;
-  bit de_before = 0;
   bit vsync_before = 0;
-  real edge_ns = 0.0;
-  real period_ns = 13.468;
+  real de_fall_ns = 0.0;
+  real blanking_ns = 0.0;
 
   task automatic fail(string text);
     $display("BENCH FAIL video at %0.1f ns, line %0d pixel %0d: %s", $realtime, line, pixel, text);
@@ -49,12 +45,11 @@ module video_monitor (
     return {colour[15:11], colour[15], colour[10:5], colour[4:0], colour[4]};
   endfunction
 
-  // Scanout fetches ahead of display, so a pixel may show any value that the SDRAM held since
-  // the fetch. We allow the vertical blanking plus two lines of lead.
-  function automatic real fetch_lead_ns();
-    int line_clocks = h_active + h_front + h_sync + h_back;
-    return real'((v_front + v_sync + v_back + 2) * line_clocks) * period_ns;
-  endfunction
+  // Scanout may fetch a frame from the start of the vertical blanking before it, so a pixel may
+  // show any value that its word held since then. That start is the last fall of video_de before
+  // vertical sync, taken at the pin.
+  always @(negedge video_de)
+    de_fall_ns = $realtime;
 
   task automatic check_pixel();
     int tile_row = (scan_base + line / 8) % TILE_ROWS;
@@ -66,7 +61,7 @@ module video_monitor (
 
     if (seen == expand(stored))
       return;
-    if (seen == expand(shown) && fbd_tb.sdram.held_since(tile, position, shown, $realtime - fetch_lead_ns()))
+    if (seen == expand(shown) && fbd_tb.sdram.held_since(tile, position, shown, blanking_ns))
       return;
     mismatches++;
     if (mismatches <= REPORTED)
@@ -82,18 +77,13 @@ module video_monitor (
     bit expect_hsync;
     bit expect_vsync;
 
-    period_ns = $realtime - edge_ns;
-    edge_ns = $realtime;
     line_clocks = h_active + h_front + h_sync + h_back;
     frame_lines = v_active + v_front + v_sync + v_back;
 
-    // vertical blanking starts where the last active line of a frame drops video_de
-    if (video_vsync)
-      active_lines = 0;
-    if (de_before && !video_de) begin
-      active_lines++;
-      if (active_lines == v_active)
-        vblank_ns.push_back($realtime);
+    // The SDRAM model may drop values replaced before this blanking, as no later check needs them.
+    if (video_vsync && !vsync_before) begin
+      blanking_ns = de_fall_ns;
+      fbd_tb.sdram.history_start_ns = blanking_ns;
     end
 
     if (!enable)
@@ -135,7 +125,6 @@ module video_monitor (
       end
     end
 
-    de_before = video_de;
     vsync_before = video_vsync;
   end
 
