@@ -567,10 +567,12 @@ module cmd_parser
 
   // timing registers
   // Each register has its own gate, and all of them keep their values
-  // through a core reset.
+  // through a core reset. The gates also open while rst_config_n is low.
+  // The chip reset may be low from the first instant and never fall, and
+  // these flops would then keep their power-up state in simulation.
   clock_gate u_cg_scan_base (
     .clk        (clk_core),
-    .enable     (settings_write && config_register == REG_SCAN_BASE),
+    .enable     ((settings_write && config_register == REG_SCAN_BASE) || !rst_config_n),
     .scan_en    (scan_en),
     .test_phase (shift_phase[0]),
     .gated_clk  (scan_base_clk)
@@ -578,7 +580,7 @@ module cmd_parser
 
   clock_gate u_cg_h_timing0 (
     .clk        (clk_core),
-    .enable     (settings_write && config_register == REG_H_TIMING0),
+    .enable     ((settings_write && config_register == REG_H_TIMING0) || !rst_config_n),
     .scan_en    (scan_en),
     .test_phase (shift_phase[1]),
     .gated_clk  (h_timing0_clk)
@@ -586,7 +588,7 @@ module cmd_parser
 
   clock_gate u_cg_h_timing1 (
     .clk        (clk_core),
-    .enable     (settings_write && config_register == REG_H_TIMING1),
+    .enable     ((settings_write && config_register == REG_H_TIMING1) || !rst_config_n),
     .scan_en    (scan_en),
     .test_phase (shift_phase[2]),
     .gated_clk  (h_timing1_clk)
@@ -594,7 +596,7 @@ module cmd_parser
 
   clock_gate u_cg_v_timing0 (
     .clk        (clk_core),
-    .enable     (settings_write && config_register == REG_V_TIMING0),
+    .enable     ((settings_write && config_register == REG_V_TIMING0) || !rst_config_n),
     .scan_en    (scan_en),
     .test_phase (shift_phase[3]),
     .gated_clk  (v_timing0_clk)
@@ -602,7 +604,7 @@ module cmd_parser
 
   clock_gate u_cg_v_timing1 (
     .clk        (clk_core),
-    .enable     (settings_write && config_register == REG_V_TIMING1),
+    .enable     ((settings_write && config_register == REG_V_TIMING1) || !rst_config_n),
     .scan_en    (scan_en),
     .test_phase (shift_phase[0]),
     .gated_clk  (v_timing1_clk)

@@ -223,7 +223,7 @@ module palette_dec
 
   clock_gate u_cg_row (
     .clk        (clk_core),
-    .enable     (read_go),
+    .enable     (read_go | ~rst_core_n),
     .scan_en    (scan_en),
     .test_phase (shift_phase[0]),
     .gated_clk  (row_clk)
@@ -400,14 +400,17 @@ module palette_dec
   // The source of the next span is decoded a cycle early and held twice,
   // once for the pixel range and once for colour and tile, so that no select
   // drives more than about 30 multiplexer inputs. Separate gates keep
-  // synthesis from merging the two copies.
+  // synthesis from merging the two copies. These gates and the row select
+  // gate also open while rst_core_n is low, because the reset may be low
+  // from the first instant and never fall, and a flop whose gate stays shut
+  // would then keep its power-up state in simulation.
   assign count_next = queue_count + {1'b0, queue_push} - {1'b0, take_queue};
   assign read_next = take_queue ? {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]} : queue_read;
   assign pick_next = (count_next == 2'd0) ? 4'b0001 : {read_next, 1'b0};
 
   clock_gate u_cg_geometry (
     .clk        (clk_core),
-    .enable     (queue_push | take_queue),
+    .enable     (queue_push | take_queue | ~rst_core_n),
     .scan_en    (scan_en),
     .test_phase (shift_phase[1]),
     .gated_clk  (geometry_clk)
@@ -415,7 +418,7 @@ module palette_dec
 
   clock_gate u_cg_payload (
     .clk        (clk_core),
-    .enable     (queue_push | take_queue),
+    .enable     (queue_push | take_queue | ~rst_core_n),
     .scan_en    (scan_en),
     .test_phase (shift_phase[2]),
     .gated_clk  (payload_clk)
