@@ -573,6 +573,7 @@ module fbd_core #(
     .cfg_scan_base  (cfg_scan_base),
     .cfg_h_active   (cfg_h_active),
     .cfg_v_active   (cfg_v_active),
+    .vblank_toggle  (vblank_toggle),
     .run_valid      (run_valid),
     .run_ready      (run_ready),
     .run_bank       (run_bank),

@@ -1,9 +1,11 @@
 // Framebuffer reads for scanout. Line y of the frame is row y mod 8 of tile
 // row (SCAN_BASE + y/8) mod 409, fetched as runs of up to four tiles that
 // share one SDRAM row, eight words each, and packed two pixels a FIFO word.
-// A run is asked for only when the FIFO has room for all of it. Whenever the
-// FIFO's write side is held in reset we go back to the first line and drop
-// the words of runs still in flight.
+// A frame is fetched only when video_timing asks for it at the start of
+// vertical blanking, so the screen shows the framebuffer as read just ahead of
+// display, and a run is asked for only when the FIFO has room for all of it.
+// Whenever the FIFO's write side is held in reset we go back to the first
+// line, drop the words of runs still in flight and wait for the next request.
 module scan_fetch (
   input  logic clk_mem,
   input  logic rst_mem_n,
@@ -13,6 +15,7 @@ module scan_fetch (
   input  logic [8:0] cfg_scan_base,
   input  logic [11:0] cfg_h_active,
   input  logic [11:0] cfg_v_active,
+  input  logic vblank_toggle,
 
   output logic run_valid,
   input  logic run_ready,
@@ -45,6 +48,12 @@ module scan_fetch (
   logic [11:0] last_line;
   logic [8:0] first_tile_row;
   logic [11:0] first_row_base;
+
+  logic vblank_seen;
+  logic vblank_taken;
+  logic frame_request;
+  logic fetching;
+  logic frame_end;
 
   logic [11:0] line;
   logic [6:0] group;
@@ -85,6 +94,16 @@ module scan_fetch (
     .gated_clk  (pair_gclk)
   );
 
+  // frame request from the pixel domain
+  sync_2ff u_vblank (
+    .clk        (clk_mem),
+    .rst_n      (rst_mem_n),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[3]),
+    .async_in   (vblank_toggle),
+    .sync_out   (vblank_seen)
+  );
+
   // frame geometry from the static configuration
   // The configuration comes from the core domain. It is registered here so
   // that its timed paths end at these flops and not at the frame counters.
@@ -114,8 +133,9 @@ module scan_fetch (
 
   // room counts the FIFO, the packer, the output register and the words in flight
   assign allocated = {1'b0, fifo_level, 1'b0} + {10'd0, half_valid} + {9'd0, fifo_write, 1'b0} + {1'b0, outstanding};
-  assign run_valid = fifo_live && !stale && room;
+  assign run_valid = fifo_live && !stale && room && fetching;
   assign accept = run_valid && run_ready;
+  assign frame_end = accept && group == last_group && line == last_line;
   assign take_word = run_data_valid && fifo_live && !stale;
 
   // position in the frame
@@ -151,6 +171,25 @@ module scan_fetch (
             end
           end
         end
+      end
+    end
+  end
+
+  // A request that comes while the FIFO is down or a frame is still being
+  // fetched is dropped. Either case follows a restart, and video_out then
+  // waits for a frame that starts with the FIFO filled from line 0.
+  assign frame_request = vblank_seen != vblank_taken;
+
+  always_ff @(posedge gclk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      vblank_taken <= 1'b0;
+      fetching <= 1'b0;
+    end else begin
+      vblank_taken <= vblank_seen;
+      if (!fifo_live || frame_end) begin
+        fetching <= 1'b0;
+      end else if (frame_request) begin
+        fetching <= 1'b1;
       end
     end
   end

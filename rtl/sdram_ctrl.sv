@@ -73,6 +73,17 @@ module sdram_ctrl #(
   // CAS latency 2, burst length 1, sequential
   localparam logic [11:0] MODE_WORD = 12'h020;
 
+  // After a reset the device may still hold the bank of a cut transfer open,
+  // and the 100 us wait would keep it open past tRAS max. We precharge all
+  // banks early in the wait when open_mark holds the wait's last count, which
+  // it keeps from the last initialisation through a memory or chip reset. The
+  // flops have no reset and come up random at power-up, where no command may
+  // come before the wait ends (a false match has a chance of 1 in 65,536).
+  // The mark is copied from init_count, not written as a constant, so that
+  // synthesis keeps sixteen separate flops. The 8 cycles cover tRAS and tWR.
+  localparam logic [15:0] WAIT_LAST = 16'(INIT_CYCLES - 1);
+  localparam int EARLY_PRECHARGE_CYCLE = 8;
+
   // A READ decided in cycle c leaves the pad registers in the middle of c+1
   // and is sampled at edge c+2. Its word is valid at edge c+4, two edges later,
   // where clk_mem_fb catches it, and read_data holds it in cycle c+5.
@@ -107,9 +118,11 @@ module sdram_ctrl #(
   logic gclk;
   logic data_gclk;
   logic run_gclk;
+  logic mark_gclk;
 
   logic [2:0] init_step;
   logic [15:0] init_count;
+  logic [15:0] open_mark;
   logic [2:0] hold;
   logic [9:0] refresh_count;
 
@@ -135,6 +148,8 @@ module sdram_ctrl #(
 
   logic init_done;
   logic init_go;
+  logic early_precharge_go;
+  logic mark_write;
   logic refresh_due;
   logic [3:0] closable;
   logic [1:0] close_bank;
@@ -189,9 +204,21 @@ module sdram_ctrl #(
     .gated_clk  (run_gclk)
   );
 
+  clock_gate u_cg_mark (
+    .clk        (clk_mem),
+    .enable     (mark_write),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[3]),
+    .gated_clk  (mark_gclk)
+  );
+
   assign init_done = init_step == INIT_DONE;
   assign init_go = !init_done && init_step != INIT_WAIT && hold == 0;
   assign refresh_due = refresh_count >= REFRESH_INTERVAL;
+  assign early_precharge_go = init_step == INIT_WAIT
+                              && init_count == 16'(EARLY_PRECHARGE_CYCLE)
+                              && open_mark == WAIT_LAST;
+  assign mark_write = early_precharge_go || (init_go && init_step == INIT_MODE);
 
   // banks
   always_comb begin
@@ -330,7 +357,10 @@ module sdram_ctrl #(
     command_dqm = 1'b0;
     if (!init_done) begin
       command_dqm = 1'b1;
-      if (init_go) begin
+      if (early_precharge_go) begin
+        command = CMD_PRECHARGE;
+        command_addr[10] = 1'b1;
+      end else if (init_go) begin
         case (init_step)
           INIT_PRECHARGE: begin
             command = CMD_PRECHARGE;
@@ -385,6 +415,11 @@ module sdram_ctrl #(
 
   always_ff @(posedge data_gclk) begin
     cmd_dq_out <= bridge_wdata;
+  end
+
+  // mark cleared once the banks are closed, set once the device can open them
+  always_ff @(posedge mark_gclk) begin
+    open_mark <= (init_step == INIT_MODE) ? init_count : '0;
   end
 
   // initialisation, refresh and wait counter

@@ -2,6 +2,9 @@
 // the falling edge of clk_mem, and sdram_clk is clk_mem through the delay line,
 // so the pins change 3.5 to 4.7 ns after the forwarded edge at both corners.
 // Read data is caught on clk_mem_fb and moved into clk_mem on the next edge.
+// The pad registers have no reset. A memory reset asserts on a rising edge,
+// so they take the controller's reset state (NOP, DQ released) at the next
+// falling edge instead, and the pins never move near a device clock edge.
 module sdram_phy (
   input  logic clk_mem,
   input  logic rst_mem_n,
@@ -70,27 +73,16 @@ module sdram_phy (
     .clk_out (sdram_clk_out)
   );
 
-  // falling-edge launch, NOP with CKE high in reset
-  always_ff @(negedge launch_clk or negedge rst_mem_n) begin
-    if (!rst_mem_n) begin
-      sdram_cs_n  <= 1'b0;
-      sdram_ras_n <= 1'b1;
-      sdram_cas_n <= 1'b1;
-      sdram_we_n  <= 1'b1;
-      sdram_cke   <= 1'b1;
-      sdram_dqm   <= 1'b1;
-      sdram_ba    <= '0;
-      sdram_a     <= '0;
-    end else begin
-      sdram_cs_n  <= cmd_cs_n;
-      sdram_ras_n <= cmd_ras_n;
-      sdram_cas_n <= cmd_cas_n;
-      sdram_we_n  <= cmd_we_n;
-      sdram_cke   <= cmd_cke;
-      sdram_dqm   <= cmd_dqm;
-      sdram_ba    <= cmd_bank;
-      sdram_a     <= cmd_addr;
-    end
+  // falling-edge launch
+  always_ff @(negedge launch_clk) begin
+    sdram_cs_n  <= cmd_cs_n;
+    sdram_ras_n <= cmd_ras_n;
+    sdram_cas_n <= cmd_cas_n;
+    sdram_we_n  <= cmd_we_n;
+    sdram_cke   <= cmd_cke;
+    sdram_dqm   <= cmd_dqm;
+    sdram_ba    <= cmd_bank;
+    sdram_a     <= cmd_addr;
   end
 
   // one output enable per DQ pad
@@ -100,12 +92,8 @@ module sdram_phy (
     logic enable;
 
     (* keep *)
-    always_ff @(negedge launch_clk or negedge rst_mem_n) begin
-      if (!rst_mem_n) begin
-        enable <= 1'b0;
-      end else begin
-        enable <= cmd_dq_oe;
-      end
+    always_ff @(negedge launch_clk) begin
+      enable <= cmd_dq_oe;
     end
 
     assign sdram_dq_oe[bit_index] = enable;

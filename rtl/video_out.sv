@@ -35,6 +35,7 @@ module video_out (
   logic showing;
   logic odd_pixel;
   logic underflow;
+  logic missed_start;
   logic [15:0] pixel;
 
   clock_gate u_cg (
@@ -52,7 +53,12 @@ module video_out (
   // A word missing in time would shift every later pixel, so the FIFO is
   // restarted instead and the picture comes back at the next frame.
   assign underflow = showing && timing_de && !fifo_valid;
-  assign fifo_restart = underflow;
+
+  // A frame start that finds the FIFO short also restarts it. Otherwise a
+  // fetch that began late would wait, full, for the next frame and show the
+  // framebuffer as it was a frame earlier.
+  assign missed_start = timing_frame_start && fifo_live && !showing;
+  assign fifo_restart = underflow || missed_start;
 
   always_ff @(posedge gclk or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
