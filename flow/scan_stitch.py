@@ -1,0 +1,450 @@
+"""Shift groups and scan chains of fbd_chip, stitched on the globally placed database.
+
+Every clock gate is given one of the four shift phases, so that each group holds a quarter of
+the scan flops spread over the whole die. Each group is cut into four chains by location, and
+a lockup latch goes wherever a chain moves from one gated clock to another.
+"""
+
+import argparse
+import re
+import sys
+
+import odb
+
+GROUPS = 4
+CHAINS_PER_GROUP = 4
+GROUP_BALANCE = 0.01
+SCAN_OUTPUTS = (["video_r[%d]" % i for i in range(6)] + ["video_g[%d]" % i for i in range(6)]
+                + ["video_b[%d]" % i for i in range(4)])
+
+GATE_MASTER = "sg13g2_slgcp_1"
+LOCKUP_MASTER = "sg13g2_dllrq_1"
+TIE_MASTER = "sg13g2_tiehi"
+AND_MASTER = "sg13g2_and2_1"
+NOR_MASTER = "sg13g2_nor2b_1"
+
+
+def fail(text):
+    print("scan_stitch: error: " + text)
+    sys.exit(1)
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("sg13g2_sdf")
+
+
+def driver(net):
+    for pin in net.getITerms():
+        if pin.isOutputSignal():
+            return pin
+    return None
+
+
+def loads(net):
+    return [pin for pin in net.getITerms() if pin.isInputSignal()]
+
+
+def output_net(inst):
+    for pin in inst.getITerms():
+        if pin.isOutputSignal():
+            return pin.getNet()
+    return None
+
+
+def location(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def pad_of_port(block, port):
+    bterm = block.findBTerm(port)
+    if bterm is None:
+        fail("port %s not found" % port)
+    for pin in bterm.getNet().getITerms():
+        if pin.getMTerm().getName() == "pad" and pin.getInst().getMaster().getName().startswith("sg13g2_IOPad"):
+            return pin.getInst()
+    fail("no pad cell on port %s" % port)
+
+
+class Builder:
+    def __init__(self, block):
+        self.block = block
+        self.db = block.getDataBase()
+        self.created = 0
+
+    def net(self, name):
+        net = odb.dbNet_create(self.block, name)
+        if net is None:
+            fail("net %s already exists" % name)
+        return net
+
+    def inst(self, master_name, name, near):
+        core = self.block.getCoreArea()
+        near = (min(max(near[0], core.xMin()), core.xMax() - 10000), min(max(near[1], core.yMin()), core.yMax() - 10000))
+        master = self.db.findMaster(master_name)
+        inst = odb.dbInst_create(self.block, master, name)
+        if inst is None:
+            fail("instance %s already exists" % name)
+        inst.setLocation(int(near[0]), int(near[1]))
+        inst.setPlacementStatus("PLACED")
+        self.created += 1
+        return inst
+
+
+def connect(inst, pin_name, net):
+    pin = inst.findITerm(pin_name)
+    if pin.getNet() is not None:
+        pin.disconnect()
+    pin.connect(net)
+
+
+def sweep(block, nets):
+    """Remove the logic that drove the old test enables once nothing reads it."""
+    removed = 0
+    waiting = [net.getName() for net in nets]
+    while waiting:
+        net = block.findNet(waiting.pop())
+        if net is None or loads(net) or net.getBTerms():
+            continue
+        source = driver(net)
+        if source is None:
+            odb.dbNet_destroy(net)
+            continue
+        inst = source.getInst()
+        master = inst.getMaster()
+        if master.isSequential() or master.isBlock() or inst.isDoNotTouch() or master.getName().startswith("sg13g2_IOPad"):
+            continue
+        inputs = [pin.getNet().getName() for pin in inst.getITerms() if pin.isInputSignal() and pin.getNet() is not None]
+        odb.dbInst_destroy(inst)
+        odb.dbNet_destroy(net)
+        removed += 1
+        waiting.extend(inputs)
+    return removed
+
+
+class Gate:
+    def __init__(self, inst):
+        self.inst = inst
+        self.name = inst.getName()
+        self.clock = inst.findITerm("GCLK").getNet()
+        self.flops = []
+        self.group = None
+
+    def centre(self):
+        points = [flop.place for flop in self.flops] or [location(self.inst)]
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+class Flop:
+    def __init__(self, inst, gate, falling):
+        self.inst = inst
+        self.gate = gate
+        self.falling = falling
+        self.place = location(inst)
+        self.second = None
+
+
+def find_flops(block, gates):
+    """Follow each gate's output through clock inverters and buffers to its scan flops."""
+    flops = {}
+    for gate in gates:
+        waiting = [(gate.clock, False)]
+        while waiting:
+            net, falling = waiting.pop()
+            for pin in loads(net):
+                inst = pin.getInst()
+                master = inst.getMaster().getName()
+                if is_scan_flop(inst) and pin.getMTerm().getName() == "CLK":
+                    flop = Flop(inst, gate, falling)
+                    gate.flops.append(flop)
+                    flops[inst.getName()] = flop
+                elif master.startswith("sg13g2_inv"):
+                    waiting.append((output_net(inst), not falling))
+                elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                    waiting.append((output_net(inst), falling))
+    loose = [i.getName() for i in block.getInsts() if is_scan_flop(i) and i.getName() not in flops]
+    if loose:
+        fail("%d scan flops behind no clock gate, first %s" % (len(loose), loose[0]))
+    return flops
+
+
+def assign_groups(gates, dbu):
+    """Large gates go first to the lightest group, then the rest in location order, then swaps even out."""
+    counts = [0] * GROUPS
+    total = sum(len(g.flops) for g in gates)
+    large = sorted((g for g in gates if len(g.flops) > total / GROUPS / 20), key=lambda g: -len(g.flops))
+    small = [g for g in gates if g not in large]
+
+    # Interleave the small gates along a serpentine of 100 um rows, so that each group
+    # gets every fourth neighbour.
+    row = 100 * dbu
+    small.sort(key=lambda g: (int(g.centre()[1] // row), g.centre()[0] * (1 if int(g.centre()[1] // row) % 2 == 0 else -1)))
+    for gate in large + small:
+        group = counts.index(min(counts))
+        gate.group = group
+        counts[group] += len(gate.flops)
+
+    # move or swap single gates between the heaviest and lightest group
+    for _ in range(10000):
+        heavy = counts.index(max(counts))
+        light = counts.index(min(counts))
+        spread = counts[heavy] - counts[light]
+        if spread <= 1:
+            break
+        best = None
+        for gate in gates:
+            if gate.group != heavy:
+                continue
+            for other in [None] + [g for g in gates if g.group == light]:
+                step = len(gate.flops) - (len(other.flops) if other else 0)
+                if 0 < step < spread and (best is None or abs(spread - 2 * step) < abs(spread - 2 * best[2])):
+                    best = (gate, other, step)
+        if best is None:
+            break
+        gate, other, step = best
+        gate.group = light
+        if other is not None:
+            other.group = heavy
+        counts[heavy] -= step
+        counts[light] += step
+    if max(counts) - min(counts) > GROUP_BALANCE * max(counts):
+        fail("groups %s differ by more than 1%%" % counts)
+    return counts
+
+
+def pair_synchronisers(flops):
+    """Keep each synchroniser's second stage right behind its first, so that no chain ends on a first stage."""
+    seconds = set()
+    for flop in flops.values():
+        if not re.search(r"\.meta\$", flop.inst.getName()):
+            continue
+        followers = [pin.getInst().getName() for pin in loads(flop.inst.findITerm("Q").getNet())
+                     if pin.getMTerm().getName() == "D" and pin.getInst().getName() in flops]
+        if len(followers) != 1:
+            fail("synchroniser %s drives %d flops" % (flop.inst.getName(), len(followers)))
+        flop.second = flops[followers[0]]
+        seconds.add(followers[0])
+    return seconds
+
+
+def nearest_order(units, start):
+    ordered = []
+    left = list(units)
+    here = start
+    while left:
+        index = min(range(len(left)), key=lambda k: distance(here, left[k].place))
+        unit = left.pop(index)
+        ordered.append(unit)
+        here = (unit.second or unit).place
+    return ordered
+
+
+def order_chain(units, start):
+    """Falling-edge flops lead, then runs of one gate each, gates taken west to east."""
+    ordered = []
+    here = start
+    for falling in (True, False):
+        pieces = {}
+        for unit in units:
+            if unit.falling == falling:
+                pieces.setdefault(unit.gate.name, []).append(unit)
+        for name in sorted(pieces, key=lambda n: sum(u.place[0] for u in pieces[n]) / len(pieces[n])):
+            run = nearest_order(pieces[name], here)
+            ordered.extend(run)
+            here = (run[-1].second or run[-1]).place
+    flat = []
+    for unit in ordered:
+        flat.append(unit)
+        if unit.second is not None:
+            flat.append(unit.second)
+    return flat
+
+
+def split_group(units, parts):
+    """Cut a group's units, taken south to north by gate, into equal chains."""
+    by_gate = {}
+    for unit in units:
+        by_gate.setdefault(unit.gate.name, []).append(unit)
+    order = sorted(by_gate, key=lambda n: sum(u.place[1] for u in by_gate[n]) / len(by_gate[n]))
+    sequence = []
+    for name in order:
+        sequence.extend(sorted(by_gate[name], key=lambda u: u.place[1]))
+    total = sum(2 if u.second else 1 for u in sequence)
+    chains = [[] for _ in range(parts)]
+    taken = 0
+    for unit in sequence:
+        part = min(parts - 1, int(taken * parts / total))
+        chains[part].append(unit)
+        taken += 2 if unit.second else 1
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--journal", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.input)
+    block = db.getChip().getBlock()
+    build = Builder(block)
+    odb.dbDatabase.beginEco(block)
+
+    # scan enable from its pad, qualified by test mode
+    scan_en_pad = pad_of_port(block, "scan_en")
+    test_mode_pad = pad_of_port(block, "test_mode")
+    scan_enable = build.net("scan_enable")
+    gate_and = build.inst(AND_MASTER, "u_scan_enable", location(scan_en_pad))
+    connect(gate_and, "A", scan_en_pad.findITerm("p2c").getNet())
+    connect(gate_and, "B", test_mode_pad.findITerm("p2c").getNet())
+    connect(gate_and, "X", scan_enable)
+
+    # phase counter outputs
+    # The counter resets to 0001, and the kit's flops reset to 0, so synthesis
+    # keeps bit 0 inverted. Group 0's enable is then a nor2b of Q and the scan enable.
+    phase_flops = [None] * GROUPS
+    for inst in block.getInsts():
+        match = re.match(r"u_core\.u_shift_phase\.phase\\?\[(\d)\\?\]", inst.getName())
+        if match and inst.getMaster().isSequential():
+            phase_flops[int(match.group(1))] = inst
+    if None in phase_flops:
+        fail("shift phase flops not found")
+
+    # Clock gates whose test enable is tied off belong to the phase counter and stay as they are.
+    gates = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != GATE_MASTER:
+            continue
+        source = driver(inst.findITerm("SCE").getNet())
+        if source is not None and source.getInst().getMaster().getName().startswith("sg13g2_tie"):
+            continue
+        gates.append(Gate(inst))
+    flops = find_flops(block, gates)
+
+    # shift groups
+    counts = assign_groups(gates, block.getDbUnitsPerMicron())
+    old_enables = []
+    for group in range(GROUPS):
+        members = [g for g in gates if g.group == group]
+        centre = (sum(g.centre()[0] for g in members) / len(members), sum(g.centre()[1] for g in members) / len(members))
+        enable = build.net("scan_phase_enable[%d]" % group)
+        flop = phase_flops[group]
+        inverted = (group == 0) == (flop.findITerm("RESET_B") is not None)
+        if inverted:
+            cell = build.inst(NOR_MASTER, "u_scan_phase_enable_%d" % group, centre)
+            connect(cell, "A", flop.findITerm("Q").getNet())
+            connect(cell, "B_N", scan_enable)
+            connect(cell, "Y", enable)
+        else:
+            cell = build.inst(AND_MASTER, "u_scan_phase_enable_%d" % group, centre)
+            connect(cell, "A", scan_enable)
+            connect(cell, "B", flop.findITerm("Q").getNet())
+            connect(cell, "X", enable)
+        for gate in members:
+            pin = gate.inst.findITerm("SCE")
+            old_enables.append(pin.getNet())
+            connect(gate.inst, "SCE", enable)
+    swept = sweep(block, old_enables)
+
+    # chain ends
+    scan_ins = []
+    scan_outs = []
+    for chain in range(GROUPS * CHAINS_PER_GROUP):
+        pad = pad_of_port(block, "sdram_dq[%d]" % chain)
+        scan_ins.append((pad.findITerm("p2c").getNet(), location(pad)))
+        out_pad = pad_of_port(block, SCAN_OUTPUTS[chain])
+        mux = driver(out_pad.findITerm("c2p").getNet()).getInst()
+        if mux.getMaster().getName() != "sg13g2_mux2_1":
+            fail("%s is not driven by a scan-out mux" % SCAN_OUTPUTS[chain])
+        scan_outs.append(mux)
+
+    # chains of each group, chain i in group i / 4
+    seconds = pair_synchronisers(flops)
+    chains = []
+    for group in range(GROUPS):
+        units = [f for f in flops.values() if f.gate.group == group and f.inst.getName() not in seconds]
+        for part, members in enumerate(split_group(units, CHAINS_PER_GROUP)):
+            chain = group * CHAINS_PER_GROUP + part
+            chains.append(order_chain(members, scan_ins[chain][1]))
+
+    # stitch
+    lockups = [0] * len(chains)
+    wire = [0.0] * len(chains)
+    for chain, members in enumerate(chains):
+        net, here = scan_ins[chain]
+        previous = None
+        for flop in members:
+            # A falling-edge flop ahead of a rising-edge one launches half a shift
+            # period before the capture, so that step needs no lockup latch.
+            if previous is not None and previous.gate is not flop.gate and not (previous.falling and not flop.falling):
+                name = "scan_lockup_%d_%d" % (chain, lockups[chain])
+                latch = build.inst(LOCKUP_MASTER, name, previous.place)
+                tie = build.inst(TIE_MASTER, name + "_tie", previous.place)
+                high = build.net(name + "_high")
+                connect(tie, "L_HI", high)
+                connect(latch, "RESET_B", high)
+                connect(latch, "D", net)
+                connect(latch, "GATE_N", previous.inst.findITerm("CLK").getNet())
+                net = build.net(name + "_q")
+                connect(latch, "Q", net)
+                lockups[chain] += 1
+            connect(flop.inst, "SCD", net)
+            connect(flop.inst, "SCE", scan_enable)
+            wire[chain] += distance(here, flop.place)
+            here = flop.place
+            net = flop.inst.findITerm("Q").getNet()
+            if net is None:
+                net = build.net(flop.inst.getName() + "_scan")
+                connect(flop.inst, "Q", net)
+            previous = flop
+        mux = scan_outs[chain]
+        tied = mux.findITerm("A1").getNet()
+        connect(mux, "A1", net)
+        wire[chain] += distance(here, location(mux))
+        swept += sweep(block, [tied])
+
+    # report
+    lines = ["Scan stitch of %s" % block.getName(), ""]
+    lines.append("group  gates  scan flops  quadrants SW/SE/NW/NE")
+    core = block.getCoreArea()
+    middle = ((core.xMin() + core.xMax()) / 2.0, (core.yMin() + core.yMax()) / 2.0)
+    for group in range(GROUPS):
+        members = [f for f in flops.values() if f.gate.group == group]
+        quadrants = [0] * 4
+        for flop in members:
+            quadrants[(flop.place[0] >= middle[0]) + 2 * (flop.place[1] >= middle[1])] += 1
+        lines.append("%5d  %5d  %10d  %s" % (group, sum(1 for g in gates if g.group == group), counts[group],
+                                             "/".join(str(q) for q in quadrants)))
+    spread = 100.0 * (max(counts) - min(counts)) / max(counts)
+    lines.append("group spread %.2f%%" % spread)
+    lines.append("")
+    lines.append("chain  group  scan_in         scan_out     length  lockups  falling  wire_mm")
+    for chain, members in enumerate(chains):
+        lines.append("%5d  %5d  %-14s  %-11s  %6d  %7d  %7d  %7.1f"
+                     % (chain, chain // CHAINS_PER_GROUP, "sdram_dq[%d]" % chain, SCAN_OUTPUTS[chain],
+                        len(members), lockups[chain], sum(1 for f in members if f.falling),
+                        wire[chain] / block.getDbUnitsPerMicron() / 1000.0))
+    lengths = [len(c) for c in chains]
+    lines.append("chain spread %.2f%%, %d lockup latches, %d scan flops, %d cells added, %d swept"
+                 % (100.0 * (max(lengths) - min(lengths)) / max(lengths), sum(lockups), sum(lengths),
+                    build.created, swept))
+    text = "\n".join(lines) + "\n"
+    print(text)
+    with open(args.report, "w") as handle:
+        handle.write(text)
+
+    if sum(lengths) != len(flops):
+        fail("%d of %d scan flops stitched" % (sum(lengths), len(flops)))
+    if max(lengths) - min(lengths) > 0.05 * max(lengths):
+        fail("chains differ by more than 5%")
+    odb.dbDatabase.endEco(block)
+    odb.dbDatabase.writeEco(block, args.journal)
+
+
+main()
