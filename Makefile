@@ -108,7 +108,7 @@ early: $(RESULTS)/3_3_place_gp.odb
 # the project's own checks
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
-	  --config flow/config.mk --pending signoff/pending
+	  --config flow/config.mk --pending signoff/pending --stitched
 
 check-reset: $(RESULTS)/1_synth.odb
 	scripts/check_reset_x.sh $(RESULTS)/1_2_yosys.v $(BUILD)/reset_x

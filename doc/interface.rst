@@ -312,5 +312,5 @@ so the latency of the IRQ cancels. The tile counts of each burst are listed in
 
 Each edge of ``host_irq`` is placed to within one ``host_clk`` period (2.4 core cycles) by the IRQ
 synchroniser, so a figure is known to within 9.6 cycles divided by N_long - N_short. That is
-0.025 cycles for fill (384 tiles), 0.05 for copy (192), 0.23 for palette (42) and 0.44 for
+0.025 cycles for fill (384 tiles), 0.013 for copy (720), 0.23 for palette (42) and 0.44 for
 transform (22).

@@ -145,6 +145,7 @@ module fbd_tb;
   string burst_kind [$];
   int burst_tiles [$];
   int burst_first_irq [$];
+  real write_ns [$];
 
   // expected SDRAM contents, from a case file or from the commands the bench writes
   int expect_tile [$];
@@ -213,6 +214,9 @@ module fbd_tb;
       "resets": run_resets();
       "workload": begin
         host.idle_percent = 0;
+        fork
+          record_writes();
+        join_none
         run_case(case_name, 1);
       end
       "backpressure": begin
@@ -489,6 +493,31 @@ module fbd_tb;
     return host.irq_ns[first + 1] - host.irq_ns[first];
   endfunction
 
+  task automatic record_writes();
+    forever begin
+      @(sdram.write_count);
+      write_ns.push_back($realtime);
+    end
+  endtask
+
+  // Write-backs queued at the start of a burst must reach the SDRAM well before it ends. A burst
+  // that ends waiting for them hides its tiles behind the SDRAM and makes a figure read low.
+  task automatic check_drained(int burst);
+    real start_ns = host.irq_ns[burst_first_irq[burst]];
+    real end_ns = host.irq_ns[burst_first_irq[burst] + 1];
+    real last_ns = start_ns;
+
+    foreach (write_ns[write])
+      if (write_ns[write] > start_ns && write_ns[write] <= end_ns)
+        last_ns = write_ns[write];
+    if (last_ns > start_ns)
+      $display("%s burst of %0d tiles: SDRAM writes end %0.1f us into %0.1f us", burst_kind[burst],
+               burst_tiles[burst], (last_ns - start_ns) / 1000.0, (end_ns - start_ns) / 1000.0);
+    if (last_ns - start_ns > 0.75 * (end_ns - start_ns))
+      fail($sformatf("%s burst of %0d tiles still writes to the SDRAM in its last quarter", burst_kind[burst],
+                     burst_tiles[burst]));
+  endtask
+
   task automatic report_throughput();
     string kinds [4] = '{"fill", "copy", "palette", "transform"};
 
@@ -508,6 +537,8 @@ module fbd_tb;
       if (shortest < 0 || burst_tiles[longest] == burst_tiles[shortest])
         fail($sformatf("workload has no short and long %s bursts", kinds[kind]));
 
+      check_drained(shortest);
+      check_drained(longest);
       short_ns = burst_time_ns(shortest);
       long_ns = burst_time_ns(longest);
       $display("%s bursts: %0d tiles in %0.1f ns, %0d tiles in %0.1f ns", kinds[kind],

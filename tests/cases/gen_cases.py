@@ -310,10 +310,10 @@ def case_evict(generator):
 #          fill long         512   16 FILL of 8 x 4 tiles
 #          transform short     4   4 XFORM_TILE with 24 nonzero coefficients
 #          transform long     26   26 XFORM_TILE with 24 nonzero coefficients
-#   2      copy short        196   1 COPY of 16 tiles that evicts, then 4 COPY of 15 x 3 destination tiles
-#   3      copy long         388   1 COPY of 16 tiles that evicts, then 4 COPY of 31 x 3 destination tiles
-#   4      palette short       4   4 PALETTE_TILE with 8 runs
+#   2      palette short       4   4 PALETTE_TILE with 8 runs
 #          palette long       46   46 PALETTE_TILE with 8 runs
+#   3      copy short        736   1 COPY of 16 tiles that evicts, then 8 scrolls of 15 x 6 tiles
+#   4      copy long        1456   1 COPY of 16 tiles that evicts, then 16 scrolls of 15 x 6 tiles
 #
 # The transform and palette bursts are limited by the host bus, so both bursts of a pair and the IRQ
 # ahead of them must be queued at once, within the 256 words of the queue. Fill and copy bursts are
@@ -321,21 +321,31 @@ def case_evict(generator):
 # the FLUSH behind it short.
 #
 # Fill, palette and transform bursts run without write-backs, because one write-back takes over a
-# microsecond of SDRAM time and would hide the engine rate. A FLUSH ahead of each frame leaves the
-# cache clean, and no frame puts more than four tiles in a set.
+# microsecond of SDRAM time and would hide the engine rate. A FLUSH ahead of each of their frames
+# leaves the cache clean, and no frame puts more than four tiles in a set.
 #
-# The copy figure is taken with write-backs in flight. Sources sit in sets whose ty is 0 to 3
-# modulo 8 and destinations in sets whose ty is 4 to 6, and a warm-up copy brings them all into
-# the cache, so every source and destination in the bursts hits. Before each copy burst's
-# WAIT_VBLANK, a fill of one tile row leaves four dirty tiles in each set whose ty is 7 modulo 8.
-# The burst opens with an aligned copy of 16 fresh tiles into those sets, which queues 16
-# write-backs ahead of the measured copies. The opening copy is the same in both bursts and cancels
-# in the difference. The dirty row changes from one burst to the next so that all four of its tiles
-# miss and fill every way. We use a COPY and not a FILL to evict because the bench accepts only one
-# kind of command in a burst. The two copy bursts get a frame each, because a FLUSH between them
-# would leave the second without dirty victims.
+# The copy figure is taken with write-backs in flight. The scrolls move an area of 16 x 7 tiles
+# (tile rows 200 to 206) onto itself at offsets (3, 2), (7, 7), (1, 4) and (5, 6) in turn, each
+# writing 15 x 6 destination tiles. The area takes two ways of each set whose ty is 0 to 6 modulo
+# 8, so once filled it stays cached and every source and destination hits. A fill of tile row 207
+# leaves four dirty tiles in each of the other eight sets. Each copy burst opens with an aligned
+# copy of 16 fresh tiles into those sets, which queues 16 write-backs, and the scrolls follow. Both
+# bursts start at the start of vertical blanking with the same tiles cached, so their first 736
+# tiles take the same time and the difference times the long burst's extra scrolls alone.
+#
+# That holds only while the write-backs reach the SDRAM well inside the short burst. Otherwise the
+# short burst ends waiting for them, the long one runs its extra tiles under them, and the figure
+# reads low. The generator's estimate and the bench therefore fail a copy burst whose write-backs
+# end later than DRAINED_SHARE of the way through it. No FLUSH comes between the two copy frames,
+# because after the first burst the eight sets still hold four dirty tiles each. We evict with a
+# COPY and not a FILL because the bench accepts only one kind of command in a burst.
 
 COPY_BURST_WRITE_BACKS = 16
+DRAINED_SHARE = 0.75
+COPY_AREA_TY = 200
+COPY_AREA_WIDE = 16
+COPY_SHORT_SCROLLS = 8
+SCROLL_OFFSETS = [(3, 2), (7, 7), (1, 4), (5, 6)]
 
 
 def case_workload(generator):
@@ -348,7 +358,6 @@ def case_workload(generator):
         for kind, tiles, commands in pairs:
             words += commands + irq()
             bursts.append((kind, tiles, len(commands)))
-        words += flush()
 
     def transform_tiles(count, ty):
         commands = []
@@ -377,24 +386,28 @@ def case_workload(generator):
             commands += fill_tiles(0x1082 * (index + 1) & 0xFFFF, 64, 240, 8, tiles_high)
         fills.append(("fill", 16 * 8 * tiles_high, commands))
     frame(fills + [("transform", 4, transform_tiles(4, 280)), ("transform", 26, transform_tiles(26, 281))])
-
-    # copy
-    source_ty = 200
-    destination_x, destination_y = 0, 8 * 212
-    offsets = [(3, 2), (7, 7), (1, 4), (5, 6)]
-    words += model.copy_command(7, 8 * source_ty + 7, destination_x, destination_y, 8 * 31, 8 * 3)
     words += flush()
-    for tiles_wide, dirty_ty in ((15, 207), (31, 223)):
-        words += fill_tiles(0x7BEF, 0, dirty_ty, 32, 1)
-        commands = model.copy_command(0, 8 * source_ty, 0, 8 * 215, 8 * COPY_BURST_WRITE_BACKS, 8)
-        for offset_x, offset_y in offsets:
-            commands += model.copy_command(offset_x, 8 * source_ty + offset_y, destination_x, destination_y,
-                                           8 * tiles_wide, 8 * 3)
-        frame([("copy", COPY_BURST_WRITE_BACKS + 4 * 3 * tiles_wide, commands)])
 
     # palette
     words += model.palette_load_command(0, [generator.randrange(0x10000) for _ in range(16)])
     frame([("palette", 4, palette_tiles(4, 260)), ("palette", 46, palette_tiles(46, 264))])
+    words += flush()
+
+    # copy area in blocks of 8 x 1 tiles, each its own colour, and the dirty row below it
+    for ty in range(COPY_AREA_TY, COPY_AREA_TY + 7):
+        for tx in range(0, COPY_AREA_WIDE, 8):
+            words += fill_tiles(generator.randrange(0x10000), tx, ty, 8, 1)
+    words += fill_tiles(0x7BEF, 0, COPY_AREA_TY + 7, 32, 1)
+
+    # one frame for each copy burst, evicting into a fresh tile row each time
+    scroll_tiles = (COPY_AREA_WIDE - 1) * 6
+    for evicted_ty, scrolls in ((215, COPY_SHORT_SCROLLS), (223, 2 * COPY_SHORT_SCROLLS)):
+        commands = model.copy_command(0, 8 * COPY_AREA_TY, 0, 8 * evicted_ty, 8 * COPY_BURST_WRITE_BACKS, 8)
+        for scroll in range(scrolls):
+            offset_x, offset_y = SCROLL_OFFSETS[scroll % len(SCROLL_OFFSETS)]
+            commands += model.copy_command(offset_x, 8 * COPY_AREA_TY + offset_y, 0, 8 * COPY_AREA_TY,
+                                           8 * (COPY_AREA_WIDE - 1), 8 * 6)
+        frame([("copy", COPY_BURST_WRITE_BACKS + scrolls * scroll_tiles, commands)])
 
     return words + epilogue(), bursts
 
@@ -517,6 +530,7 @@ class Estimate:
             self.write_backs += 1
             stats["write_backs"] = stats.get("write_backs", 0) + 1
             self.landed = max(self.landed, self.transfer())
+            stats["drained"] = self.sdram_free
         if not (write and whole):
             self.refills += 1
             if not write:
@@ -632,8 +646,9 @@ class Estimate:
             self.burst["words"] += len(command)
         if self.timing and opcode == model.OP_IRQ:
             if self.burst is not None and self.burst["kind"] is not None:
+                self.burst["end"] = self.now
                 self.bursts.append(self.burst)
-            self.burst = {"kind": None, "tiles": 0, "mixed": False, "words": 0}
+            self.burst = {"kind": None, "tiles": 0, "mixed": False, "words": 0, "start": self.now}
 
 
 def run_length(stream_end, frame):
@@ -674,6 +689,10 @@ def check_stream(name, words, decoder, bursts, estimates, frame):
             problems.append("%s burst of %d tiles has %d source misses" % (kind, tiles, found["source_misses"]))
         if kind == "copy":
             copy_write_backs.add(found.get("write_backs", 0))
+            drained = (found.get("drained", found["start"]) - found["start"]) / (found["end"] - found["start"])
+            if drained > DRAINED_SHARE:
+                problems.append("copy burst of %d tiles drains its write-backs only %.0f%% of the way through"
+                                % (tiles, 100 * drained))
         elif found.get("write_backs", 0):
             problems.append("%s burst of %d tiles has %d write-backs" % (kind, tiles, found["write_backs"]))
     if copy_write_backs and copy_write_backs != {COPY_BURST_WRITE_BACKS}:
