@@ -13,7 +13,7 @@ module xform_columns #(
   input  logic rst_core_n,
   input  logic scan_en,
   input  logic [3:0] shift_phase,
-  input  logic advance,
+  input  logic [1:0] advance,
   input  logic head_valid,
   input  logic [15:0] head_tile,
   input  logic [2:0] head_complete,
@@ -32,6 +32,38 @@ module xform_columns #(
   localparam int TAIL = STEPS / 2;
   localparam int LANE_GATES = (LANES == 4) ? 2 : 1;
   localparam int WIDTH = (LANES == 4) ? 4 : LANES;
+
+  // One-hot selects of a serial lane for its phase: the low input, the four
+  // held updates and the output.
+  function automatic logic [12:0] lane_selects(input logic [2:0] phase);
+    logic [3:0] low_pick;
+    logic [3:0] update;
+    logic [4:0] out_pick;
+    case (phase)
+      3'd1: low_pick = 4'b1000;
+      3'd2: low_pick = 4'b0100;
+      3'd3: low_pick = 4'b0010;
+      default: low_pick = 4'b0001;
+    endcase
+    update = {phase == 3'd0, phase[1:0] == 2'd0, phase[1], phase[1:0] == 2'd3};
+    case (phase)
+      3'd4: out_pick = 5'b10000;
+      3'd5: out_pick = 5'b01000;
+      3'd6: out_pick = 5'b00100;
+      3'd7: out_pick = 5'b00010;
+      default: out_pick = 5'b00001;
+    endcase
+    return {low_pick, update, out_pick};
+  endfunction
+
+  function automatic logic [13:0] pick_four(input logic [3:0] pick, input logic [3:0][13:0] value);
+    logic [13:0] result;
+    result = '0;
+    for (int k = 0; k < 4; k++) begin
+      result = result | ({14{pick[k]}} & value[k]);
+    end
+    return result;
+  endfunction
 
   logic gclk;
   logic gclk_output;
@@ -74,7 +106,7 @@ module xform_columns #(
 
   clock_gate u_cg_output (
     .clk        (clk_core),
-    .enable     (advance),
+    .enable     (advance[1]),
     .scan_en    (scan_en),
     .test_phase (shift_phase[1]),
     .gated_clk  (gclk_output)
@@ -100,9 +132,9 @@ module xform_columns #(
 
   // step control
   assign at_zero = step == '0;
-  assign start = advance & at_zero & head_valid & head_complete[next_plane];
+  assign start = advance[0] & at_zero & head_valid & head_complete[next_plane];
   assign live = running | start;
-  assign stepping = advance & (live | tail);
+  assign stepping = advance[0] & (live | tail);
   assign at_end = step == STEP_BITS'(STEPS - 1);
   assign tail_end = step == STEP_BITS'(TAIL - 1);
   assign mask_now = start ? head_mask[next_plane] : current_mask;
@@ -148,7 +180,7 @@ module xform_columns #(
   always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       input_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (advance[0]) begin
       input_valid <= stepping;
     end
   end
@@ -161,36 +193,36 @@ module xform_columns #(
     input_row <= row_in;
   end
 
-  assign lane_step = advance & input_valid;
+  assign lane_step = advance[1] & input_valid;
 
   // lanes
   if (LANES == 8) begin : g_eight
-    logic [2:0] phase;
     logic use_row;
     logic [7:0][3:0][13:0] held;
 
-    assign phase = input_step;
     assign use_row = live & mask_now[step];
     assign row_pop = {1'b0, stepping & use_row};
     assign lane_enable = lane_step;
 
     for (genvar u = 0; u < 8; u++) begin : g_lane
+      logic [3:0] low_pick;
+      logic [3:0] update;
+      logic [4:0] out_pick;
       logic signed [13:0] coef;
       logic signed [13:0] low;
       logic signed [13:0] first;
       logic signed [13:0] second;
 
+      // Each lane decodes its own copy of the step a cycle ahead, so every
+      // select drives a single 14-bit mux.
+      (* keep *)
+      always_ff @(posedge gclk_input) begin
+        {low_pick, update, out_pick} <= lane_selects(step);
+      end
+
       assign row_in[u] = use_row ? row_data[0][u] : 12'd0;
       assign coef = {{2{input_row[u][11]}}, input_row[u]};
-
-      always_comb begin
-        case (phase)
-          3'd1: low = held[u][3];
-          3'd2: low = held[u][2];
-          3'd3: low = held[u][1];
-          default: low = held[u][0];
-        endcase
-      end
+      assign low = pick_four(low_pick, held[u]);
 
       xform_pair u_pair (
         .low    (low),
@@ -200,29 +232,19 @@ module xform_columns #(
       );
 
       always_ff @(posedge gclk_lanes[0]) begin
-        held[u][0] <= (phase[1:0] == 2'd3) ? held[u][2] : held[u][1];
-        held[u][1] <= phase[1] ? held[u][3] : held[u][2];
-        held[u][2] <= (phase[1:0] == 2'd0) ? held[u][3] : first;
-        held[u][3] <= (phase == 3'd0) ? coef : second;
+        held[u][0] <= update[0] ? held[u][2] : held[u][1];
+        held[u][1] <= update[1] ? held[u][3] : held[u][2];
+        held[u][2] <= update[2] ? held[u][3] : first;
+        held[u][3] <= update[3] ? coef : second;
       end
 
-      always_comb begin
-        case (phase)
-          3'd4: lane_out[u] = first;
-          3'd5: lane_out[u] = held[u][3];
-          3'd6: lane_out[u] = held[u][2];
-          3'd7: lane_out[u] = held[u][1];
-          default: lane_out[u] = held[u][0];
-        endcase
-      end
+      assign lane_out[u] = pick_four(out_pick[3:0], held[u]) | ({14{out_pick[4]}} & first);
     end
   end else if (LANES == 16) begin : g_sixteen
-    logic [1:0] phase;
     logic use_even;
     logic use_odd;
     logic [7:0][3:0][13:0] held;
 
-    assign phase = input_step;
     assign use_even = live & mask_now[{step, 1'b0}];
     assign use_odd = live & mask_now[{step, 1'b1}];
     assign row_pop = stepping ? {1'b0, use_even} + {1'b0, use_odd} : 2'd0;
@@ -239,6 +261,15 @@ module xform_columns #(
       logic signed [13:0] first_b;
       logic signed [13:0] second_b;
       logic [11:0] odd_level;
+      logic [1:0] phase;
+      logic [1:0] out_phase;
+
+      // lane copies of the step
+      (* keep *)
+      always_ff @(posedge gclk_input) begin
+        phase <= step;
+        out_phase <= step;
+      end
 
       assign odd_level = use_even ? row_data[READS-1][u] : row_data[0][u];
       assign row_in[u] = use_even ? row_data[0][u] : 12'd0;
@@ -279,7 +310,7 @@ module xform_columns #(
       end
 
       always_comb begin
-        case (phase)
+        case (out_phase)
           2'd2: begin
             lane_out[u] = first_a;
             lane_out[8+u] = second_a;
@@ -296,19 +327,19 @@ module xform_columns #(
       end
     end
   end else begin : g_four
-    logic [2:0] phase;
-    logic half;
     logic use_row;
     logic [7:0][3:0][13:0] held;
 
-    assign phase = input_step[3:1];
-    assign half = input_step[0];
     assign use_row = live & mask_now[step[3:1]];
     assign row_pop = {1'b0, stepping & use_row & step[0]};
-    assign lane_enable = {lane_step & half, lane_step & !half};
+    assign lane_enable = {lane_step & input_step[0], lane_step & !input_step[0]};
 
     // Each pair unit serves columns j and j + 4 on alternate steps.
     for (genvar j = 0; j < 4; j++) begin : g_unit
+      logic [3:0] low_pick;
+      logic [3:0] update;
+      logic [4:0] out_pick;
+      logic [1:0] held_half;
       logic [3:0][13:0] column;
       logic signed [13:0] coef;
       logic signed [13:0] low;
@@ -317,19 +348,23 @@ module xform_columns #(
       logic [3:0][13:0] updated;
       logic [11:0] level;
 
-      assign column = half ? held[4+j] : held[j];
+      // Each unit decodes its own copy of the step a cycle ahead. The column
+      // select has two copies because it steers all 56 held bits of the unit.
+      (* keep *)
+      always_ff @(posedge gclk_input) begin
+        {low_pick, update, out_pick} <= lane_selects(step[3:1]);
+        held_half <= {2{step[0]}};
+      end
+
+      for (genvar b = 0; b < 4; b++) begin : g_column
+        assign column[b] = held_half[b / 2] ? held[4+j][b] : held[j][b];
+      end
+
       assign level = step[0] ? row_data[0][4+j] : row_data[0][j];
       assign row_in[j] = use_row ? level : 12'd0;
       assign coef = {{2{input_row[j][11]}}, input_row[j]};
 
-      always_comb begin
-        case (phase)
-          3'd1: low = column[3];
-          3'd2: low = column[2];
-          3'd3: low = column[1];
-          default: low = column[0];
-        endcase
-      end
+      assign low = pick_four(low_pick, column);
 
       xform_pair u_pair (
         .low    (low),
@@ -338,10 +373,10 @@ module xform_columns #(
         .second (second)
       );
 
-      assign updated[0] = (phase[1:0] == 2'd3) ? column[2] : column[1];
-      assign updated[1] = phase[1] ? column[3] : column[2];
-      assign updated[2] = (phase[1:0] == 2'd0) ? column[3] : first;
-      assign updated[3] = (phase == 3'd0) ? coef : second;
+      assign updated[0] = update[0] ? column[2] : column[1];
+      assign updated[1] = update[1] ? column[3] : column[2];
+      assign updated[2] = update[2] ? column[3] : first;
+      assign updated[3] = update[3] ? coef : second;
 
       always_ff @(posedge gclk_lanes[0]) begin
         held[j] <= updated;
@@ -351,15 +386,7 @@ module xform_columns #(
         held[4+j] <= updated;
       end
 
-      always_comb begin
-        case (phase)
-          3'd4: lane_out[j] = first;
-          3'd5: lane_out[j] = column[3];
-          3'd6: lane_out[j] = column[2];
-          3'd7: lane_out[j] = column[1];
-          default: lane_out[j] = column[0];
-        endcase
-      end
+      assign lane_out[j] = pick_four(out_pick[3:0], column) | ({14{out_pick[4]}} & first);
     end
   end
 

@@ -32,8 +32,9 @@ module xform_dec #(
   localparam int PAIRS = (XFORM_LANES == 16) ? 2 : 1;
   localparam int READS = (XFORM_LANES == 16) ? 2 : 1;
   // The row queue must hold a whole plane of eight rows with the assembler row
-  // and the pairs in flight, or a plane that fills every row never completes.
-  localparam int ROW_DEPTH = (XFORM_LANES == 16) ? 16 : 12;
+  // and the pairs in flight (two stages of PAIRS), or a plane that fills every
+  // row never completes.
+  localparam int ROW_DEPTH = (XFORM_LANES == 16) ? 18 : 13;
   localparam int SLOT_BITS = 1;
   localparam int STEP_BITS = $clog2(64 / XFORM_LANES);
 
@@ -56,7 +57,7 @@ module xform_dec #(
   logic tile_pop;
   logic [READS-1:0][7:0][11:0] row_data;
   logic [1:0] row_pop;
-  logic advance;
+  logic [3:0] advance;
   logic column_valid;
   logic [1:0] column_plane;
   logic [STEP_BITS-1:0] column_index;
@@ -139,7 +140,7 @@ module xform_dec #(
     .rst_core_n    (rst_core_n),
     .scan_en       (scan_en),
     .shift_phase   (shift_phase),
-    .advance       (advance),
+    .advance       (advance[1:0]),
     .head_valid    (head_valid),
     .head_tile     (head_tile),
     .head_complete (head_complete),
@@ -162,7 +163,7 @@ module xform_dec #(
     .rst_core_n   (rst_core_n),
     .scan_en      (scan_en),
     .shift_phase  (shift_phase),
-    .advance      (advance),
+    .advance      (advance[2]),
     .column_valid (column_valid),
     .column_plane (column_plane),
     .column_index (column_index),

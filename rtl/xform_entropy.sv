@@ -3,8 +3,8 @@
 // in the cycle after the last pair of the tile before. Each cycle decodes PAIRS
 // pairs from a window at the bit pointer. The leading-zero counts at every
 // possible start of a later code are formed in parallel, so the pointer update
-// holds one select chain, and a second stage turns the codes into positions
-// and levels.
+// holds one select chain. A second stage turns the codes into positions and
+// levels, and the pairs leave from registers.
 module xform_entropy #(
   parameter int PAIRS = 1,
   parameter int SLOT_BITS = 1
@@ -38,6 +38,7 @@ module xform_entropy #(
   localparam int WINDOW = 50 * PAIRS;
   localparam int STREAM = 32 * WORDS;
   localparam int STARTS = 25;
+  localparam int COPIES = 4;
 
   typedef enum logic [1:0] {
     EXPECT_HEAD,
@@ -65,6 +66,7 @@ module xform_entropy #(
   logic gclk_header;
   logic gclk_buffer;
   logic gclk_stage;
+  logic gclk_token;
   logic [PREFETCH-1:0] gclk_prefetch;
 
   // intake state
@@ -83,6 +85,7 @@ module xform_entropy #(
   logic [WORDS-1:0][31:0] buffer_word;
   logic [3:0] buffer_count;
   logic [7:0] pointer;
+  logic [COPIES-1:0][4:0] shift_copy;
   logic [1:0] plane;
   logic [6:0] remaining;
   logic [2:0][6:0] plane_count;
@@ -98,6 +101,9 @@ module xform_entropy #(
   logic [PAIRS-1:0][3:0] stage_run_zeros;
   logic [PAIRS-1:0][3:0] stage_level_zeros;
   logic [PAIRS-1:0][6:0] stage_end;
+  logic [PAIRS-1:0] pair_coef;
+  logic [PAIRS-1:0][5:0] pair_index;
+  logic [PAIRS-1:0][11:0] pair_level;
   logic [6:0] next_position;
   logic [PAIRS-1:0][6:0] position_after;
   logic [PAIRS-1:0] token_ends;
@@ -112,7 +118,7 @@ module xform_entropy #(
   logic [9:0] available;
   logic enough_one;
   logic enough_two;
-  logic [1:0] in_flight;
+  logic [2:0] in_flight;
   logic decode_one;
   logic decode_two;
   logic [1:0] decoded;
@@ -130,7 +136,6 @@ module xform_entropy #(
   logic [3:0] run_zeros;
   logic [3:0] level_zeros;
   logic [5:0] length_one;
-  logic [5:0] length_two;
   logic [3:0] second_run_zeros;
   logic [3:0] second_level_zeros;
 
@@ -166,6 +171,14 @@ module xform_entropy #(
     .gated_clk  (gclk_stage)
   );
 
+  clock_gate u_cg_token (
+    .clk        (clk_core),
+    .enable     (stage_valid[0]),
+    .scan_en    (scan_en),
+    .test_phase (shift_phase[0]),
+    .gated_clk  (gclk_token)
+  );
+
   for (genvar i = 0; i < PREFETCH; i++) begin : g_prefetch_gate
     clock_gate u_cg_prefetch (
       .clk        (clk_core),
@@ -197,7 +210,7 @@ module xform_entropy #(
   assign available = {1'b0, buffer_count, 5'd0} - {2'd0, pointer};
   assign enough_one = !receiving | ($signed(available) >= 10'sd50);
   assign enough_two = !receiving | ($signed(available) >= 10'sd100);
-  assign in_flight = {1'b0, stage_valid[0]} + {1'b0, (PAIRS == 2) & stage_valid[PAIRS-1]};
+  assign in_flight = {2'd0, stage_valid[0]} + {2'd0, (PAIRS == 2) & stage_valid[PAIRS-1]} + {2'd0, token_valid[0]} + {2'd0, (PAIRS == 2) & token_valid[PAIRS-1]};
   assign decode_one = active & !pointer[7] & !pointer[6] & enough_one & rows_free >= 5'(in_flight) + 5'd1;
   assign decode_two = (PAIRS == 2) & decode_one & remaining >= 7'd2 & enough_two & rows_free >= 5'(in_flight) + 5'd2;
   assign decoded = {1'b0, decode_one} + {1'b0, decode_two};
@@ -241,7 +254,29 @@ module xform_entropy #(
     end
   end
 
-  assign shifted = stream << {pointer[5:1], 1'b0};
+  // The window shifter is built a level at a time, largest shift first, and
+  // every level's selects are split over COPIES copies of the pointer, so that
+  // no pointer bit drives more than about 30 muxes.
+  logic [5:0][STREAM-1:0] level;
+
+  assign level[5] = stream;
+
+  for (genvar b = 4; b >= 0; b--) begin : g_level
+    localparam int SPAN = WINDOW + 2 * (2 ** b - 1);
+    localparam int AMOUNT = 2 ** (b + 1);
+
+    for (genvar i = 0; i < STREAM; i++) begin : g_bit
+      localparam int COPY = (i * COPIES / SPAN < COPIES) ? i * COPIES / SPAN : COPIES - 1;
+
+      if (i + AMOUNT < STREAM) begin : g_inside
+        assign level[b][STREAM-1-i] = shift_copy[COPY][b] ? level[b+1][STREAM-1-i-AMOUNT] : level[b+1][STREAM-1-i];
+      end else begin : g_outside
+        assign level[b][STREAM-1-i] = shift_copy[COPY][b] ? 1'b0 : level[b+1][STREAM-1-i];
+      end
+    end
+  end
+
+  assign shifted = level[0];
   assign window = shifted[STREAM-1 -: WINDOW];
 
   for (genvar j = 0; j <= WINDOW - 12; j++) begin : g_zeros
@@ -297,12 +332,10 @@ module xform_entropy #(
     always_comb begin
       second_run_zeros = 4'd0;
       second_level_zeros = 4'd0;
-      length_two = 6'd0;
       for (int e = 0; e < STARTS; e++) begin
         if (length_one == 6'(2*e+2)) begin
           second_run_zeros = start_zeros[e];
           second_level_zeros = start_level_zeros[e];
-          length_two = start_length[e];
         end
       end
     end
@@ -314,7 +347,6 @@ module xform_entropy #(
 
     assign second_run_zeros = 4'd0;
     assign second_level_zeros = 4'd0;
-    assign length_two = 6'd0;
   end
 
   always_comb begin
@@ -350,6 +382,7 @@ module xform_entropy #(
       slot <= '0;
       next_slot <= '0;
       stage_valid <= '0;
+      token_valid <= '0;
       next_position <= 7'd0;
     end else begin
       started <= 1'b1;
@@ -418,14 +451,33 @@ module xform_entropy #(
         stage_valid[PAIRS-1] <= decode_two;
       end
 
+      token_valid <= stage_valid;
+
       if (token_ends != '0) begin
         next_position <= 7'd0;
-      end else if (token_valid[PAIRS-1]) begin
+      end else if (stage_valid[PAIRS-1]) begin
         next_position <= position_after[PAIRS-1];
-      end else if (token_valid[0]) begin
+      end else if (stage_valid[0]) begin
         next_position <= position_after[0];
       end
     end
+  end
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_shift_copy
+    logic [4:0] copy;
+
+    (* keep *)
+    always_ff @(posedge gclk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        copy <= 5'd0;
+      end else if (promote) begin
+        copy <= 5'd0;
+      end else begin
+        copy <= next_pointer[5:1];
+      end
+    end
+
+    assign shift_copy[c] = copy;
   end
 
   always_ff @(posedge gclk_header) begin
@@ -472,12 +524,10 @@ module xform_entropy #(
     stage_window <= window;
     stage_run_zeros[0] <= run_zeros;
     stage_level_zeros[0] <= level_zeros;
-    stage_end[0] <= {1'b0, length_one} - 7'd1;
     stage_last[0] <= remaining == 7'd1;
     if (PAIRS == 2) begin
       stage_run_zeros[PAIRS-1] <= second_run_zeros;
       stage_level_zeros[PAIRS-1] <= second_level_zeros;
-      stage_end[PAIRS-1] <= {1'b0, length_one} + {1'b0, length_two} - 7'd1;
       stage_last[PAIRS-1] <= remaining == 7'd2;
     end
     stage_plane <= plane;
@@ -488,6 +538,15 @@ module xform_entropy #(
   logic [WINDOW+11:0] padded;
 
   assign padded = {12'd0, stage_window};
+
+  // The code ends are formed here from the stored zero counts (a pair is
+  // 2 * (run zeros + level zeros) + 2 bits long), to keep the adders out of
+  // the pointer stage.
+  assign stage_end[0] = {2'd0, stage_run_zeros[0], 1'b0} + {2'd0, stage_level_zeros[0], 1'b0} + 7'd1;
+
+  if (PAIRS == 2) begin : g_second_end
+    assign stage_end[PAIRS-1] = stage_end[0] + {2'd0, stage_run_zeros[PAIRS-1], 1'b0} + {2'd0, stage_level_zeros[PAIRS-1], 1'b0} + 7'd2;
+  end
 
   for (genvar k = 0; k < PAIRS; k++) begin : g_token
     logic [5:0] start;
@@ -514,18 +573,23 @@ module xform_entropy #(
     assign level_mask = ~(13'h1FFE << stage_level_zeros[k]);
     assign sum = {1'b0, position_before} + {1'b0, run_value};
 
-    assign token_valid[k] = stage_valid[k];
-    assign token_coef[k] = !overflow & sum <= 8'd64;
-    assign token_index[k] = 6'(sum - 8'd1);
-    assign token_level[k] = signed_level(level_field & level_mask);
-    assign token_last[k] = stage_last[k];
+    assign pair_coef[k] = !overflow & sum <= 8'd64;
+    assign pair_index[k] = 6'(sum - 8'd1);
+    assign pair_level[k] = signed_level(level_field & level_mask);
     assign token_ends[k] = stage_valid[k] & stage_last[k];
     assign position_after[k] = (overflow | sum > 8'd64) ? 7'd64 : sum[6:0];
   end
 
-  assign token_plane = stage_plane;
-  assign token_slot = stage_slot;
+  // token registers
+  always_ff @(posedge gclk_token) begin
+    token_coef <= pair_coef;
+    token_index <= pair_index;
+    token_level <= pair_level;
+    token_last <= stage_last;
+    token_plane <= stage_plane;
+    token_slot <= stage_slot;
+  end
 
-  assign busy = expect_word != EXPECT_HEAD | header_state != 2'd0 | receiving | active | stage_valid != '0;
+  assign busy = expect_word != EXPECT_HEAD | header_state != 2'd0 | receiving | active | stage_valid != '0 | token_valid != '0;
 
 endmodule

@@ -15,7 +15,7 @@ module xform_output #(
   input  logic [STEP_BITS-1:0] row_index,
   input  logic [LANES-1:0][13:0] row_data,
   input  logic [15:0] cg_tile,
-  output logic advance,
+  output logic [3:0] advance,
   output logic wr_valid,
   input  logic wr_ready,
   output logic [15:0] wr_tile,
@@ -31,7 +31,9 @@ module xform_output #(
 
   localparam int ENTRIES = 64 / LANES;
   localparam int PUSHES = (LANES == 16) ? 2 : 1;
-  localparam int DEPTH = (LANES == 16) ? 6 : 2;
+  // Sixteen lanes push a Cg step of two rows a cycle for four cycles. Eight
+  // entries keep the registered stall below from holding the Y and Co rows.
+  localparam int DEPTH = (LANES == 16) ? 8 : 2;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   function automatic logic [15:0] rgb565(input logic [13:0] y, input logic [13:0] co, input logic [13:0] cg);
@@ -64,7 +66,7 @@ module xform_output #(
   logic [DEPTH-1:0][7:0][15:0] entry_pixels;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [2:0] count;
+  logic [3:0] count;
 
   logic take;
   logic is_y;
@@ -78,6 +80,7 @@ module xform_output #(
   logic [1:0][2:0] bank_row;
   logic pop;
   logic [2:0] head_row;
+  logic [3:0] count_next;
 
   function automatic logic [POINTER_BITS-1:0] wrap(input logic [POINTER_BITS:0] value);
     return (value >= (POINTER_BITS + 1)'(DEPTH)) ? POINTER_BITS'(value - (POINTER_BITS + 1)'(DEPTH)) : value[POINTER_BITS-1:0];
@@ -107,7 +110,7 @@ module xform_output #(
     .gated_clk  (gclk_co)
   );
 
-  assign take = advance & row_valid;
+  assign take = advance[3] & row_valid;
   assign is_y = row_plane == 2'd0;
   assign is_co = row_plane == 2'd1;
   assign is_cg = row_plane == 2'd2;
@@ -211,27 +214,45 @@ module xform_output #(
 
   assign pop = wr_valid & wr_ready;
 
+  assign count_next = count + 4'(push_count) - {3'd0, pop};
+
   always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= 3'd0;
+      count <= 4'd0;
     end else begin
       write_pointer <= wrap({1'b0, write_pointer} + (POINTER_BITS + 1)'(push_count));
       if (pop) begin
         read_pointer <= wrap({1'b0, read_pointer} + 1'b1);
       end
-      count <= count + 3'(push_count) - {2'd0, pop};
+      count <= count_next;
     end
   end
 
-  // Only a Cg row pushes, so other rows move on even when the queue is nearly full.
-  assign advance = !(row_valid & is_cg) | count <= 3'(DEPTH - PUSHES);
+  // The stall is registered from the next queue count and kept in four copies
+  // (two for the column pass, one each for the row pass and this stage), so no
+  // stage sees it through logic or a long buffer tree. The transform stops
+  // whenever a step of rows might not fit, whether or not a Cg row is waiting.
+  for (genvar c = 0; c < 4; c++) begin : g_advance
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge gclk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        copy <= 1'b1;
+      end else begin
+        copy <= count_next <= 4'(DEPTH - PUSHES);
+      end
+    end
+
+    assign advance[c] = copy;
+  end
 
   // write port
   // Row number and tile are forced to zero while no beat is offered, so they are
   // known from reset although the entries themselves are not reset.
-  assign wr_valid = count != 3'd0;
+  assign wr_valid = count != 4'd0;
   assign head_row = wr_valid ? entry_row[read_pointer] : 3'd0;
   assign wr_tile = wr_valid ? entry_tile[read_pointer] : 16'd0;
   assign wr_half = head_row[2];
@@ -242,6 +263,6 @@ module xform_output #(
   assign wr_whole = 1'b1;
   assign wr_last_tile = 1'b1;
 
-  assign busy = count != 3'd0;
+  assign busy = count != 4'd0;
 
 endmodule

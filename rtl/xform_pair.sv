@@ -10,9 +10,11 @@ module xform_pair (
 
   // (high + 1) >>> 1 is added as (high >>> 1) plus high[0]. The two differ only
   // for high = 8191, which no input reaches, because coefficients are 12-bit
-  // and column outputs stay within 5120 of zero.
+  // and column outputs stay within 5120 of zero. The second output is formed
+  // as low - (high >>> 1), which equals first - high in any width, so the two
+  // adders work side by side instead of in series.
   assign half = high >>> 1;
   assign first = low + half + 14'(high[0]);
-  assign second = first - high;
+  assign second = low - half;
 
 endmodule
