@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SETTINGS = flow/config.mk constraints/func.sdc
 
-.PHONY: all synth floorplan global-place place timing-place views-place clean-flow FORCE \
+.PHONY: all synth floorplan global-place detail-place place timing-place views-place clean-flow FORCE \
         model bench mutants early check-floorplan check-reset ci
 all: place
 
@@ -71,6 +71,12 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
 
 global-place: $(RESULTS)/3_3_place_gp.odb
 
+# detailed placement without timing repair, where the keep-out is enforced
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+
+detail-place: $(RESULTS)/3_5_place_dp.odb
+
 # slow-corner setup and fast-corner hold, one corner a session
 timing-place: $(RESULTS)/3_place.odb
 	@mkdir -p $(BUILD)/reports
@@ -106,8 +112,8 @@ early: $(RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
 
 # the project's own checks
-check-floorplan: $(RESULTS)/3_3_place_gp.odb
-	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
+check-floorplan: $(RESULTS)/3_5_place_dp.odb
+	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_5_place_dp.odb \
 	  --config flow/config.mk --pending signoff/pending --stitched
 
 check-reset: $(RESULTS)/1_synth.odb

@@ -316,26 +316,45 @@ def scan_flops(block):
     return [i for i in block.getInsts() if i.getMaster().getName().startswith("sg13g2_sdf")]
 
 
+BUFFERS = ("sg13g2_buf", "sg13g2_dlygate")
+
+
+def chain_step(net, depth=0):
+    """The next scan element behind a net, through any buffers on it.
+
+    Returns (net after the element, 1 for a scan flop or 0 for a lockup latch),
+    or None where the net reaches no scan element (a functional branch).
+    """
+    if net is None or depth > 12:
+        return None
+    for pin in net.getITerms():
+        inst = pin.getInst()
+        master = inst.getMaster().getName()
+        name = pin.getMTerm().getName()
+        if master.startswith("sg13g2_sdf") and name == "SCD":
+            return inst.findITerm("Q").getNet(), 1
+        if master.startswith("sg13g2_dllrq") and name == "D":
+            return inst.findITerm("Q").getNet(), 0
+    for pin in net.getITerms():
+        inst = pin.getInst()
+        if inst.getMaster().getName().startswith(BUFFERS) and pin.getMTerm().getName() == "A":
+            found = chain_step(inst.findITerm("X").getNet(), depth + 1)
+            if found is not None:
+                return found
+    return None
+
+
 def trace_chain(start_net):
     length = 0
     net = start_net
     visited = set()
     while net is not None and net.getName() not in visited:
         visited.add(net.getName())
-        following = None
-        for pin in net.getITerms():
-            inst = pin.getInst()
-            master = inst.getMaster().getName()
-            name = pin.getMTerm().getName()
-            if master.startswith("sg13g2_sdf") and name == "SCD":
-                length += 1
-                following = inst.findITerm("Q").getNet()
-                break
-            if master.startswith(("sg13g2_dllrq", "sg13g2_buf")) and name in ("D", "A"):
-                output = "Q" if master.startswith("sg13g2_dllrq") else "X"
-                following = inst.findITerm(output).getNet()
-                break
-        net = following
+        step = chain_step(net)
+        if step is None:
+            break
+        net, flops = step
+        length += flops
     return length
 
 

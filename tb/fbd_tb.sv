@@ -14,7 +14,7 @@ module fbd_tb;
   logic        clk_core;
   logic        clk_mem;
   logic        clk_pix;
-  logic        rst_n = 0;
+  logic        rst_n = 1;
   logic        test_mode;
   logic        scan_en;
   wire  [7:0]  host_data;
@@ -233,7 +233,11 @@ module fbd_tb;
   end
 
   // reset at power-up; the SDRAM model judges its pins once the reset has acted
+  // rst_n falls 1 ns in, so that every asynchronously reset register sees
+  // the edge, also those behind a clock gate that stays closed in reset.
   task automatic power_up();
+    #1;
+    rst_n = 0;
     #100;
     sdram_armed = 1;
     @(posedge clk_mem);
@@ -797,6 +801,8 @@ module fbd_tb;
       end
     join_none
 
+    #1;
+    rst_n = 0;
     #100;
     rst_n = 1;
     #100;
