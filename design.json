@@ -26,6 +26,7 @@
     "rtl/copy_sequencer.sv",
     "rtl/copy_engine.sv",
     "rtl/cache_banks.sv",
+    "rtl/cache_conflict.sv",
     "rtl/cache_lookup.sv",
     "rtl/cache_memory.sv",
     "rtl/tile_cache.sv",

@@ -175,7 +175,7 @@ module fbd_tb;
     void'($value$plusargs("case=%s", case_name));
     core_period_ns = 8.333;
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    timeout_us = test_name == "workload" ? 2500 : 1000;
+    timeout_us = test_name == "workload" ? 1500 : 1000;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -722,7 +722,7 @@ module fbd_tb;
 
     // chip reset at power-up, first byte waiting
     send_short_frame();
-    send_fill(16'h07e0, 163, 961, 40, 30);
+    send_fill(16'h07e0, 163, 961, 20, 12);
     send_end();
     host.offer_now();
     power_up();
@@ -739,20 +739,22 @@ module fbd_tb;
     while (host.busy() || host.ready_low_edges == 0)
       @(posedge host_clk);
     lose_unsafe();
-    send_fill(16'h001f, 141, 1003, 40, 90);
+    send_fill(16'h001f, 141, 1003, 20, 12);
     send_end();
     host.offer_now();
     irqs++;
     finish_phase("core soft reset", irqs);
 
     // Memory: the fill right after the reset may lose a tile whose refill the reset cuts, so
-    // only the fill behind the next FLUSH is held exactly.
-    send_fill(16'hffe0, 384, 1120, 16, 320);
+    // only the fill behind the next FLUSH is held exactly. The column here is one tile wide and
+    // 48 high. It gives the same 16 write-backs, from 8 sets, and leaves half as many dirty tiles
+    // for the FLUSH once the SDRAM is set up again.
+    send_fill(16'hffe0, 384, 1120, 8, 384);
     send_config(8'h06, 32'h2);
-    send_fill(16'h07ff, 389, 1300, 40, 60);
+    send_fill(16'h07ff, 389, 1300, 20, 12);
     lose_unsafe();
     host.push_word({4'h4, 28'h0});
-    send_fill(16'h39e7, 380, 1290, 30, 40);
+    send_fill(16'h39e7, 380, 1290, 16, 16);
     send_end();
     irqs++;
     finish_phase("memory soft reset", irqs);
@@ -769,7 +771,7 @@ module fbd_tb;
     irqs = host.irq_count + 1;
     set_default_timing();
     send_short_frame();
-    send_fill(16'hc618, 517, 1600, 50, 70);
+    send_fill(16'hc618, 517, 1600, 20, 12);
     send_end();
     host.offer_now();
     #300;
@@ -779,9 +781,9 @@ module fbd_tb;
     finish_phase("chip reset", irqs);
 
     // pixel: nothing may be lost, and the next whole frame must be right
-    send_fill(16'hf81f, 40, 1, 200, 6);
+    send_fill(16'hf81f, 40, 1, 40, 6);
     send_config(8'h06, 32'h4);
-    send_fill(16'h8410, 600, 0, 160, 8);
+    send_fill(16'h8410, 600, 0, 48, 8);
     send_end();
     irqs++;
     finish_phase("pixel soft reset", irqs);

@@ -299,39 +299,40 @@ def case_evict(generator):
 
 # workload
 #
-# The stream opens with a transform-coded update of the whole short frame (tile row 0, 160 tiles
-# with 24 nonzero coefficients each) and then has timed bursts. A WAIT_VBLANK lets the command queue
-# fill, then an IRQ and a burst behind every IRQ follow. The bench times each burst between the
-# host_irq pulses before and after it, and a figure is (T_long - T_short) / (N_long - N_short) in
-# clk_core periods, so the cost of the IRQ itself cancels.
+# The timed bursts come first and a transform-coded update of part of the frame last. A WAIT_VBLANK
+# lets the command queue fill, then an IRQ and a burst behind every IRQ follow. The bench times each
+# burst between the host_irq pulses before and after it, and a figure is
+# (T_long - T_short) / (N_long - N_short) in clk_core periods, so the cost of the IRQ itself cancels.
 #
 #   frame  burst           tiles   commands
-#   1      fill short        128   16 FILL of 8 x 1 tiles
+#   1      copy short        736   1 COPY of 16 tiles that evicts, then 8 scrolls of 15 x 6 tiles
+#          palette short       2   2 PALETTE_TILE with 8 runs
+#          palette long       44   44 PALETTE_TILE with 8 runs
+#          fill short        128   16 FILL of 8 x 1 tiles
 #          fill long         512   16 FILL of 8 x 4 tiles
 #          transform short     4   4 XFORM_TILE with 24 nonzero coefficients
 #          transform long     26   26 XFORM_TILE with 24 nonzero coefficients
-#   2      palette short       4   4 PALETTE_TILE with 8 runs
-#          palette long       46   46 PALETTE_TILE with 8 runs
-#   3      copy short        736   1 COPY of 16 tiles that evicts, then 8 scrolls of 15 x 6 tiles
-#   4      copy long        1456   1 COPY of 16 tiles that evicts, then 16 scrolls of 15 x 6 tiles
+#   2      copy long        1456   1 COPY of 16 tiles that evicts, then 16 scrolls of 15 x 6 tiles
 #
 # The transform and palette bursts are limited by the host bus, so both bursts of a pair and the IRQ
-# ahead of them must be queued at once, within the 256 words of the queue. Fill and copy bursts are
-# few commands of any size. Each fill burst writes the same 8 x 4 tiles over and over, which keeps
-# the FLUSH behind it short.
+# ahead of them must be queued at once, within the 256 words of the queue. The copy short burst and
+# the fill bursts last long enough for the host to queue the pair behind them. Fill and copy bursts
+# are few commands of any size, and each fill burst writes the same 8 x 4 tiles over and over.
 #
-# Fill, palette and transform bursts run without write-backs, because one write-back takes over a
-# microsecond of SDRAM time and would hide the engine rate. A FLUSH ahead of each of their frames
-# leaves the cache clean, and no frame puts more than four tiles in a set.
+# Each host_irq edge is placed to within one host_clk period, so a figure may read one period (0.057
+# cycles a tile for palette) off the true rate. We use a palette short burst of 2 tiles because it
+# then lasts a whole number of host_clk periods and the error cancels. A change in the IRQ latency
+# can bring the error back.
 #
 # The copy figure is taken with write-backs in flight. The scrolls move an area of 16 x 7 tiles
 # (tile rows 200 to 206) onto itself at offsets (3, 2), (7, 7), (1, 4) and (5, 6) in turn, each
 # writing 15 x 6 destination tiles. The area takes two ways of each set whose ty is 0 to 6 modulo
-# 8, so once filled it stays cached and every source and destination hits. A fill of tile row 207
-# leaves four dirty tiles in each of the other eight sets. Each copy burst opens with an aligned
-# copy of 16 fresh tiles into those sets, which queues 16 write-backs, and the scrolls follow. Both
-# bursts start at the start of vertical blanking with the same tiles cached, so their first 736
-# tiles take the same time and the difference times the long burst's extra scrolls alone.
+# 8, and a fill of tile row 207 takes all four ways of each of the other eight sets. All of it is
+# written into the empty cache before the SDRAM is ready, so it costs no SDRAM time. Each copy burst
+# opens with an aligned copy of 16 fresh tiles into the ty = 7 sets, which queues 16 write-backs, and
+# the scrolls follow. Both bursts start at the start of vertical blanking with the same tiles cached,
+# so their first 736 tiles take the same time and the difference times the long burst's extra
+# scrolls alone.
 #
 # That holds only while the write-backs reach the SDRAM well inside the short burst. Otherwise the
 # short burst ends waiting for them, the long one runs its extra tiles under them, and the figure
@@ -339,6 +340,21 @@ def case_evict(generator):
 # end later than DRAINED_SHARE of the way through it. No FLUSH comes between the two copy frames,
 # because after the first burst the eight sets still hold four dirty tiles each. We evict with a
 # COPY and not a FILL because the bench accepts only one kind of command in a burst.
+#
+# Fill, palette and transform bursts must run without write-backs, because one write-back takes over
+# a microsecond of SDRAM time and would hide the engine rate. The fill bursts write the left half of
+# the copy area's top four rows, which is cached and dirty already. The palette tiles take the rows
+# in BURST_ROWS, at most two of them to a set, in the two ways that the copy area leaves free in
+# each set whose ty is 0 to 6 modulo 8. The scrolls and fills touch only the area's two ways of a
+# set, so tree pseudo-LRU picks the two free ways next whatever the order of the hits. The
+# transform tiles overwrite the first 30 palette tiles. Fill and transform bursts thus add no
+# dirty tiles for the final FLUSH. The copy long burst hits the area in the same way, and the
+# palette tiles stay dirty until the end.
+#
+# The update at the end writes the left quarter of tile row 0, which scanout shows, into sets that
+# the copy area and two palette rows fill with dirty tiles, so every tile evicts one. With the FLUSH
+# behind it, the SDRAM stays saturated with write-backs while scanout runs, which gives the power
+# run its activity.
 
 COPY_BURST_WRITE_BACKS = 16
 DRAINED_SHARE = 0.75
@@ -346,11 +362,14 @@ COPY_AREA_TY = 200
 COPY_AREA_WIDE = 16
 COPY_SHORT_SCROLLS = 8
 SCROLL_OFFSETS = [(3, 2), (7, 7), (1, 4), (5, 6)]
+BURST_ROWS = [296, 304, 284, 292, 285, 293, 286]
+UPDATE_TILES = 40
 
 
 def case_workload(generator):
     words = prologue(WORKLOAD_FRAME)
     bursts = []
+    slots = [(tx, ty) for ty in BURST_ROWS for tx in range(8)]
 
     def frame(pairs):
         nonlocal words
@@ -359,39 +378,28 @@ def case_workload(generator):
             words += commands + irq()
             bursts.append((kind, tiles, len(commands)))
 
-    def transform_tiles(count, ty):
+    def transform_tiles(first, count):
         commands = []
-        for index in range(count):
+        for tx, ty in slots[first:first + count]:
             planes = sparse_planes(generator, (12, 6, 6), 13, 3)
-            commands += model.xform_command(index % 8, ty + index // 8, planes)
+            commands += model.xform_command(tx, ty, planes)
         return commands
 
-    def palette_tiles(count, ty):
+    def palette_tiles(first, count):
         commands = []
-        for index in range(count):
-            commands += model.palette_tile_command(index % 8, ty + index // 8, random_runs(generator, 8, 16))
+        for tx, ty in slots[first:first + count]:
+            commands += model.palette_tile_command(tx, ty, random_runs(generator, 8, 16))
         return commands
 
-    # full-screen update
-    for tx in range(model.SURFACE_TILES_X):
-        planes = sparse_planes(generator, (12, 6, 6), 24, 24)
-        words += model.xform_command(tx, 0, planes)
-    words += flush()
+    def copy_burst(evicted_ty, scrolls):
+        commands = model.copy_command(0, 8 * COPY_AREA_TY, 0, 8 * evicted_ty, 8 * COPY_BURST_WRITE_BACKS, 8)
+        for scroll in range(scrolls):
+            offset_x, offset_y = SCROLL_OFFSETS[scroll % len(SCROLL_OFFSETS)]
+            commands += model.copy_command(offset_x, 8 * COPY_AREA_TY + offset_y, 0, 8 * COPY_AREA_TY,
+                                           8 * (COPY_AREA_WIDE - 1), 8 * 6)
+        return ("copy", COPY_BURST_WRITE_BACKS + scrolls * (COPY_AREA_WIDE - 1) * 6, commands)
 
-    # fill and transform
-    fills = []
-    for tiles_high in (1, 4):
-        commands = []
-        for index in range(16):
-            commands += fill_tiles(0x1082 * (index + 1) & 0xFFFF, 64, 240, 8, tiles_high)
-        fills.append(("fill", 16 * 8 * tiles_high, commands))
-    frame(fills + [("transform", 4, transform_tiles(4, 280)), ("transform", 26, transform_tiles(26, 281))])
-    words += flush()
-
-    # palette
     words += model.palette_load_command(0, [generator.randrange(0x10000) for _ in range(16)])
-    frame([("palette", 4, palette_tiles(4, 260)), ("palette", 46, palette_tiles(46, 264))])
-    words += flush()
 
     # copy area in blocks of 8 x 1 tiles, each its own colour, and the dirty row below it
     for ty in range(COPY_AREA_TY, COPY_AREA_TY + 7):
@@ -399,15 +407,25 @@ def case_workload(generator):
             words += fill_tiles(generator.randrange(0x10000), tx, ty, 8, 1)
     words += fill_tiles(0x7BEF, 0, COPY_AREA_TY + 7, 32, 1)
 
-    # one frame for each copy burst, evicting into a fresh tile row each time
-    scroll_tiles = (COPY_AREA_WIDE - 1) * 6
-    for evicted_ty, scrolls in ((215, COPY_SHORT_SCROLLS), (223, 2 * COPY_SHORT_SCROLLS)):
-        commands = model.copy_command(0, 8 * COPY_AREA_TY, 0, 8 * evicted_ty, 8 * COPY_BURST_WRITE_BACKS, 8)
-        for scroll in range(scrolls):
-            offset_x, offset_y = SCROLL_OFFSETS[scroll % len(SCROLL_OFFSETS)]
-            commands += model.copy_command(offset_x, 8 * COPY_AREA_TY + offset_y, 0, 8 * COPY_AREA_TY,
-                                           8 * (COPY_AREA_WIDE - 1), 8 * 6)
-        frame([("copy", COPY_BURST_WRITE_BACKS + scrolls * scroll_tiles, commands)])
+    # copy short, then palette, fill and transform pairs
+    pairs = [copy_burst(215, COPY_SHORT_SCROLLS)]
+    pairs += [("palette", 2, palette_tiles(0, 2)), ("palette", 44, palette_tiles(2, 44))]
+    for tiles_high in (1, 4):
+        commands = []
+        for index in range(16):
+            commands += fill_tiles(0x1082 * (index + 1) & 0xFFFF, 0, COPY_AREA_TY, 8, tiles_high)
+        pairs.append(("fill", 16 * 8 * tiles_high, commands))
+    pairs += [("transform", 4, transform_tiles(0, 4)), ("transform", 26, transform_tiles(4, 26))]
+    frame(pairs)
+
+    # copy long, evicting into a fresh tile row
+    frame([copy_burst(223, 2 * COPY_SHORT_SCROLLS)])
+
+    # A NOP ends the run of bursts, so the update's tiles join none of them.
+    words += model.single_command(model.OP_NOP)
+    for tx in range(UPDATE_TILES):
+        planes = sparse_planes(generator, (12, 6, 6), 24, 24)
+        words += model.xform_command(tx, 0, planes)
 
     return words + epilogue(), bursts
 
@@ -651,8 +669,11 @@ class Estimate:
             self.burst = {"kind": None, "tiles": 0, "mixed": False, "words": 0, "start": self.now}
 
 
-def run_length(stream_end, frame):
-    """The bench waits about 3 us for the SDRAM to go quiet, then for a frame checked from start to end."""
+def run_length(stream_end, frame, timed):
+    """The bench waits about 3 us for the SDRAM to go quiet, then, except in the workload, for a
+    frame checked from start to end."""
+    if timed:
+        return stream_end + 3.0
     frame_us = frame_times(frame)[0]
     return frame_us * (math.ceil((stream_end + 3.0) / frame_us) + 1.5)
 
@@ -747,10 +768,10 @@ def main():
 
         for pace in paces:
             estimate, end = estimates[pace]
-            total_us += run_length(end, frame)
+            total_us += run_length(end, frame, bool(bursts))
             print("%-13s %5d words  %4d tiles listed  %4d refills  %4d write-backs  final IRQ %5.0f us  run %5.0f us%s"
                   % (name, len(words), len(decoder.written), estimate.refills, estimate.write_backs, end,
-                     run_length(end, frame), "" if pace == "default" else "  (" + pace + ")"))
+                     run_length(end, frame, bool(bursts)), "" if pace == "default" else "  (" + pace + ")"))
         for kind, tiles, length in bursts:
             print("    %-9s %5d tiles  %3d words" % (kind, tiles, length))
     print("estimated chip time of these runs: %.2f ms" % (total_us / 1000.0))
