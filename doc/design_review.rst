@@ -26,15 +26,18 @@ First review
      - high
      - GATE takes ``enable & ~scan_en`` and SCE takes ``scan_en & phase[g]``. SRAM MEN is held low
        while ``scan_en`` is high.
-     - sign-off run (chain shift simulation on the final netlist with every enable at 1, one edge
-       per register every 40 ns in its own phase), ``fbd_tb +test=shift``
+     - ``make check-scan`` (shift simulation of the stitched netlist with every functional enable
+       at 1: 17,649 bits through all 16 chains with 0 errors, one edge per flop every 40 ns in its
+       own group's slot, on the placed database; the final netlist follows with routing),
+       ``fbd_tb +test=shift``
    * - DR-2
      - Reset synchronisers and soft-reset bits sit in the chains, so random shift data asserted a
        domain reset and cleared the chain data behind it.
      - high
      - In test mode every domain reset comes from ``rst_n`` through a mux after the synchronisers.
        ``rst_n`` is held high in shift, and lockup latches have RESET_B tied high.
-     - sign-off run (chain shift simulation with random data), ``fbd_tb +test=shift``
+     - ``make check-scan`` (random data through every chain with ``rst_n`` high), ``fbd_tb
+       +test=shift``
    * - DR-3
      - Misses to tiles (0,0) and (8,0), one set, in consecutive cycles. The second compared
        against tags read before the first allocated, picked the same way, and one tile was lost

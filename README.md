@@ -1,20 +1,66 @@
 # lujan-fbd
 
 lujan-fbd is the compressed framebuffer decoder of a USB display adapter, implemented as one
-flat chip, `fbd_chip`, in IHP SG13G2. Screen updates arrive as commands on an 8-bit host bus;
+flat chip, `fbd_chip`, in IHP SG13G2. Screen updates arrive as commands on an 8-bit host bus, and
 four engines (fill, palette runs, transform-coded tiles, pixel-offset copies) write 8x8 tiles
 into a 256-tile cache of eight SRAM banks, dirty tiles go back to a 16-bit SDR SDRAM, and the
 framebuffer is scanned out as 720p60 RGB666. The core holds 12 SRAMs inside a 92-pad ring and
 has full scan with clock gating, shifted in four staggered groups.
 
-LAYOUT
+![Placed fbd_chip: bank column west, queue and palette north, scanout FIFO east below the keep-out, tag store south](doc/layout.png)
 
-The design is **not signed off**. The trial netlist runs through placement; clock trees,
-routing, GDS and the sign-off run are the next stage of work. RTL freeze is not declared.
+*Placement of run place-1 (see `runs/`).*
+
+The design is **not signed off**. The trial netlist runs through placement with scan chains
+stitched; clock trees, routing, GDS and the sign-off run are the next stage of work. RTL freeze is
+not declared.
 
 ## Targets and results
 
-RESULTS
+Figures name the run that made them; `runs/README.rst` gives each run's commit. "Not yet" means
+the stage that measures it has not run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off; placed bar -0.42 ns | -2.33 ns placed, ideal clocks | place-1 |
+| clk_mem 100 MHz | slack >= 0; placed bar -0.50 ns | -1.90 ns placed | place-1 |
+| clk_pix 74.25 MHz | slack >= 0 | +5.70 ns placed | place-1 |
+| clk_host 50 MHz (clk_mem / 2) | slack >= 0 | +3.69 ns placed | place-1 |
+| SDRAM, video, host pins | budgets of the limits, against the forwarded clocks | -1.03, -1.93, -1.16 ns placed | place-1 |
+| Hold, fast corner | slack >= 0, 50 ps uncertainty | 0.00 ns placed | place-1 |
+| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | not yet (no clock tree) | |
+| Scan chains | 16, balanced within 5% | 16 chains of 1,098 or 1,099 flops, 17,574 flops | ci placement |
+| Flops per shift group | within 1% | 4,380 / 4,380 / 4,379 / 4,380 | ci placement |
+| Shift through every chain | every bit out, one edge per flop every 40 ns | 17,649 bits, 0 errors | scan shift simulation |
+| Hold buffers | under 10% of cell area | not yet (final database) | |
+| Core | square, 53% utilisation | 2,449.44 um; 53.4% at global placement, 54.6% after repair | place-1 |
+| Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides | place-1 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | flow settings |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times peak) | not yet | |
+| Fill throughput | 8.0 core cycles a tile | 8.000 | bench workload |
+| Copy throughput, sources hitting | 8.0 | 6.267 | bench workload |
+| Palette throughput, 8 runs | 8.0 | 7.943 | bench workload |
+| Transform throughput, 24 coefficients | 24.0 at 8 lanes | 47.89 at 4 lanes (open, see below) | bench workload |
+| Cells | estimate 30,000; size check 90,000 | 67,339 logic cells at synthesis | place-1 |
+
+## Status
+
+Closed: the full RTL of every unit, the reference model, the Murphi models of the cache protocol,
+and a self-checking testbench whose ten runs pass on the RTL (workload, six directed cases, each
+reset alone in mid-traffic, host back-pressure, scan shift). The flow builds the pad ring, the
+macro floorplan, the power grid, scan replacement and stitching, and placement; the floorplan and
+scan targets, the four-state reset check and the scan shift simulation pass.
+
+Open (each is a row of `signoff/pending` with its figure):
+- Placed setup timing misses the bar: clk_core -2.33 ns and clk_mem -1.90 ns (place-1), led by
+  the cache lookup, the copy aligner and the transform decoder's bit pointer; the RTL has been
+  pipelined since and the next placement measures it.
+- The design synthesises to about twice the planned 30,000 cells. The sizing rule then sets
+  `XFORM_LANES` to 4, so the transform figure is 48 cycles a tile against the locked 24, which
+  assumes 8 lanes; the requirements accept 4 to 16 lanes.
+- Clock trees, routing, GDS, power and IR, DRC and LVS, equivalence and the sign-off run in both
+  modes have not run. Coverage and mutants are not in CI yet. RTL freeze is not declared.
+- A capture mode for scan (the second review's case 5) is not built.
 
 ## Build and test
 
