@@ -129,6 +129,14 @@ module copy_sequencer #(
   assign shift_x = {1'b0, source_x} - {1'b0, dest_x};
   assign shift_y = {1'b0, source_y} - {1'b0, dest_y};
 
+  // Reads run ahead of beats, and the cache cannot tell which copy a read
+  // belongs to. A copy therefore starts reading only once every beat of the
+  // copy before it has been accepted, which also closes the order queue entry
+  // of that copy before any read of this one can be taken.
+  logic start_wait;
+
+  assign start_wait = (beats_held != '0);
+
   logic [7:0] tile_x_start;
   logic [8:0] tile_y_start;
   logic [15:0] row_id_start;
@@ -399,7 +407,10 @@ module copy_sequencer #(
         end
 
         START: begin
-          command_full <= 1'b0;
+          if (!start_wait) begin
+            state <= PLAN;
+          end
+          command_full <= start_wait;
           tile_x_low <= dest_x[10:3];
           tile_x_high <= dest_x_end[10:3];
           tile_y_low <= dest_y[11:3];
@@ -414,7 +425,6 @@ module copy_sequencer #(
           tile_shift_y <= shift_y[12:3];
           reverse_x <= shift_x[11];
           reverse_y <= shift_y[12];
-          state <= PLAN;
         end
 
         PLAN: begin
