@@ -37,10 +37,10 @@ the stage that measures it has not run.
 | Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides | place-1 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | flow settings |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 times peak) | not yet | |
-| Fill throughput | 8.0 core cycles a tile | 8.000 | bench workload |
-| Copy throughput, sources hitting | 8.0 | 6.267 | bench workload |
-| Palette throughput, 8 runs | 8.0 | 7.943 | bench workload |
-| Transform throughput, 24 coefficients | 24.0 at 8 lanes | 47.89 at 4 lanes (open, see below) | bench workload |
+| Fill throughput | 8.0 core cycles a tile | 8.000 | bench-1 |
+| Copy throughput, sources hitting | 8.0 | 6.250 | bench-1 |
+| Palette throughput, 8 runs | 8.0 | 8.000 | bench-1 |
+| Transform throughput, 24 coefficients | 24.0 at 8 lanes | 48.11 at 4 lanes (open, see below) | bench-1 |
 | Cells | estimate 30,000; size check 90,000 | 67,339 logic cells at synthesis | place-1 |
 
 ## Status
