@@ -615,12 +615,13 @@ module cache_lookup (
       tag_write = 1'b1;
       tag_addr = allocation_set;
       tag_wdata = {4{1'b1, 2'b00, allocation_tag}};
-      tag_wmask[16 * allocation_way +: 16] = 16'hffff;
+      // A shift, not a variable part-select, so the Yosys view simulates alike
+      tag_wmask = 64'hffff << (16 * allocation_way);
     end else if (clearing) begin
       tag_enable = 1'b1;
       tag_write = 1'b1;
       tag_addr = clear_set[clear_pick];
-      tag_wmask[16 * clear_way[clear_pick] +: 16] = 16'hffff;
+      tag_wmask = 64'hffff << (16 * clear_way[clear_pick]);
     end else if (flush_reading) begin
       tag_enable = 1'b1;
       tag_addr = flush_set;

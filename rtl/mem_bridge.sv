@@ -258,9 +258,13 @@ module mem_bridge (
     end
   end
 
+  // Store through constant slices only. Yosys writes a variable-offset store
+  // out as a select at a negative offset, which Verilator reads as zero.
   always_ff @(posedge mem_gclk) begin
-    if (bridge_rdata_valid && pack_count != 2'd3) begin
-      pack_words[16 * pack_count +: 16] <= bridge_rdata;
+    for (int w = 0; w < 3; w++) begin
+      if (bridge_rdata_valid && pack_count == 2'(w)) begin
+        pack_words[16 * w +: 16] <= bridge_rdata;
+      end
     end
   end
 
