@@ -52,7 +52,8 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement
-PLACE_INPUTS = $(FLOW_SETTINGS) flow/connect_supplies.tcl flow/scan_stitch.tcl flow/scan_stitch.py
+PLACE_INPUTS = $(FLOW_SETTINGS) flow/connect_supplies.tcl flow/after_global_place.tcl flow/pad_cells.tcl \
+  flow/scan_stitch.tcl flow/scan_stitch.py
 
 $(STAMPS)/place.sum: FORCE
 	$(call content_stamp,$(PLACE_INPUTS))

@@ -77,8 +77,9 @@ export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
-# Scan chains are stitched by location once the cells are placed.
-export POST_GLOBAL_PLACE_TCL = $(FBD_ROOT)/flow/scan_stitch.tcl
+# Once the cells are placed, the pad-side cells are moved beside their pads
+# and the scan chains are stitched by location.
+export POST_GLOBAL_PLACE_TCL = $(FBD_ROOT)/flow/after_global_place.tcl
 
 # Repair steps add cells with their supply pins open, so each is followed
 # by a global_connect, here and after the tree and global routing.

@@ -28,3 +28,13 @@ The record of each run is the ``.rst`` file of the same name.
      - not run
      - 1,798,617
      - place-1.rst
+   * - place-2
+     - 659d8fe and working tree
+     - detailed placement, timing repair stopped, no tree
+     - -19.16 (3_5)
+     - -20,038
+     - -0.28
+     - not routed
+     - not run
+     - 1,846,099
+     - place-2.rst
