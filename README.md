@@ -30,8 +30,8 @@ the stage that measures it has not run.
 | Hold, fast corner | slack >= 0, 50 ps uncertainty | 0.00 ns placed | place-1 |
 | Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | not yet (no clock tree) | |
 | Scan chains | 16, balanced within 5% | 16 chains of 1,149 flops | place-2 |
-| Flops per shift group | within 1% | 4,380 / 4,380 / 4,379 / 4,380 | ci placement |
-| Shift through every chain | every bit out, one edge per flop every 40 ns | 17,649 bits, 0 errors | scan shift simulation |
+| Flops per shift group | within 1% | 4,380 / 4,380 / 4,379 / 4,380 | scan-1 |
+| Shift through every chain | every bit out, one edge per flop every 40 ns | 17,649 bits, 0 errors | scan-1 |
 | Hold buffers | under 10% of cell area | not yet (final database) | |
 | Core | square, 53% utilisation | 2,449.44 um; 53.4% at global placement (place-1), 55.8% after repair_design (place-2) | place-1, place-2 |
 | Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides | place-1 |
