@@ -134,14 +134,3 @@ if {!$tree_built} {
   set_false_path -hold -to [concat $host_outputs $sdram_outputs $video_outputs]
 }
 
-# scan data
-# Once the chains are stitched, every scan flop's SCD pin and every lockup
-# latch sits on a shift path. These paths only move data in shift, which
-# constraints/shift.sdc times, so they are cut here. The guard keeps the
-# file valid before stitching, when neither exists.
-set scan_data [concat \
-  [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == SCD"] \
-  [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_dllr*" *] -filter "name == D"]]
-if {[llength $scan_data]} {
-  set_false_path -to $scan_data
-}

@@ -265,3 +265,14 @@ Not done
   estimates of place-1. The hold muxes of the forwarded clocks are now
   ``mux2_2`` cells with a ``buf_8`` behind them, so the estimates should be
   taken again when the tree is built.
+
+After the run
+-------------
+
+The false path to the scan-data pins was taken out of ``constraints/func.sdc`` again. On this
+run's netlist the sign-off early run failed two checks with it: ``exceptions`` judged it a blanket
+(no ``sdram_clk`` path left to time in func), and ``constrained`` found the crossings into the
+synchronisers' first stages unbounded, because the false path overrode their maximum delays.
+Without it the early run passes ``sdc`` and ``exceptions`` as before. The stitched scan-data paths
+are timed in func again until the flow holds ``scan_en`` at 0 by case analysis in its own
+functional timing.
