@@ -38,3 +38,23 @@ The record of each run is the ``.rst`` file of the same name.
      - not run
      - 1,846,099
      - place-2.rst
+   * - scan-1
+     - between 4e8b3e5 and f401dd4
+     - global placement, chains stitched, shift simulation
+     - not timed
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+     - scan-1.rst
+   * - bench-1
+     - e2bf849
+     - RTL bench, all ten runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-1.rst
