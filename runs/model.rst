@@ -72,16 +72,16 @@ Rule off                    First failure                                       
 =========================== ======================================================= ==========
 messages, ORDER_QUEUE       copy source read returns stale data                     6,243
 messages, CLEAR_TAGS        clean copies match the SDRAM                            1
-messages, INVALIDATE_CUT_   clean copies match the SDRAM                            15,632
+messages, INVALIDATE_CUT\_  clean copies match the SDRAM                            15,632
 REFILL
 messages, VICTIM_FIRST      write-back carries data that is not the victim's        16,902
 messages, REFILL_PARTIAL    copy source read returns stale data                     16,883
 pipeline, ORDER_QUEUE       lookup granted before an earlier write to its tile      324
                             landed
 pipeline, CLEAR_TAGS        source read returns another tile's rows                 129,322
-pipeline, INVALIDATE_CUT_   source read returns another tile's rows                 119,721
+pipeline, INVALIDATE_CUT\_  source read returns another tile's rows                 119,721
 REFILL
-pipeline, INVALIDATE_       tag store matches the allocations                       14,479
+pipeline, INVALIDATE\_      tag store matches the allocations                       14,479
 BYPASS
 pipeline, VICTIM_FIRST      write-back carries data that is not the victim's        8,573
 pipeline, REFILL_PARTIAL    source read returns another tile's rows                 1,177
