@@ -100,18 +100,31 @@ views-place: $(RESULTS)/3_place.odb
 BACKEND_SETTINGS = $(FLOW_SETTINGS) flow/backend.mk flow/connect_supplies.tcl
 
 # clock tree, with timing repaired on the built tree
+# Two steps follow on the built tree, each in sessions of its own. The SDRAM
+# read return is balanced with one corner loaded at a time (setup at the slow
+# corner, then hold at the fast one), because a generated clock's latency
+# mixes the corners when both are loaded. Shift-mode hold is then repaired,
+# because the two modes' constraints cannot both be loaded. A failed step
+# removes the database, which would otherwise pass for a finished stage.
 $(STAMPS)/cts.sum: FORCE
-	$(call content_stamp,$(BACKEND_SETTINGS) flow/before_cts.tcl flow/after_cts.tcl flow/clock_balance.tcl)
+	$(call content_stamp,$(BACKEND_SETTINGS) flow/before_cts.tcl flow/after_cts.tcl flow/clock_balance.tcl \
+	  flow/read_return.tcl constraints/shift.sdc flow/shift_hold.tcl)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
+	for corner in slow fast; do \
+	  READ_RETURN_CORNER=$$corner READ_RETURN_DATABASE=$(abspath $@) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/read_return.tcl \
+	    RUN_LOG_NAME_STEM=4_2_read_return_$$corner run || { rm -f $@; exit 1; }; \
+	done
+	$(ORFS) SHIFT_HOLD_DATABASE=$(abspath $@) RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_3_shift_hold run || { rm -f $@; exit 1; }
 
 cts: $(RESULTS)/4_cts.odb
 
 # global route, with the scan enable buffered, diodes beside the SRAM inputs
 # and antenna repair
 $(STAMPS)/grt.sum: FORCE
-	$(call content_stamp,$(BACKEND_SETTINGS) flow/fastroute.tcl flow/before_global_route.tcl)
+	$(call content_stamp,$(BACKEND_SETTINGS) flow/fastroute.tcl flow/before_global_route.tcl constraints/shift.sdc)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt

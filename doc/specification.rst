@@ -188,8 +188,12 @@ defines clk_shift0 to clk_shift3 on the gate outputs with edges {1 2 9}, {3 4 11
 
 There are 16 chains, four in each group, balanced within 5%. A chain never leaves its group, and
 it gets a lockup latch (sg13g2_dllrq_1, RESET_B tied high) where it passes from one clock tree to
-another. The scan stitching script sets group membership after placement, balances flops per
-group within 1% and spreads every group over the whole die.
+another. Falling-edge flops (such as the ``host_ready`` and SDRAM output registers) come first in
+their chain, and a chain that starts on one also gets a lockup latch in front of it, on the
+group's clock. The latch closes at the rising edge, so that chain takes its scan input at the same
+edge as every other chain, and not inside the tester's 0 to 10 ns window. The scan stitching
+script sets group membership after placement, balances flops per group within 1% and spreads
+every group over the whole die.
 
 ``rst_n`` resets all domains, asserted asynchronously and released through a synchroniser in each
 domain. CONFIG can also reset the core, memory and pixel domains one at a time, and the

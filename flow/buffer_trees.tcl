@@ -110,7 +110,7 @@ foreach entry $tree_nets {
     foreach group [split_groups $items 8] {
       lassign [group_centre_item $group] x y
       set buffer [odb::dbInst_create $block $master tree_buffer_$index]
-      set branch [odb::dbNet_create $block tree_buffer_$index]
+      set branch [odb::dbNet_create $block tree_net_$index]
       incr index
       foreach item $group {
         set iterm [lindex $item 2]
@@ -132,7 +132,7 @@ foreach entry $tree_nets {
   # root buffer beside the driver
   set driver [net_driver $net]
   set root [odb::dbInst_create $block $root_master tree_buffer_$index]
-  set trunk [odb::dbNet_create $block tree_buffer_$index]
+  set trunk [odb::dbNet_create $block tree_net_$index]
   incr index
   incr inserted
   foreach item $items {

@@ -33,16 +33,17 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export SYNTH_MEMORY_MAX_BITS = 4096
 
 # floorplan
-# The core side is fixed for 53% utilisation of the final database. With
-# shared ties and the enable and reset trees, detailed placement leaves about
-# 1.78 mm2 of cells. The slew repair, the clock trees, hold buffers and
-# antenna diodes are taken as another 0.17 mm2, which makes about 1.95 mm2.
-# With 1.501 mm2 of macros that is 3.45 mm2, or 6.51 mm2 of core at 53%, a
-# 2,552 um side. The side is rounded to a multiple of 30.24 um, the least
-# common multiple of the 3.78 um row and the 0.48 um site, so that the rows
-# fill a square core exactly (2,540.16 um). The die adds a 60 um gap for the
-# core ring, the 180 um pad cells and 140 um for bond pads and seal ring.
-CORE_SIDE_TARGET ?= 2540
+# The core side is fixed for 53% utilisation of the final database. After
+# the clock trees, their balancing delay cells and the hold repair, run cts-2
+# held 2.384 mm2 of cells (60.2% of the 2,540 um core it was placed in).
+# Antenna diodes and the repair of the routed database are taken as another
+# 0.05 mm2, which makes about 2.43 mm2. With 1.501 mm2 of macros that is
+# 3.93 mm2, or 7.42 mm2 of core at 53%, a 2,724 um side. The side is rounded
+# to a multiple of 30.24 um, the least common multiple of the 3.78 um row and
+# the 0.48 um site, so that the rows fill a square core exactly (2,721.6 um).
+# The die adds a 60 um gap for the core ring, the 180 um pad cells and 140 um
+# for bond pads and seal ring.
+CORE_SIDE_TARGET ?= 2722
 export CORE_SIDE := $(shell python3 -c 'print(round(round($(CORE_SIDE_TARGET) / 30.24) * 30.24, 2))')
 export PAD_GAP = 60
 CORE_LOW := $(shell python3 -c 'import math; print(round(math.ceil(($(PAD_GAP) + 180 + 140) / 30.24) * 30.24, 2))')

@@ -2,7 +2,8 @@
 
 Every clock gate is given one of the four shift phases, so that each group holds a quarter of
 the scan flops spread over the whole die. Each group is cut into four chains by location, and
-a lockup latch goes wherever a chain moves from one gated clock to another.
+a lockup latch goes wherever a chain moves from one gated clock to another, and in front of a
+chain that starts on a falling-edge flop.
 """
 
 import argparse
@@ -415,31 +416,45 @@ def main():
         hops[0] += 1
         buffer = build.inst(HOP_MASTER, name, source.place)
         connect(buffer, "A", net)
-        net = build.net(name)
+        net = build.net(name + "_x")
         connect(buffer, "X", net)
         return net
 
     # stitch
     lockups = [0] * len(chains)
+    heads = 0
     wire = [0.0] * len(chains)
+
+    def lockup(net, clock, place, chain):
+        name = "scan_lockup_%d_%d" % (chain, lockups[chain])
+        latch = build.inst(LOCKUP_MASTER, name, place)
+        tie = build.inst(TIE_MASTER, name + "_tie", place)
+        high = build.net(name + "_high")
+        connect(tie, "L_HI", high)
+        connect(latch, "RESET_B", high)
+        connect(latch, "D", net)
+        connect(latch, "GATE_N", clock)
+        net = build.net(name + "_q")
+        connect(latch, "Q", net)
+        lockups[chain] += 1
+        return net
+
+    # With a group's clock rising at 0 and falling at 5 ns, a rising-edge flop
+    # takes SCD at 0 and a falling-edge one at 5, so a falling-edge flop may
+    # feed a rising-edge one of its own group directly. A chain that starts on
+    # a falling-edge flop gets a latch on its gate's clock, closed from 0 to
+    # 5 ns, so that its scan-in is taken at 0 like every other chain's and not
+    # inside the tester's 0 to 10 ns window. A latch between gates holds the
+    # previous flop's bit while the next gate's edge comes.
     for chain, members in enumerate(chains):
         net, here = scan_ins[chain]
         previous = None
         for flop in members:
-            # A falling-edge flop ahead of a rising-edge one launches half a shift
-            # period before the capture, so that step needs no lockup latch.
-            if previous is not None and previous.gate is not flop.gate and not (previous.falling and not flop.falling):
-                name = "scan_lockup_%d_%d" % (chain, lockups[chain])
-                latch = build.inst(LOCKUP_MASTER, name, previous.place)
-                tie = build.inst(TIE_MASTER, name + "_tie", previous.place)
-                high = build.net(name + "_high")
-                connect(tie, "L_HI", high)
-                connect(latch, "RESET_B", high)
-                connect(latch, "D", net)
-                connect(latch, "GATE_N", previous.inst.findITerm("CLK").getNet())
-                net = build.net(name + "_q")
-                connect(latch, "Q", net)
-                lockups[chain] += 1
+            if previous is None and flop.falling:
+                net = lockup(net, flop.gate.clock, flop.place, chain)
+                heads += 1
+            elif previous is not None and previous.gate is not flop.gate and not (previous.falling and not flop.falling):
+                net = lockup(net, previous.inst.findITerm("CLK").getNet(), previous.place, chain)
             else:
                 net = port_hop(net, previous, flop.place, chain)
             connect(flop.inst, "SCD", net)
@@ -480,8 +495,9 @@ def main():
                         len(members), lockups[chain], sum(1 for f in members if f.falling),
                         wire[chain] / block.getDbUnitsPerMicron() / 1000.0))
     lengths = [len(c) for c in chains]
-    lines.append("chain spread %.2f%%, %d lockup latches, %d port hop buffers, %d scan flops, %d cells added, %d swept"
-                 % (100.0 * (max(lengths) - min(lengths)) / max(lengths), sum(lockups), hops[0], sum(lengths),
+    lines.append("chain spread %.2f%%, %d lockup latches (%d at chain heads), %d port hop buffers, %d scan flops, "
+                 "%d cells added, %d swept"
+                 % (100.0 * (max(lengths) - min(lengths)) / max(lengths), sum(lockups), heads, hops[0], sum(lengths),
                     build.created, swept))
     text = "\n".join(lines) + "\n"
     print(text)

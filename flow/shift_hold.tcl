@@ -14,8 +14,14 @@ set_propagated_clock [all_clocks]
 # scan_en stays free in the shift constraints, so the functional D paths
 # between shift groups are timed as well. In shift every scan flop takes
 # SCD, so this step leaves their D pins out and repairs only the chain, the
-# lockup latches and the scan ports.
+# lockup latches, the clock gates' test enables and the scan ports.
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "name == D"]
+
+# Every SRAM is disabled in shift, so its inputs are left out too. Only the
+# fast corner is loaded here, and hold buffers on the logic in front of the
+# SRAMs cost the tile cache's lookup paths 1 ns of functional setup at the
+# slow corner on the cts-1 database.
+set_false_path -hold -to [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)

@@ -10,6 +10,10 @@ module fbd_scan_tb;
   localparam realtime PERIOD = 10.0;
   localparam realtime SHIFT_PERIOD = 40.0;
   localparam realtime TOLERANCE = 0.5;
+  // The tester may change scan-in anywhere from 0 to 10 ns after its group's
+  // edge. It changes here at 1 ns, before the group's falling edge, so that a
+  // chain head that takes the falling edge shifts one bit early.
+  localparam realtime SCAN_IN_DELAY = 1.0;
   localparam int REPORTED_ERRORS = 10;
 
   logic clk_core = 1'b0;
@@ -129,9 +133,13 @@ module fbd_scan_tb;
       edge_index++;
       group = (edge_index - 1) % GROUPS;
       pulses[group]++;
-      #(0.75 * PERIOD);
+      shifted = pulses[group];
+      #(SCAN_IN_DELAY);
       for (int chain = group * 4; chain < group * 4 + 4; chain++) begin
-        shifted = pulses[group];
+        scan_in[chain] = pattern[chain][shifted];
+      end
+      #(0.75 * PERIOD - SCAN_IN_DELAY);
+      for (int chain = group * 4; chain < group * 4 + 4; chain++) begin
         if (shifted >= chain_length[chain]) begin
           compared++;
           if (scan_out[chain] !== pattern[chain][shifted - chain_length[chain]]) begin
@@ -142,7 +150,6 @@ module fbd_scan_tb;
             end
           end
         end
-        scan_in[chain] = pattern[chain][shifted];
       end
       if (group == GROUPS - 1 && pulses[group] == SHIFTS - 1) begin
         finish_run();
