@@ -123,12 +123,21 @@ set_input_delay -clock sdram_clk -min 2.5 [get_ports {sdram_dq[*]}]
 set_output_delay -clock sdram_clk -max 4.5 $sdram_outputs
 set_output_delay -clock sdram_clk -min -0.8 $sdram_outputs
 
-# scan inputs
+# scan chains
+# The library's SCD checks carry no condition on the scan enable, so the case
+# analysis above leaves every chain link timed, against the functional clocks
+# of the two flops it joins. In this mode scan_en is 0, every SCE pin is on
+# the net that the case analysis holds at 0 (scripts/check_scan_enable.tcl
+# checks that on the netlist), and no scan flop takes SCD. A link gets one
+# core period without clock latency, which bounds the links that cross
+# domains as tightly as the crossing bounds above. The delay cells in front
+# of delayed clock gates would otherwise leave links several ns short.
+# Shift timing covers the links.
+set_max_delay 8.333 -ignore_clock_latency -to [get_pins -hierarchical */SCD]
+
 # sdram_dq also carries scan-in, so each DQ pin reaches the scan-data pin of
-# the first flop of a chain. The library's SCD checks carry no condition on
-# the scan enable, so the case analysis above leaves these 16 paths timed
-# against the read-data budget. In this mode scan_en is 0 and every scan flop
-# takes D, so they are cut here. Shift timing covers them.
+# the first flop of a chain. OpenSTA counts sdram_clk's source latency in the
+# arrival at a DQ pin even under the bound above, so these 16 paths are cut.
 set_false_path -from [get_ports {sdram_dq[*]}] -to [get_pins -hierarchical */SCD]
 
 # video, against video_clk at its pin
