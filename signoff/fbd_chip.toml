@@ -79,7 +79,7 @@ reason = "lockup latches (sg13g2_dllrq_1) where a chain passes from one gated cl
 
 # power, fed at the core supply pads
 # Each point lies on the core ring opposite the centre of one of the five
-# VDD or five VSS pads around the 2,540.16 um core. The two lists are
+# VDD or five VSS pads around the 2,721.6 um core. The two lists are
 # written by scripts/ir_sources.py from the floorplan database, and must be
 # written again whenever the pad ring moves.
 [power]
@@ -88,18 +88,18 @@ workload = "$power_run"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 sources.VDD = [
-  ["TopMetal1", 2963.28, 1490.00],  # u_pad_vdd_east0
-  ["TopMetal2", 1000.00, 2963.28],  # u_pad_vdd_north0
-  ["TopMetal2", 2800.00, 2963.28],  # u_pad_vdd_north1
-  ["TopMetal2", 1930.00, 363.12],  # u_pad_vdd_south0
-  ["TopMetal1", 363.12, 1720.00],  # u_pad_vdd_west0
+  ["TopMetal1", 3144.72, 1567.00],  # u_pad_vdd_east0
+  ["TopMetal2", 1048.00, 3144.72],  # u_pad_vdd_north0
+  ["TopMetal2", 2968.00, 3144.72],  # u_pad_vdd_north1
+  ["TopMetal2", 2035.00, 363.12],  # u_pad_vdd_south0
+  ["TopMetal1", 363.12, 1816.00],  # u_pad_vdd_west0
 ]
 sources.VSS = [
-  ["TopMetal1", 2948.28, 2260.00],  # u_pad_vss_east0
-  ["TopMetal2", 2200.00, 2948.28],  # u_pad_vss_north0
-  ["TopMetal2", 2700.00, 378.12],  # u_pad_vss_south0
-  ["TopMetal1", 378.12, 1120.00],  # u_pad_vss_west0
-  ["TopMetal1", 378.12, 2920.00],  # u_pad_vss_west1
+  ["TopMetal1", 3129.72, 2386.00],  # u_pad_vss_east0
+  ["TopMetal2", 2328.00, 3129.72],  # u_pad_vss_north0
+  ["TopMetal2", 2854.00, 378.12],  # u_pad_vss_south0
+  ["TopMetal1", 378.12, 1176.00],  # u_pad_vss_west0
+  ["TopMetal1", 378.12, 3096.00],  # u_pad_vss_west1
 ]
 
 # resets
