@@ -20,7 +20,10 @@ export CTS_SETUP_REPAIR_ITERATIONS = 500
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FBD_ROOT)/flow/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antennas are repaired after detailed routing only. After the first round
+# of diodes at global route, the incremental reroute ran for over 35 minutes
+# on one thread without ending (pass-1), with 46 gcells of overflow left.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # detailed route
 # Decap cells break M1.b beside the routed wires, so only plain fill cells
