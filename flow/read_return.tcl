@@ -390,6 +390,7 @@ if {$corner eq "slow"} {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
     set iterm [$inst findITerm D]
+    if {$iterm eq "NULL"} continue
     set pin [get_pins -of_objects $cell -filter "name == D"]
     set hold [worst_slack -to $pin -path_delay min]
     set tag [string map {. _ [ _ ] _ \\ {} $ {}} $name]
