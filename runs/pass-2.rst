@@ -1,0 +1,66 @@
+Full pass 2
+===========
+
+This pass carries the changes that pass-1 and the cts-1 database called for, and is the first to
+reach detailed routing and sign-off. It is ``make signoff`` with the flow as of 486a982, from
+synthesis, in a build of its own. It ran with 6 threads up to the global route and with 10 from
+detailed routing on, every stage at one thread count. Figures after the tree are from ``make
+timing-cts`` (4 threads, one corner a session, placement parasitics) unless a line names a
+step's own log.
+
+What changed
+------------
+
+- The core side went from 2,540.16 to 2,721.6 um, for 53% utilisation of the final database.
+- ``flow/read_return.tcl`` balances the SDRAM read return after the tree, one corner a session.
+- ``flow/shift_hold.tcl`` repairs shift-mode hold after the tree, with the SRAM inputs left out.
+- A chain that starts on a falling-edge flop gets a lockup latch at its head.
+- Functional mode bounds every chain link by one core period without clock latency.
+- Antennas are repaired after detailed routing only.
+
+The read-return step first stopped on two tie cells that synthesis names after the capture
+registers (fixed in 486a982). The tree's database (``4_1_cts.odb``) was kept, the read-return and
+shift-hold steps were run again by hand with the cts rule's own commands, and ``make signoff``
+then went on from the global route.
+
+The read-return step stopped at 11 delay cells, when one more would have made the paths that
+``read_data`` launches worse than the transfer (``pass-2/read_return.txt``). The capture clock
+came back at 19.05 ns at the slow corner, 2.3 ns later than on cts-1, because the larger die
+lengthens the pad street and the forwarded clock follows its launch registers to 7.06 ns.
+
+==============================  ===========  ==========  ==========
+Read return (ns)                slow before  slow after  fast after
+==============================  ===========  ==========  ==========
+captured -> read_data, setup    -7.60        -0.49       +4.21
+captured -> read_data, hold     +14.41       +6.76       +3.71
+read_data launches, setup       +4.65        -0.41       +4.99
+sdram_dq -> captured, hold      -1.62        +0.12       +1.07
+==============================  ===========  ==========  ==========
+
+Placement, tree and global route
+--------------------------------
+
+The placement repair ended with four endpoints: two were the new head latches' D pins, reached
+from sdram_dq in functional mode (-4.73 ns), which the functional constraints do not yet cut. The
+tree step put delay cells at 79 clock gates as before and the hold repair inserted 2,764 buffers
+(4.0% of cell area). The global route ended without overflow after 4.6 minutes, on a 29.2%,
+23.4%, 11.3% and 4.1% use of Metal2 to Metal5 (``pass-2/grt_congestion.txt``).
+``scripts/check_floorplan.py`` passes every item on the global-route database, with 52.68%
+utilisation.
+
+==============================  ==============  ==============
+After the tree                  pass-1 (cts-2)  pass-2 (cts-3)
+==============================  ==============  ==============
+clk_core, worst real path       -1.88           -1.35
+clk_core, bank read data        -1.41 (512)     -0.86 (311)
+clk_mem, read return            -6.50           -0.49
+head latches from sdram_dq      none            -7.93 (2)
+scan-data pins (functional)     -3.23           -1.89 (1)
+Setup TNS (slow)                -478            -124
+Hold WNS (fast)                 -0.03           -0.02
+Shift setup (slow)              -7.92           0.00
+Shift hold (fast)               -1.30           -2.42 (1)
+==============================  ==============  ==============
+
+The unit tables are in ``pass-2/cts_units_*.txt``. The remaining shift hold miss is the head
+latch of chain 9, whose D pin the hold repair does not pad.
