@@ -138,7 +138,12 @@ set_max_delay 8.333 -ignore_clock_latency -to [get_pins -hierarchical */SCD]
 # sdram_dq also carries scan-in, so each DQ pin reaches the scan-data pin of
 # the first flop of a chain. OpenSTA counts sdram_clk's source latency in the
 # arrival at a DQ pin even under the bound above, so these 16 paths are cut.
-set_false_path -from [get_ports {sdram_dq[*]}] -to [get_pins -hierarchical */SCD]
+# A chain that starts on a falling-edge flop starts instead at the D pin of
+# its lockup latch, which the bound does not reach, and that path is cut as
+# well. In this mode scan_en is 0, so nothing downstream of the latch is
+# ever taken. Shift timing covers these paths.
+set scan_inputs [concat [get_pins -hierarchical */SCD] [get_pins scan_lockup_*/D]]
+set_false_path -from [get_ports {sdram_dq[*]}] -to $scan_inputs
 
 # video, against video_clk at its pin
 # video_clk is clk_pix inverted, so data launched on a rising clk_pix edge is

@@ -32,6 +32,61 @@ report_tns -min -digits 3
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# lockup latch hold
+# repair_timing leaves the D pin of a lockup latch short of hold (RSZ-0064).
+# A head latch fed straight from its scan-in pad closes over 2 ns after the
+# tester may change the pin. Delay cells go in front of each such D pin, one
+# at a time, and the last one comes out again if it made hold worse or setup
+# negative. A latch that borrows time shows a setup slack of exactly 0.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+# A delay cell adds about 0.23 ns at this corner, and the head latch of
+# chain 9 needed 2.45 ns after the tree, so 12 cells leave one spare.
+set max_cells 12
+
+proc insert_delay_cell {iterm name x y} {
+  global block delay_master
+  set cell [odb::dbInst_create $block $delay_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType [[$iterm getNet] getSigType]
+  [$cell findITerm A] connect [$iterm getNet]
+  [$cell findITerm X] connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  $iterm connect $net
+  return $cell
+}
+
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach latch [get_cells -filter "ref_name =~ sg13g2_dllrq_*" scan_lockup_*] {
+  set name [get_full_name $latch]
+  set pin [get_pins $name/D]
+  set hold [get_property $pin slack_min]
+  if {$hold >= $hold_margin} continue
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm D]
+  lassign [$inst getLocation] x y
+  set count 0
+  while {$hold < $hold_margin && $count < $max_cells} {
+    set cell [insert_delay_cell $iterm dly_${name}_$count $x $y]
+    estimate_parasitics -placement
+    set new_hold [get_property $pin slack_min]
+    set setup [expr {min([get_property $pin slack_max], [get_property [get_pins $name/Q] slack_max])}]
+    if {$new_hold <= $hold || $setup < 0} {
+      set net [[$cell findITerm X] getNet]
+      $iterm connect [[$cell findITerm A] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set hold $new_hold
+    incr count
+  }
+  puts [format "shift_hold: %d delay cells in front of %s/D, hold %.3f ns" $count $name $hold]
+}
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
