@@ -273,7 +273,13 @@ leaves 4.2 ns after the setup uncertainty. Its hold side leaves 2.45 ns, so the 
 from the pad to the capture registers may be at most about 2 ns longer than the data path. The
 captured data then moves into clk_mem on a later edge. That path is timed, because clk_mem_fb is
 generated from clk_mem, and its skew is the round trip through the delay line and both sides of
-the pad.
+the pad. At the slow corner that round trip is longer than a period (the capture clock arrives
+about 18 ns after the clk_mem edge once the trees are built), while at the fast corner it is
+about 9 ns, so without care the edge that takes the data would differ between corners. After the
+clock tree, ``flow/read_return.tcl`` therefore shortens the capture clock where it can and puts
+delay cells on ``read_data``'s clock until the transfer meets setup on the next clk_mem edge at
+the slow corner, keeping hold at the fast corner. The same edge then takes every word at both
+corners, and the controller's read latency stays fixed.
 
 Floorplan
 ---------
