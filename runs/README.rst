@@ -98,6 +98,28 @@ The record of each run is the ``.rst`` file of the same name.
      - not run
      - 
      - place-5.rst
+   * - pass-1
+     - 79292bc
+     - clock trees and global route of the place-5 floorplan; stopped in antenna repair, then in
+       detailed routing to free its threads
+     - -1.88 after the tree (-6.50 read return)
+     - -478
+     - -0.03
+     - 46 after 30 rounds
+     - not run
+     - 2,383,643 after the tree
+     - pass-1.rst
+   * - pass-2
+     - flow as of 486a982
+     - core resized, read return balanced, shift hold repaired; global route, detailed route
+       {{PASS2_STAGE}}
+     - -1.35 after the tree (-0.49 read return)
+     - -124
+     - -0.02
+     - 0
+     - {{PASS2_DRC}}
+     - 2,400,576 after the global route
+     - pass-2.rst
    * - scan-1
      - between 4e8b3e5 and f401dd4
      - global placement, chains stitched, shift simulation

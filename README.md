@@ -7,43 +7,39 @@ into a 256-tile cache of eight SRAM banks, dirty tiles go back to a 16-bit SDR S
 framebuffer is scanned out as 720p60 RGB666. The core holds 12 SRAMs inside a 92-pad ring and
 has full scan with clock gating, shifted in four staggered groups.
 
-![Placed fbd_chip: bank column west, queue and palette north, scanout FIFO east below the keep-out, tag store south](doc/layout.png)
+![fbd_chip after the global route of pass-2: bank column west, queue and palette north, scanout FIFO east below the keep-out, tag store south](doc/layout.png)
 
-*Placement of run place-3 after timing repair (see `runs/`).*
+*Cells and macros of pass-2 after its global route (see `runs/`).*
 
-The design is **not signed off**, and the sign-off command has not yet run on a routed database.
-The trial netlist meets the placed-timing bar (place-3). The clock trees are built and balanced
-(cts-1), but global routing of that placement ends in overflow over the middle of the bank
-column (grt-1, grt-2). A fence for the tile cache's pipeline registers (place-4) left the overflow
-where it was and cost 4.6 ns at placement, so it was taken out again. Blocking the core of each
-channel instead (place-5) takes a global route of the detailed placement to 5 gcells of overflow;
-the tree and the flow's own route have not yet run on it. RTL freeze is not declared: the runs
-call for an RTL change in the SDRAM read return.
+The design is **not signed off**. RTL freeze is declared at a0d7b3e: no file under `rtl/` has
+changed since, and the core outline is fixed at 2,721.6 um for 53% utilisation. Pass-2 (the flow
+as of 486a982) is the first run to reach detailed routing: its clock trees, SDRAM read-return
+balancing and shift-mode hold repair ran, and its global route ended without overflow.
+{{STATE}}
 
 ## Targets and results
 
-Figures name the run that made them; `runs/README.rst` gives each run's commit. "Not yet" means
-the stage that measures it has not run.
+Figures name the run that made them; `runs/README.rst` gives each run's commit. "After the tree"
+figures are from `make timing-cts` (placement parasitics); "not yet" means the stage that
+measures it has not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off; placed bar -0.42 ns | -0.19 ns placed, ideal clocks; -1.09 ns after the tree (functional paths), -3.17 ns at scan-data pins | place-3, cts-1 |
-| clk_mem 100 MHz | slack >= 0; placed bar -0.50 ns | +0.64 ns placed; -5.76 ns after the tree (read return) | place-3, cts-1 |
-| clk_pix 74.25 MHz | slack >= 0 | +5.18 ns placed; +4.13 ns after the tree | place-3, cts-1 |
-| clk_host 50 MHz (clk_mem / 2) | slack >= 0 | +3.17 ns placed; +3.72 ns after the tree | place-3, cts-1 |
-| SDRAM, video, host pins | budgets of the limits, against the forwarded clocks | +1.69, +2.45, +0.52 ns after the tree | cts-1 |
-| Recovery | slack >= 0 | +3.54 ns placed; +3.14 ns after the tree | place-3, cts-1 |
-| Hold, fast corner | slack >= 0, 50 ps uncertainty | -0.29 ns after the tree (tag store address) | cts-1 |
-| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | -8.77 ns setup after the tree with the constraints of the run; -6.42 ns setup and -2.60 ns hold with those of 330e201 | cts-1 |
-| Global routing | no overflow | 4,211 gcells in overflow after 30 rounds, over banks 4 and 5; 5 after 10 rounds with the channel cores blocked, before the tree, outside the flow | grt-1, place-5 |
-| Scan chains | 16, balanced within 5% | 16 chains of 1,206 or 1,207 flops | place-3 |
-| Flops per shift group | within 1% | 4,380 / 4,380 / 4,379 / 4,380 | scan-1 |
-| Shift through every chain | every bit out, one edge per flop every 40 ns | 17,649 bits, 0 errors | scan-1 |
-| Hold buffers | under 10% of cell area | 4.1% of cell area added by the hold repair after the tree; final share not yet | cts-1 |
-| Core | square, 53% utilisation | 2,540.16 um; 52.64% after placement repair | place-3 |
-| Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides | place-3 |
+| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -1.35 ns after the tree (tile cache lookup), -0.86 ns at the banks' read data | pass-2 |
+| clk_mem 100 MHz | slack >= 0 | -0.49 ns after the tree (read return, balanced by `flow/read_return.tcl`; -7.60 ns before) | pass-2 |
+| clk_pix 74.25 MHz, clk_host 50 MHz | slack >= 0 | +5.28 ns (clk_pix) after the tree; clk_host met but for one head latch's scan-in path (below) | pass-2 |
+| SDRAM, video, host pins | budgets of the limits, against the forwarded clocks | +1.56, +2.56, +0.23 ns after the tree | pass-2 |
+| Hold, fast corner | slack >= 0, 50 ps uncertainty | -0.02 ns after the tree | pass-2 |
+| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup met after the tree; hold -2.42 ns at one head latch (fixed in 5348cbf, not yet run) | pass-2 |
+| Global routing | no overflow | 0 gcells (46 in pass-1, 4,211 in grt-1) | pass-2 |
+{{ROUTE_ROWS}}| Scan chains | 16, balanced within 5% | 16 chains of 1,206 or 1,207 flops, 19,310 of 19,310 scan flops on them | pass-2 |
+| Flops per shift group | within 1% | 4,828 / 4,827 / 4,827 / 4,828 (0.02%) | scan stitch of pass-2's placement |
+| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,442 bits, 0 errors, on a database stitched by the current script | global placement at fb4cfdd |
+| Hold buffers | under 10% of cell area | 4.0% of cell area added by the hold repair after the tree; final share {{HOLD_SHARE}} | pass-2 |
+| Core | square, 53% utilisation | 2,721.6 um; 52.68% after the global route | pass-2 |
+| Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides | pass-2 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | flow settings |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times peak) | not yet | |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times peak) | {{IR}} | {{IR_RUN}} |
 | Fill throughput | 8.0 core cycles a tile | 8.000 | bench at 3d9b98d |
 | Copy throughput, sources hitting | 8.0 | 6.344 | bench at 3d9b98d |
 | Palette throughput, 8 runs | 8.0 | 8.000 | bench at 3d9b98d |
@@ -52,32 +48,29 @@ the stage that measures it has not run.
 
 ## Status
 
-Closed: the full RTL of every unit, the reference model, the Murphi models of the cache protocol,
-and a self-checking testbench whose twelve runs pass on the RTL (workload, eight directed cases,
-each reset alone in mid-traffic, host back-pressure, scan shift). Coverage of those runs is 98.6%
-of lines and 97.2% of branches, and the mutant draw catches 27 of 30 over all modules and 16 of
-20 in control logic; both run in CI. The flow builds the pad ring, the macro floorplan, the power
-grid with a strap from every core supply pad, scan replacement and stitching, placement with
-timing repair, and the clock trees with clock gates, SRAM ports and forwarded clocks balanced on
-the built tree. The placed netlist meets the placed-timing bar (place-3), and the floorplan and
-scan targets, the scan-enable check and the four-state reset check pass.
+Closed: the full RTL of every unit (frozen at a0d7b3e), the reference model, the Murphi models
+of the cache protocol, and a self-checking testbench whose twelve runs pass on the RTL (workload,
+eight directed cases, each reset alone in mid-traffic, host back-pressure, scan shift). Coverage
+of those runs is 98.6% of lines and 97.2% of branches, and the mutant draw catches 27 of 30 over
+all modules and 16 of 20 in control logic; both run in CI. The flow builds the pad ring, the
+macro floorplan, the power grid with a strap from every core supply pad, scan replacement and
+stitching, placement with timing repair, the clock trees with clock gates, SRAM ports, forwarded
+clocks and the SDRAM read return balanced on the built tree, shift-mode hold repair, and a global
+route without overflow. The floorplan and scan targets, the scan shift simulation, the
+scan-enable check and the four-state reset check pass.
 
 Open (each is a row of `signoff/pending` with its figure):
-- Routing, GDS, power and IR, DRC and LVS, equivalence and the sign-off run in both modes have
-  not yet run. Global routing of the cts-1 placement ended in overflow over banks 4 and 5 and
-  their channel (grt-1), where logic that serves all eight banks (the write pipeline and the
-  read-data bus) is drawn. Fencing the write pipeline east of the column did not help (place-4).
-  Blocking the channel cores (place-5) clears the overflow in a global route of the detailed
-  placement and keeps the placed timing near the bar. It is the next placement to take through
-  the tree.
-- The read return in `sdram_phy` depends on which clk_mem edge follows the sdram_clk round trip,
-  which differs between corners (-5.76 ns at the slow corner in cts-1). It needs an RTL change,
-  so RTL freeze is not declared.
-- clk_core misses by 1.09 ns after the tree at the bank enables, and the tile cache's stage
-  gates carry up to six delay cells, which take clk_core's insertion delay to 9.3 ns.
-- Shift mode: two chains start on falling-edge flops, scan-in hold at the chain heads misses at
-  the fast corner, and `flow/shift_hold.tcl` is not yet called by the flow. Functional mode
-  still times the chain links at the scan-data pins.
+{{OPEN}}
+- clk_core misses by 1.35 ns after the tree in the tile cache's lookup and bank paths, and the
+  tile cache's stage gates carry up to seven delay cells, which take clk_core's insertion delay
+  to about 9 ns. The eco stage (`make eco`, sizing on the extracted routing) has not run on a
+  routed database.
+- The SDRAM read return meets only with delay cells on `read_data`'s clock, and misses by
+  0.49 ns after the tree because the capture clock comes back 19 ns after the clk_mem edge at
+  the slow corner, most of it in the clk_mem tree (7 ns to the pad registers) and the output pad.
+- The head latch of chain 9 misses shift hold by 2.42 ns after the tree, and the head latches'
+  scan-in paths were timed in functional mode in pass-2. Both are fixed in 5348cbf, which no
+  full run has used yet.
 - The design synthesises to about twice the planned 30,000 cells. The sizing rule then sets
   `XFORM_LANES` to 4, so the transform figure is 48 cycles a tile against the locked 24, which
   assumes 8 lanes; the requirements accept 4 to 16 lanes.
