@@ -64,3 +64,32 @@ Shift hold (fast)               -1.30           -2.42 (1)
 
 The unit tables are in ``pass-2/cts_units_*.txt``. The remaining shift hold miss is the head
 latch of chain 9, whose D pin the hold repair does not pad.
+
+Timing at the global route
+--------------------------
+
+``make timing-grt`` (4 threads, one corner a session, global-route parasitics) shows what the
+routed database is likely to start from. The read return and its launches now read -0.42 ns at
+worst (``u_sdram_phy -> u_mem_bridge``), but the tile cache's lookup and bank paths lose about
+0.7 ns against placement parasitics, and the bank SRAMs' data inputs miss hold at the fast
+corner on 423 endpoints. There the bank's clock pin comes 0.6 ns after the data: of the three
+delay cells that ``flow/clock_balance.tcl`` put in front of bank 4's clock pin for its input
+setup, the first drives the long wire to the pin and takes 1.22 ns at the fast corner (0.27 ns
+for the next).
+
+==============================  ==============  ===================
+pass-2 (ns)                     after the tree  at the global route
+==============================  ==============  ===================
+clk_core, lookup                -1.35           -2.05 (106)
+clk_core, bank read data        -0.86 (311)     -1.74 (332)
+read_data launches              -0.41           -0.42 (9)
+SDRAM, video, host pins         +1.56, +2.56,   -0.31, -0.60, +0.07
+                                +0.23
+Setup TNS (slow)                -124            -354
+Hold WNS (fast)                 -0.02           -0.86 (bank A_DIN, 423)
+Hold TNS (fast)                 -0.02           -183
+Shift hold (fast)               -2.42 (1)       -1.74 (head latch), -0.86 (bank A_DIN)
+==============================  ==============  ===================
+
+The unit tables are in ``pass-2/grt_units_*.txt``. The head latches' scan-in paths still read
+-7.61 ns in functional mode at this stage, as they were not yet cut.
