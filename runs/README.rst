@@ -112,12 +112,12 @@ The record of each run is the ``.rst`` file of the same name.
    * - pass-2
      - flow as of 486a982
      - core resized, read return balanced, shift hold repaired; global route, detailed route
-       {{PASS2_STAGE}}
+       still running at the end of the session
      - -1.35 after the tree (-0.49 read return)
      - -124
      - -0.02
      - 0
-     - {{PASS2_DRC}}
+     - 32,518 router violations after round 2 of 10
      - 2,400,576 after the global route
      - pass-2.rst
    * - scan-1

@@ -93,3 +93,23 @@ Shift hold (fast)               -2.42 (1)       -1.74 (head latch), -0.86 (bank 
 
 The unit tables are in ``pass-2/grt_units_*.txt``. The head latches' scan-in paths still read
 -7.61 ns in functional mode at this stage, as they were not yet cut.
+
+Detailed route
+--------------
+
+The route stage ran on 10 threads: pin access took 10.6 minutes, and each of the first two
+rounds about half an hour. The stage allows ten rounds. Most violations are shorts and spacing
+on Metal2, where the cells' pins are reached; Metal1 carries no signal wire, and Metal4 and Metal5
+carry a quarter of the wire.
+
+=====================  ========  ========  ======  ======  ======
+Violations after       total     Metal2    Metal3  Metal4  Metal5
+=====================  ========  ========  ======  ======  ======
+round 1                72,329    52,501    14,084  3,513   1,713
+round 2                32,518    29,895    2,084   310     226
+=====================  ========  ========  ======  ======  ======
+
+Wire after round 2: 9.30 m in all, 3.13 m of it on Metal2 and 3.89 m on Metal3. The route was
+still running at the end of the session, so this pass has no routed database, GDS or sign-off
+run yet. The stage's outputs stay in the build, and ``make signoff`` goes on from whichever
+stage is missing.

@@ -15,31 +15,35 @@ The design is **not signed off**. RTL freeze is declared at a0d7b3e: no file und
 changed since, and the core outline is fixed at 2,721.6 um for 53% utilisation. Pass-2 (the flow
 as of 486a982) is the first run to reach detailed routing: its clock trees, SDRAM read-return
 balancing and shift-mode hold repair ran, and its global route ended without overflow.
-{{STATE}}
+Its detailed route was still running when this was written (72,329 violations after the
+first of ten rounds, 32,518 after the second, on 10 threads), so no GDS, final netlist or
+sign-off run exists yet, and every sign-off item that needs them stays open.
 
 ## Targets and results
 
-Figures name the run that made them; `runs/README.rst` gives each run's commit. "After the tree"
-figures are from `make timing-cts` (placement parasitics); "not yet" means the stage that
-measures it has not run.
+Figures name the run that made them; `runs/README.rst` gives each run's commit. Timing "at the
+global route" is from `make timing-grt` (global-route parasitics) and "after the tree" from
+`make timing-cts` (placement parasitics); "not yet" means the stage that measures it has not
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -1.35 ns after the tree (tile cache lookup), -0.86 ns at the banks' read data | pass-2 |
-| clk_mem 100 MHz | slack >= 0 | -0.49 ns after the tree (read return, balanced by `flow/read_return.tcl`; -7.60 ns before) | pass-2 |
-| clk_pix 74.25 MHz, clk_host 50 MHz | slack >= 0 | +5.28 ns (clk_pix) after the tree; clk_host met but for one head latch's scan-in path (below) | pass-2 |
-| SDRAM, video, host pins | budgets of the limits, against the forwarded clocks | +1.56, +2.56, +0.23 ns after the tree | pass-2 |
-| Hold, fast corner | slack >= 0, 50 ps uncertainty | -0.02 ns after the tree | pass-2 |
-| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup met after the tree; hold -2.42 ns at one head latch (fixed in 5348cbf, not yet run) | pass-2 |
+| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -2.05 ns at the global route (tile cache lookup), -1.74 ns at the banks' read data; -1.35 ns after the tree | pass-2 |
+| clk_mem 100 MHz | slack >= 0 | -0.42 ns at the global route (paths from the read return); the return itself -0.49 ns after the tree, -7.60 ns before `flow/read_return.tcl` | pass-2 |
+| clk_pix 74.25 MHz, clk_host 50 MHz | slack >= 0 | +4.51 ns (clk_pix) at the global route; clk_host met but for one head latch's scan-in path (below) | pass-2 |
+| SDRAM, video, host pins | budgets of the limits, against the forwarded clocks | -0.31, -0.60, +0.07 ns at the global route (+1.56, +2.56, +0.23 after the tree) | pass-2 |
+| Hold, fast corner | slack >= 0, 50 ps uncertainty | -0.86 ns at the global route (423 bank SRAM data inputs); -0.02 ns after the tree | pass-2 |
+| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup met at the global route; hold -1.74 ns at one head latch (fixed in 5348cbf, not yet run) and -0.86 ns at the bank SRAM data inputs | pass-2 |
 | Global routing | no overflow | 0 gcells (46 in pass-1, 4,211 in grt-1) | pass-2 |
-{{ROUTE_ROWS}}| Scan chains | 16, balanced within 5% | 16 chains of 1,206 or 1,207 flops, 19,310 of 19,310 scan flops on them | pass-2 |
+| Detailed routing | no violation | not yet: 32,518 violations after 2 of 10 rounds | pass-2 |
+| Scan chains | 16, balanced within 5% | 16 chains of 1,206 or 1,207 flops, 19,310 of 19,310 scan flops on them | pass-2 |
 | Flops per shift group | within 1% | 4,828 / 4,827 / 4,827 / 4,828 (0.02%) | scan stitch of pass-2's placement |
 | Shift through every chain | every bit out, one edge per flop every 40 ns | 19,442 bits, 0 errors, on a database stitched by the current script | global placement at fb4cfdd |
-| Hold buffers | under 10% of cell area | 4.0% of cell area added by the hold repair after the tree; final share {{HOLD_SHARE}} | pass-2 |
+| Hold buffers | under 10% of cell area | 6.40% at the global route (`scripts/check_hold_share.py`: 9,448 hold buffers and delay cells, 153,703 of 2,400,576 um2); not yet on a final database | pass-2 |
 | Core | square, 53% utilisation | 2,721.6 um; 52.68% after the global route | pass-2 |
 | Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides | pass-2 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | flow settings |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times peak) | {{IR}} | {{IR_RUN}} |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times peak) | not yet | |
 | Fill throughput | 8.0 core cycles a tile | 8.000 | bench at 3d9b98d |
 | Copy throughput, sources hitting | 8.0 | 6.344 | bench at 3d9b98d |
 | Palette throughput, 8 runs | 8.0 | 8.000 | bench at 3d9b98d |
@@ -60,16 +64,25 @@ route without overflow. The floorplan and scan targets, the scan shift simulatio
 scan-enable check and the four-state reset check pass.
 
 Open (each is a row of `signoff/pending` with its figure):
-{{OPEN}}
-- clk_core misses by 1.35 ns after the tree in the tile cache's lookup and bank paths, and the
-  tile cache's stage gates carry up to seven delay cells, which take clk_core's insertion delay
-  to about 9 ns. The eco stage (`make eco`, sizing on the extracted routing) has not run on a
-  routed database.
-- The SDRAM read return meets only with delay cells on `read_data`'s clock, and misses by
-  0.49 ns after the tree because the capture clock comes back 19 ns after the clk_mem edge at
-  the slow corner, most of it in the clk_mem tree (7 ns to the pad registers) and the output pad.
-- The head latch of chain 9 misses shift hold by 2.42 ns after the tree, and the head latches'
-  scan-in paths were timed in functional mode in pass-2. Both are fixed in 5348cbf, which no
+- No routed database, GDS, final netlist or sign-off run yet. Pass-2's detailed route was in
+  its third round at the end of the session, with most violations shorts and spacing on Metal2.
+  The checks that need those files (gatesim, equiv, rtl, structure and crossings on the final
+  netlist, placement, macros, grid, routing, antenna, power, IR in both modes, DRC, LVS and the
+  timing groups) have not run on this design.
+- clk_core misses by 2.05 ns at the global route in the tile cache's lookup and bank paths, and
+  the tile cache's stage gates carry up to seven delay cells, which take clk_core's insertion
+  delay to about 9 ns. The eco stage (`make eco`, sizing and hold repair on the extracted
+  routing) has not run on a routed database.
+- Hold at the fast corner misses by 0.86 ns at the global route on 423 data inputs of the bank
+  SRAMs, whose clock pins carry the delay cells of the SRAM port balancing; the first of them
+  drives the long wire to the pin.
+- The SDRAM read return meets only with delay cells on `read_data`'s clock, and its paths miss
+  by 0.42 ns at the global route, because the capture clock comes back 18 ns after the clk_mem
+  edge at the slow corner, much of it in the clk_mem tree (7 ns to the pad registers, which the
+  forwarded clock follows) and the output pad. The SDRAM and video outputs miss their budgets
+  by 0.31 and 0.60 ns at the global route.
+- The head latch of chain 9 misses shift hold by 1.74 ns at the global route, and the head
+  latches' scan-in paths were timed in functional mode in pass-2 (-7.61 ns). Both are fixed in 5348cbf, which no
   full run has used yet.
 - The design synthesises to about twice the planned 30,000 cells. The sizing rule then sets
   `XFORM_LANES` to 4, so the transform figure is 48 cycles a tile against the locked 24, which
