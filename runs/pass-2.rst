@@ -72,10 +72,10 @@ Timing at the global route
 routed database is likely to start from. The read return and its launches now read -0.42 ns at
 worst (``u_sdram_phy -> u_mem_bridge``), but the tile cache's lookup and bank paths lose about
 0.7 ns against placement parasitics, and the bank SRAMs' data inputs miss hold at the fast
-corner on 423 endpoints. There the bank's clock pin comes 0.6 ns after the data: of the three
+corner on 423 endpoints. There the bank's clock pin comes 0.6 ns after the data. Of the three
 delay cells that ``flow/clock_balance.tcl`` put in front of bank 4's clock pin for its input
-setup, the first drives the long wire to the pin and takes 1.22 ns at the fast corner (0.27 ns
-for the next).
+setup, the first stands beside the pin and is fed over the long wire from the tree's leaf, and
+it takes 1.22 ns at the fast corner (0.27 ns for the next).
 
 ==============================  ==============  ===================
 pass-2 (ns)                     after the tree  at the global route

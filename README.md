@@ -74,24 +74,26 @@ Open (each is a row of `signoff/pending` with its figure):
   delay to about 9 ns. The eco stage (`make eco`, sizing and hold repair on the extracted
   routing) has not run on a routed database.
 - Hold at the fast corner misses by 0.86 ns at the global route on 423 data inputs of the bank
-  SRAMs, whose clock pins carry the delay cells of the SRAM port balancing; the first of them
-  drives the long wire to the pin.
+  SRAMs, whose clock pins carry the delay cells of the SRAM port balancing. They stand beside
+  the pin, so the first of them is fed over the long wire from the tree's leaf and takes 1.22 ns
+  at the fast corner. Putting them after the pin's own buffer is the likely fix; it is not made.
 - The SDRAM read return meets only with delay cells on `read_data`'s clock, and its paths miss
   by 0.42 ns at the global route, because the capture clock comes back 18 ns after the clk_mem
   edge at the slow corner, much of it in the clk_mem tree (7 ns to the pad registers, which the
   forwarded clock follows) and the output pad. The SDRAM and video outputs miss their budgets
   by 0.31 and 0.60 ns at the global route.
 - The head latch of chain 9 misses shift hold by 1.74 ns at the global route, and the head
-  latches' scan-in paths were timed in functional mode in pass-2 (-7.61 ns). Both are fixed in 5348cbf, which no
-  full run has used yet.
+  latches' scan-in paths were timed in functional mode in pass-2 (-7.61 ns). Both are fixed in
+  5348cbf, which no full run has used yet.
 - The design synthesises to about twice the planned 30,000 cells. The sizing rule then sets
   `XFORM_LANES` to 4, so the transform figure is 48 cycles a tile against the locked 24, which
   assumes 8 lanes; the requirements accept 4 to 16 lanes.
 - Seven mutants survive, three over all modules and four in control logic, each explained in the
   specification's verification section.
 - A capture mode for scan (the second review's case 5) is not built.
-- The `sdram_clk` rows of the constrained check stay 'tool:' after a retry: OpenSTA gives a
-  generated clock on the bidirectional port no latency, so the clock stands on the pad pin.
+- The `sdram_clk` rows of the constrained check stay 'tool:' (retried with signoff 1.6d, the
+  version still installed): OpenSTA gives a generated clock on the bidirectional port no latency,
+  so the clock stands on the pad pin.
 
 ## Build and test
 
