@@ -150,12 +150,16 @@ foreach entry [lsort -real -index 1 $gates] {
 # Each port of an SRAM is moved in time so that its input paths (address,
 # enables, write data, captured by the SRAM) and its read paths (launched by
 # the SRAM, clock-gate enables among them) have about the same setup slack.
-# Delay cells go one at a time in front of the buffer that drives the port's
-# clock pin, and the last is taken out again if it lowered the worse of the
-# two. Delaying the port also takes from the hold slack of its inputs. Some
-# bank inputs come from early registers and already miss hold by 0.25 ns at
-# the fast corner (first run of this step), so hold does not bound the delay,
-# and the hold repair that follows pads those inputs.
+# Delay cells go one at a time between the buffer that drives the port's clock
+# pin and the pin, and the last is taken out again if it lowered the worse of
+# the two. The buffer stands beside the pin at the end of a long wire from its
+# leaf, and a delay cell fed over that wire took 1.22 ns at the fast corner
+# against 0.27 ns for the next (pass-2, global route), so the cells go after
+# it. The pin's 4 fF leave the last cell a sharp edge. Delaying the port also
+# takes from the hold slack of its inputs. Some bank inputs come from early
+# registers and already miss hold by 0.25 ns at the fast corner (first run of
+# this step), so hold does not bound the delay, and the hold repair that
+# follows pads those inputs.
 foreach entry $macro_clock_pins {
   lassign $entry inst_name pin_name
   set inst [$block findInst $inst_name]
@@ -177,8 +181,8 @@ foreach entry $macro_clock_pins {
   }
   set first [format "inputs %.2f ns, reads %.2f ns" $in_setup $out_setup]
 
-  set buffer [[net_driver [[$inst findITerm $pin_name] getNet]] getInst]
-  set target [$buffer findITerm A]
+  set target [$inst findITerm $pin_name]
+  set buffer [[net_driver [$target getNet]] getInst]
   lassign [$buffer getLocation] x y
   set tag [string map {. _ [ _ ] _ \\ {}} $inst_name]_$pin_name
   set count 0

@@ -76,7 +76,9 @@ Open (each is a row of `signoff/pending` with its figure):
 - Hold at the fast corner misses by 0.86 ns at the global route on 423 data inputs of the bank
   SRAMs, whose clock pins carry the delay cells of the SRAM port balancing. They stand beside
   the pin, so the first of them is fed over the long wire from the tree's leaf and takes 1.22 ns
-  at the fast corner. Putting them after the pin's own buffer is the likely fix; it is not made.
+  at the fast corner. `flow/clock_balance.tcl` now puts them after the pin's own buffer. Moved so
+  by hand on a copy of pass-2's global-route database, bank 4's clock came 0.99 ns earlier and
+  its worst input hold went from -0.86 to +0.11 ns (fast corner); no full run has used it yet.
 - The SDRAM read return meets only with delay cells on `read_data`'s clock, and its paths miss
   by 0.42 ns at the global route, because the capture clock comes back 18 ns after the clk_mem
   edge at the slow corner, much of it in the clk_mem tree (7 ns to the pad registers, which the
