@@ -46,7 +46,8 @@ tree step put delay cells at 79 clock gates as before and the hold repair insert
 (4.0% of cell area). The global route ended without overflow after 4.6 minutes, on a 29.2%,
 23.4%, 11.3% and 4.1% use of Metal2 to Metal5 (``pass-2/grt_congestion.txt``).
 ``scripts/check_floorplan.py`` passes every item on the global-route database, with 52.68%
-utilisation.
+utilisation, and ``make check-scan`` on that database's netlist shifts 19,442 bits through the 16
+chains with no data error and no register taking a wrong number of edges (962 s).
 
 ==============================  ==============  ==============
 After the tree                  pass-1 (cts-2)  pass-2 (cts-3)

@@ -38,7 +38,7 @@ run.
 | Detailed routing | no violation | not yet: 32,518 violations after 2 of 10 rounds | pass-2 |
 | Scan chains | 16, balanced within 5% | 16 chains of 1,206 or 1,207 flops, 19,310 of 19,310 scan flops on them | pass-2 |
 | Flops per shift group | within 1% | 4,828 / 4,827 / 4,827 / 4,828 (0.02%) | scan stitch of pass-2's placement |
-| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,442 bits, 0 errors, on a database stitched by the current script | global placement at fb4cfdd |
+| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,442 bits, 0 errors, 0 clock errors, on the netlist of pass-2's global route (`make check-scan`) | pass-2 |
 | Hold buffers | under 10% of cell area | 6.40% at the global route (`scripts/check_hold_share.py`: 9,448 hold buffers and delay cells, 153,703 of 2,400,576 um2); not yet on a final database | pass-2 |
 | Core | square, 53% utilisation | 2,721.6 um; 52.68% after the global route | pass-2 |
 | Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides | pass-2 |
