@@ -53,8 +53,9 @@ stopped, and the stage was run again with ``MAX_REPAIR_ANTENNAS_ITER_GRT`` empty
 line, which leaves antennas to the detailed-route stage; the flow now sets that in
 ``flow/backend.mk``.
 
-The detailed route then started on 8 threads. It was stopped 23 minutes after the stage began, in its first round,
-to give its threads to pass-2, which carries the resized core and the fixes below.
+The detailed route then started on 8 threads. It was stopped 23 minutes after the stage began,
+in its first round, to give its threads to pass-2, which carries the resized core and the fixes
+below.
 
 Not run or open
 ---------------
