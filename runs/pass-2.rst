@@ -108,9 +108,18 @@ Violations after       total     Metal2    Metal3  Metal4  Metal5
 =====================  ========  ========  ======  ======  ======
 round 1                72,329    52,501    14,084  3,513   1,713
 round 2                32,518    29,895    2,084   310     226
+round 3                28,381    25,996    1,817   370     195
 =====================  ========  ========  ======  ======  ======
 
-Wire after round 2: 9.30 m in all, 3.13 m of it on Metal2 and 3.89 m on Metal3. The route was
-still running at the end of the session, so this pass has no routed database, GDS or sign-off
-run yet. The stage's outputs stay in the build, and ``make signoff`` goes on from whichever
-stage is missing.
+Wire after round 3: 9.29 m in all, 3.10 m of it on Metal2. The count falls slowly after round
+2, so ten rounds will not clear it. The RUDY map of the same placement (``pass-2/rudy_grt.png``,
+``flow/place_views.py`` on ``5_1_grt.odb``: 5.0% of the 20 um bins over 1.0, the 99th
+percentile at 1.25) is hottest just east of the bank column, where the tile cache's logic sits,
+and over the cluster by the tag store in the south-west, while the east of the core and the
+south are nearly empty (layout picture in ``doc/layout.png``). The global placement packs the
+logic to its 0.55 target density in the middle of a core that is sized for the final database,
+so the next placement should spread those two regions (a lower density or cell padding there)
+before the route is tried again.
+
+The route was still running at the end of the session, so this pass has no routed database,
+GDS or sign-off run yet.
