@@ -117,7 +117,7 @@ The record of each run is the ``.rst`` file of the same name.
      - -124
      - -0.02
      - 0
-     - 32,518 router violations after round 2 of 10
+     - 28,381 router violations after round 3 of 10
      - 2,400,576 after the global route
      - pass-2.rst
    * - scan-1

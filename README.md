@@ -16,8 +16,9 @@ changed since, and the core outline is fixed at 2,721.6 um for 53% utilisation. 
 as of 486a982) is the first run to reach detailed routing: its clock trees, SDRAM read-return
 balancing and shift-mode hold repair ran, and its global route ended without overflow.
 Its detailed route was still running when this was written (72,329 violations after the
-first of ten rounds, 32,518 after the second, on 10 threads), so no GDS, final netlist or
-sign-off run exists yet, and every sign-off item that needs them stays open.
+first of ten rounds and 28,381 after the third, on 10 threads, falling too slowly to clear), so
+no GDS, final netlist or sign-off run exists yet, and every sign-off item that needs them stays
+open.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ run.
 | Hold, fast corner | slack >= 0, 50 ps uncertainty | -0.86 ns at the global route (423 bank SRAM data inputs); -0.02 ns after the tree | pass-2 |
 | Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup met at the global route; hold -1.74 ns at one head latch (fixed in 5348cbf, not yet run) and -0.86 ns at the bank SRAM data inputs | pass-2 |
 | Global routing | no overflow | 0 gcells (46 in pass-1, 4,211 in grt-1) | pass-2 |
-| Detailed routing | no violation | not yet: 32,518 violations after 2 of 10 rounds | pass-2 |
+| Detailed routing | no violation | not yet: 28,381 violations after 3 of 10 rounds, 92% on Metal2 | pass-2 |
 | Scan chains | 16, balanced within 5% | 16 chains of 1,206 or 1,207 flops, 19,310 of 19,310 scan flops on them | pass-2 |
 | Flops per shift group | within 1% | 4,828 / 4,827 / 4,827 / 4,828 (0.02%) | scan stitch of pass-2's placement |
 | Shift through every chain | every bit out, one edge per flop every 40 ns | 19,442 bits, 0 errors, 0 clock errors, on the netlist of pass-2's global route (`make check-scan`) | pass-2 |
@@ -65,7 +66,10 @@ scan-enable check and the four-state reset check pass.
 
 Open (each is a row of `signoff/pending` with its figure):
 - No routed database, GDS, final netlist or sign-off run yet. Pass-2's detailed route was in
-  its third round at the end of the session, with most violations shorts and spacing on Metal2.
+  its fourth round at the end of the session, with 28,381 violations, nearly all shorts and
+  spacing on Metal2. Its RUDY map is hottest east of the bank column and by the tag store, while
+  the east and south of the core are nearly empty, so the next placement must spread those two
+  regions before the route is tried again.
   The checks that need those files (gatesim, equiv, rtl, structure and crossings on the final
   netlist, placement, macros, grid, routing, antenna, power, IR in both modes, DRC, LVS and the
   timing groups) have not run on this design.
