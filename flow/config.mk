@@ -67,7 +67,16 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_ROUTE_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# At a density of 0.55 the cells covered 63% of the free core and left its
+# east and south nearly empty. After the trees and the hold repair the logic
+# there stood near 70%, and the detailed route of pass-2 did not converge
+# (28,381 violations after three rounds, 92% of them Metal2 shorts and
+# spacing at the pins). A density of 0.50 spreads the cells over about 80%
+# of the free core, and one site of padding on each side leaves a Metal2
+# track free between neighbours for pin access.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Timing-driven placement is off because its rebuffering stops with RSZ-2008
 # on a long-wire buffer, whether or not its changes are kept. Timing is
 # repaired after placement instead.
