@@ -264,8 +264,9 @@ check-scan: $(SCAN_ODB)
 # second run of those two checks takes them from the shift workload. Every
 # step runs even when one before it fails, so that one pass lists all the
 # open items, and the target fails at the end if any step did.
-FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_GDS = $(RESULTS)/6_final.gds
+# It judges the eco variant, the routed database after its last repairs.
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 SIGNOFF_STEPS = signoff-run signoff-shift-power check-final-floorplan check-hold-share check-final-scan check-reset \
   check-scan-enable
 .PHONY: signoff $(SIGNOFF_STEPS)

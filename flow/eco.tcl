@@ -13,6 +13,16 @@ set flow_dir [file dirname [info script]]
 read_spef -corner slow $::env(ROUTED_DIR)/6_final_slow.spef
 read_spef -corner fast $::env(ROUTED_DIR)/6_final_fast.spef
 
+# forwarded clocks and the read capture
+# With both corners loaded, a generated clock's latency mixes them, so the
+# repairs would see port and read-capture misses that neither corner has.
+# Paths launched or caught by the forwarded clocks (the capture registers
+# run on sdram_clk) stay as the tree stage balanced them one corner at a
+# time, and sign-off judges them. This exception is the eco session's own
+# and is not written out.
+set_false_path -from [get_clocks {sdram_clk host_clk video_clk}]
+set_false_path -to [get_clocks {sdram_clk host_clk video_clk}]
+
 proc report_misses {when} {
   puts "eco: $when"
   report_tns
@@ -84,4 +94,5 @@ source [file join $flow_dir connect_supplies.tcl]
 report_misses "after the repairs, changed nets not extracted"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The constraints go out as they came in, without the session's exception.
+file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

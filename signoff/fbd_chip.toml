@@ -13,11 +13,12 @@ patience = 4
 variant = ""
 power_mode = "func"
 power_run = "test=workload"
+flow_variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/fbd_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fbd_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/fbd_chip/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/fbd_chip/$flow_variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fbd_chip/$flow_variant/6_final.gds"
 
 # kit SRAMs
 [[macro]]
