@@ -225,6 +225,12 @@ set_false_path -setup -to [get_pins -hierarchical */SCD]
 # stay among the failing endpoints. Hold is repaired in full.
 repair_timing_helper -setup -max_passes $::env(CTS_SETUP_REPAIR_PASSES) \
   -max_iterations $::env(CTS_SETUP_REPAIR_ITERATIONS)
+
+# On pass-2 this repair left 21 buf_1 in series on a lookup path (-2.05 ns
+# at the global route). Taking its chains out of that tree database moved
+# the worst setup slack from -1.35 to -1.01 ns.
+source [file join [file dirname [info script]] remove_rebuffer_chains.tcl]
+estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
