@@ -2,7 +2,10 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/remove_rebuffer_chains.tcl
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+# The pass is bounded, because on the spread placement of pass-3 it kept
+# resizing around the banks' read paths (-1.03 ns) for over 1,000
+# iterations, at two seconds each, without gaining.
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes 100 -max_iterations 300 -verbose
 detailed_placement
 estimate_parasitics -placement
 source $flow_dir/connect_supplies.tcl

@@ -167,6 +167,17 @@ scheme = "synchroniser"
 from = ["u_core.u_video_timing.vblank_toggle"]
 reason = "toggle at the start of vertical blanking, into the parser (clk_core) and scan_fetch (clk_mem)"
 
+# SDRAM read data
+# The DQ pins are timed against the returned sdram_clk by their input delays,
+# so this is no crossing. The checker takes them as asynchronous only because
+# the functional SDC cuts their scan-in paths to the chain heads.
+[[crossing]]
+scheme = "other"
+from = ["sdram_dq"]
+to = ["u_core.u_sdram_phy.captured", "scan_lockup_*"]
+modes = ["func"]
+reason = "SDRAM read data, captured on the returned sdram_clk and timed against it by the DQ input delays; the pins count as asynchronous only because the functional SDC cuts their scan-in paths"
+
 # FIFO words
 [[crossing]]
 scheme = "qualified"
