@@ -25,6 +25,7 @@ module host_driver (
   int burst_left = 0;
   int reset_edges = 0;
   bit irq_before = 0;
+  bit reset_seen = 0;
 
   longint bytes_sent = 0;
   int irq_count = 0;
@@ -84,8 +85,15 @@ module host_driver (
       gap = 0;
   endtask
 
+  // The bus pins hold their power-up state until the chip's first reset, so
+  // host_clk edges before it neither move bytes nor count host_irq.
+  always @(negedge rst_n)
+    reset_seen = 1;
+
   initial forever begin
     @(posedge host_clk);
+    if (!reset_seen)
+      continue;
 
     // no transfer while the chip is in reset
     reset_edges = rst_n ? 0 : reset_edges + 1;
