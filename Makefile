@@ -135,8 +135,12 @@ grt: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/route.sum: FORCE
 	$(call content_stamp,$(BACKEND_SETTINGS))
 
+# Antennas are left to the eco stage. On pass-3 the route ended clean after
+# 57 minutes, and then the stage stopped when two of the diodes that its
+# antenna repair had inserted could not be legalised (DPL-0036), without
+# writing the routed database.
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
