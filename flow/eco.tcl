@@ -49,6 +49,10 @@ proc net_signatures {} {
 }
 set before [net_signatures]
 
+# New cells go into the gaps of the routed rows without the placement
+# padding, which would otherwise move routed cells to make room.
+set_placement_padding -global -left 0 -right 0
+
 remove_fillers
 global_route -start_incremental
 
