@@ -91,6 +91,24 @@ proc add_via_array {block swire rect} {
   }
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
+
+  # The grid's own TopVia2 vias where a core stripe meets the ring would
+  # overlap this array's cuts (155 TV2.a and TV2.b errors in a trial GDS),
+  # so they are taken out first. The array joins the same two shapes.
+  set spacing 1060
+  foreach other [[$swire getNet] getSWires] {
+    foreach box [$other getWires] {
+      if {![$box isVia]} continue
+      set other_via [$box getBlockVia]
+      if {$other_via eq "NULL"} {
+        set other_via [$box getTechVia]
+      }
+      if {[[$other_via getBottomLayer] getName] ne "TopMetal1" || [[$other_via getTopLayer] getName] ne "TopMetal2"} continue
+      if {[$box xMax] + $spacing <= $x0 || [$box xMin] - $spacing >= $x1 \
+          || [$box yMax] + $spacing <= $y0 || [$box yMin] - $spacing >= $y1} continue
+      odb::dbSBox_destroy $box
+    }
+  }
   odb::dbSBox_create $swire $via $x $y STRIPE
 }
 
