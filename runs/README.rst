@@ -120,6 +120,17 @@ The record of each run is the ``.rst`` file of the same name.
      - 28,381 router violations after round 3 of 10
      - 2,400,576 after the global route
      - pass-2.rst
+   * - pass-3
+     - 39721a4 to the global route, f6206ac for the route
+     - placement spread; detailed route clean; final database, SPEF, GDS; sign-off without DRC
+       and LVS, before the eco stage
+     - -6.59 at sign-off (-4.39 at the global route)
+     - -1,876 at sign-off
+     - -1.20 (slow) / -0.73 (fast) at sign-off
+     - 45
+     - 0 router violations; deck not run
+     - 2,521,111 at the final database
+     - pass-3.rst
    * - scan-1
      - between 4e8b3e5 and f401dd4
      - global placement, chains stitched, shift simulation
