@@ -130,14 +130,26 @@ slack                           setup -6.59 ns slow, -0.78 ns typical; hold -1.2
                                 / -0.73 ns; shift setup -3.35 ns, hold -1.09 ns
 sdc, constrained, exceptions,   no result: OpenSTA stopped with signal 11 in
 clocks                          sta::CheckCrpr::findCrpr (from Latches::latchBorrowInfo)
+routing                         no open, short or rule violation; 21 port nets have a
+                                TopMetal2 pin on their bond pad (above Metal5)
+goals                           the transform figure (47.89 at 4 lanes, locked 24)
+levels, faults                  not applicable
 drc, lvs                        not run (GDS not ready)
 ==============================  ==========================================================
+
+The run took 54 minutes and reported 186.5 mW on the functional workload. Its verdict lists
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR, corners and
+parasitics as failed only because their pending rows still described pass-2: each passed every
+other item and reported that nothing fails under its row, and those rows are now removed. The
+excerpt is in ``pass-3/signoff_base.txt``.
 
 The worst setup path starts at the tile cache's refill set register and ends at bank 4's
 ``read_pending``, and the worst hold paths end at the skid registers, whose gate carries eight
 delay cells. ``scripts/check_floorplan.py`` passes every item on the final database but
-utilisation (54.31%), ``scripts/check_hold_share.py`` reads 9.03%, and
-``scripts/check_scan_enable.tcl`` passes.
+utilisation (54.31%), ``scripts/check_hold_share.py`` reads 9.03%,
+``scripts/check_scan_enable.tcl`` passes, the scan shift simulation on the final netlist compares
+19,442 bits through the 16 chains with no data or clock error, and the four-state reset check
+passes.
 
 Trials on the previous database
 -------------------------------
@@ -156,8 +168,8 @@ What was not done
 -----------------
 
 - The eco stage, and with it ``make signoff`` as a whole, the antenna repair and the slew repair.
-- DRC and LVS on pass-3's GDS, the shift-workload power and IR run, and the scan shift
-  simulation on the final netlist, which were still running when this was written.
+- DRC and LVS on pass-3's GDS, and the IR part of the shift-workload run (its power part
+  passed), which were still running when this was written.
 - While the sign-off run was reading pass-3's final database, a ``make check-scan`` on it asked
   make for the final database as a target, and make rebuilt the floorplan and placement in the
   same build (on 8 threads), because 3771cf4 had changed the grid script. It was stopped in the

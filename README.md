@@ -36,14 +36,14 @@ report (global-route parasitics). "not yet" means the step that measures it has 
 | Hold, every corner | slack >= 0, 50 ps uncertainty | -1.20 / -0.89 / -0.73 ns at sign-off (slow / typical / fast; skid registers behind a gate with eight delay cells), sdram_dq output hold -1.77 ns | pass-3 |
 | Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup -3.35 ns (bank A_MEN), hold -1.09 ns (bank data inputs) at sign-off; lockup latches met | pass-3 |
 | Global routing | no overflow | 45 gcells, all at the mouths of the bank channels (0 in pass-2) | pass-3 |
-| Detailed routing | no violation | 0 after nine rounds (57 minutes on 12 threads) | pass-3 |
+| Detailed routing | no violation | 0 after nine rounds (57 minutes on 12 threads); at sign-off no open, short or rule violation, but 21 port nets with a TopMetal2 pin on their bond pad | pass-3 |
 | Antennas | none | 607 nets at sign-off; the eco stage, which repairs them, has not run | pass-3 |
-| Static IR drop, functional workload | 1.6% | 0.79% on VDD, 0.51% on VSS at sign-off | pass-3 |
+| Static IR drop, functional workload | 1.6% | 0.79% on VDD, 0.51% on VSS at sign-off, at 186.5 mW | pass-3 |
 | Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | not yet | |
 | DRC, LVS | clean | not yet on pass-3's GDS | |
 | Scan chains | 16, balanced within 5% | 16 chains of 1,206 or 1,207 flops, 19,310 of 19,310 scan flops on them | pass-3 |
 | Flops per shift group | within 1% | 4,828 / 4,827 / 4,827 / 4,828 (0.02%) | pass-3 |
-| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,442 bits, 0 errors, on pass-2's global-route netlist; on pass-3's final netlist not yet | pass-2 |
+| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,442 bits, 0 data errors, 0 clock errors, on the final netlist (`scripts/check_scan_shift.sh`) | pass-3 |
 | Hold buffers | under 10% of cell area | 9.03% (13,981 cells, 227,598 of 2,521,111 um2) | pass-3 |
 | Core | square, 53% utilisation | 2,721.6 um; 54.31% on the final database | pass-3 |
 | Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides | pass-3 |
@@ -67,8 +67,8 @@ clocks and the SDRAM read return balanced on the built tree, shift-mode hold rep
 route without violations, the final netlist, SPEF and GDS with seal ring and fill. On pass-3's
 routed database the sign-off command passes gatesim (the bench on both netlists from three
 random starts and all ones), equiv, rtl, structure, crossings, placement, macros, grid,
-parasitics, corners, power and IR of the functional workload, and the floorplan, hold-share and
-scan-enable checks of the project pass on it.
+parasitics, corners, power and IR of the functional workload, and the project's floorplan,
+hold-share, scan-enable, scan shift and four-state reset checks pass on it (but utilisation).
 
 Open (each is a row of `signoff/pending` with its figure):
 - The eco stage (`make eco`: slew, hold and setup repair, antenna repair and a route of the
@@ -92,6 +92,8 @@ Open (each is a row of `signoff/pending` with its figure):
   command's audit session, so the sdc, constrained, exceptions and clocks checks have no result
   on the routed database ('tool:' rows). The early run on the placed database, which CI runs,
   stands in for sdc, exceptions and constrained.
+- The routing check finds no open, short or rule violation, but 21 port nets have their pin on
+  TopMetal2 over the bond pad, while other ports have Metal2 or Metal3 pins at the die edge.
 - The `sdram_clk` rows of the constrained check stay 'tool:' (signoff 1.6d): OpenSTA gives a
   generated clock on the bidirectional port no latency, so the clock stands on the pad pin.
 - The design synthesises to about twice the planned 30,000 cells. The sizing rule then sets
