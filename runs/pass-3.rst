@@ -74,8 +74,9 @@ tables are in ``pass-3/cts_units_*.txt`` and ``pass-3/grt_units_*.txt``.
 Global route
 ------------
 
-The global route ended with 45 gcells of overflow, all horizontal and at the mouths of the
-channels between the banks at mid-height (``pass-3/grt_congestion.txt``). It used 33.7%, 28.1%,
+The global route ended with 45 units of overflow (``pass-3/grt_congestion.txt``) in 43 gcells,
+41 of them horizontal, all at mid-height (y = 1,700 to 1,900 um): 24 at the mouths of the channels between
+the banks (x = 500 to 700 um) and 19 near x = 1,200 um. It used 33.7%, 28.1%,
 11.2% and 4.9% of Metal2 to Metal5, and 13.2 m of wire (11.6 m in pass-2).
 ``scripts/check_floorplan.py`` passes every item but utilisation on the global-route database,
 which reads 54.31% (cells 2.521 mm2).

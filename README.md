@@ -35,7 +35,7 @@ report (global-route parasitics). "not yet" means the step that measures it has 
 | clk_mem 100 MHz | slack >= 0 | read return -0.95 ns and read_data's launches -1.66 ns after the tree (slow corner), met at the fast corner | pass-3 |
 | Hold, every corner | slack >= 0, 50 ps uncertainty | -1.20 / -0.89 / -0.73 ns at sign-off (slow / typical / fast; skid registers behind a gate with eight delay cells), sdram_dq output hold -1.77 ns | pass-3 |
 | Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup -3.35 ns (bank A_MEN), hold -1.09 ns (bank data inputs) at sign-off; lockup latches met | pass-3 |
-| Global routing | no overflow | 45 gcells, all at the mouths of the bank channels (0 in pass-2) | pass-3 |
+| Global routing | no overflow | 45 units in 43 gcells at mid-height, at the mouths of the bank channels and 700 um east of them (0 in pass-2) | pass-3 |
 | Detailed routing | no violation | 0 after nine rounds (57 minutes on 12 threads); at sign-off no open, short or rule violation, but 21 port nets with a TopMetal2 pin on their bond pad | pass-3 |
 | Antennas | none | 607 nets at sign-off; the eco stage, which repairs them, has not run | pass-3 |
 | Static IR drop, functional workload | 1.6% | 0.79% on VDD, 0.51% on VSS at sign-off, at 186.5 mW | pass-3 |
@@ -47,7 +47,7 @@ report (global-route parasitics). "not yet" means the step that measures it has 
 | Hold buffers | under 10% of cell area | 9.03% (13,981 cells, 227,598 of 2,521,111 um2) | pass-3 |
 | Core | square, 53% utilisation | 2,721.6 um; 54.31% on the final database | pass-3 |
 | Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides | pass-3 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | flow settings |
+| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5; 21 port pins on TopMetal2 bond pads (see Status) | pass-3 |
 | Fill throughput | 8.0 core cycles a tile | 8.000 | bench at 3d9b98d |
 | Copy throughput, sources hitting | 8.0 | 6.344 | bench at 3d9b98d |
 | Palette throughput, 8 runs | 8.0 | 8.000 | bench at 3d9b98d |
