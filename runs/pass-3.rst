@@ -138,7 +138,9 @@ levels, faults                  not applicable
 drc, lvs                        not run (GDS not ready)
 ==============================  ==========================================================
 
-The run took 54 minutes and reported 186.5 mW on the functional workload. Its verdict lists
+The run took 54 minutes and reported 186.5 mW on the functional workload. The second run for
+the shift workload (power and IR, ``make signoff-shift-power`` settings on the base variant, 23
+minutes) passed with 175.2 mW and 0.71% of drop on VDD and 0.32% on VSS. Its verdict lists
 gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR, corners and
 parasitics as failed only because their pending rows still described pass-2: each passed every
 other item and reported that nothing fails under its row, and those rows are now removed. The
@@ -169,8 +171,7 @@ What was not done
 -----------------
 
 - The eco stage, and with it ``make signoff`` as a whole, the antenna repair and the slew repair.
-- DRC and LVS on pass-3's GDS, and the IR part of the shift-workload run (its power part
-  passed), which were still running when this was written.
+- DRC and LVS on pass-3's GDS, whose seal ring and fill were still being written.
 - While the sign-off run was reading pass-3's final database, a ``make check-scan`` on it asked
   make for the final database as a target, and make rebuilt the floorplan and placement in the
   same build (on 8 threads), because 3771cf4 had changed the grid script. It was stopped in the

@@ -39,7 +39,7 @@ report (global-route parasitics). "not yet" means the step that measures it has 
 | Detailed routing | no violation | 0 after nine rounds (57 minutes on 12 threads); at sign-off no open, short or rule violation, but 21 port nets with a TopMetal2 pin on their bond pad | pass-3 |
 | Antennas | none | 607 nets at sign-off; the eco stage, which repairs them, has not run | pass-3 |
 | Static IR drop, functional workload | 1.6% | 0.79% on VDD, 0.51% on VSS at sign-off, at 186.5 mW | pass-3 |
-| Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | not yet | |
+| Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | 0.71% on VDD, 0.32% on VSS at sign-off, at 175.2 mW (`make signoff-shift-power` settings) | pass-3 |
 | DRC, LVS | clean | not yet on pass-3's GDS | |
 | Scan chains | 16, balanced within 5% | 16 chains of 1,206 or 1,207 flops, 19,310 of 19,310 scan flops on them | pass-3 |
 | Flops per shift group | within 1% | 4,828 / 4,827 / 4,827 / 4,828 (0.02%) | pass-3 |
@@ -67,7 +67,7 @@ clocks and the SDRAM read return balanced on the built tree, shift-mode hold rep
 route without violations, the final netlist, SPEF and GDS with seal ring and fill. On pass-3's
 routed database the sign-off command passes gatesim (the bench on both netlists from three
 random starts and all ones), equiv, rtl, structure, crossings, placement, macros, grid,
-parasitics, corners, power and IR of the functional workload, and the project's floorplan,
+parasitics, corners, and power and IR of both the functional and the shift workload, and the project's floorplan,
 hold-share, scan-enable, scan shift and four-state reset checks pass on it (but utilisation).
 
 Open (each is a row of `signoff/pending` with its figure):
