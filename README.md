@@ -56,19 +56,20 @@ report (global-route parasitics). "not yet" means the step that measures it has 
 
 ## Status
 
-Closed: the full RTL of every unit (frozen at a0d7b3e), the reference model, the Murphi models
-of the cache protocol, and a self-checking testbench whose twelve runs pass on the RTL (workload,
-eight directed cases, each reset alone in mid-traffic, host back-pressure, scan shift). Coverage
-of those runs is 98.6% of lines and 97.2% of branches, and the mutant draw catches 27 of 30 over
-all modules and 16 of 20 in control logic; both run in CI. The flow builds the pad ring, the
-macro floorplan, the power grid with a strap from every core supply pad, scan replacement and
-stitching, placement with timing repair, the clock trees with clock gates, SRAM ports, forwarded
-clocks and the SDRAM read return balanced on the built tree, shift-mode hold repair, a detailed
-route without violations, the final netlist, SPEF and GDS with seal ring and fill. On pass-3's
-routed database the sign-off command passes gatesim (the bench on both netlists from three
-random starts and all ones), equiv, rtl, structure, crossings, placement, macros, grid,
-parasitics, corners, and power and IR of both the functional and the shift workload, and the project's floorplan,
-hold-share, scan-enable, scan shift and four-state reset checks pass on it (but utilisation).
+Closed: the full RTL of every unit (frozen at a0d7b3e), the reference model, the Murphi models of
+the cache protocol, and a self-checking testbench whose twelve runs pass on the RTL (workload, eight
+directed cases, each reset alone in mid-traffic, host back-pressure, scan shift). Coverage of those
+runs is 98.6% of lines and 97.2% of branches, and the mutant draw catches 27 of 30 over all modules
+and 16 of 20 in control logic; both run in CI. The flow builds the pad ring, the macro floorplan,
+the power grid with a strap from every core supply pad, scan replacement and stitching, placement
+with timing repair, the clock trees with clock gates, SRAM ports, forwarded clocks and the SDRAM
+read return balanced on the built tree, shift-mode hold repair, a detailed route without violations,
+the final netlist and SPEF, and a GDS with seal ring and fill (streamed whole from a trial database;
+pass-3's was still being written). On pass-3's routed database the sign-off command passes gatesim
+(the bench on both netlists from three random starts and all ones), equiv, rtl, structure,
+crossings, placement, macros, grid, parasitics, corners, and power and IR of both the functional and
+the shift workload, and the project's floorplan, hold-share, scan-enable, scan shift and four-state
+reset checks pass on it, all but utilisation.
 
 Open (each is a row of `signoff/pending` with its figure):
 - The eco stage (`make eco`: slew, hold and setup repair, antenna repair and a route of the
