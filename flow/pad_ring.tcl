@@ -94,8 +94,48 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 
 # bond pads
-place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset "5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]" \
-  [concat $north_pads $east_pads $south_pads $west_pads]
+# place_bondpad finds its pads through STA, which misses the escaped names of
+# the bus pads (g_host_data\[0\].u_pad), so the pads go by database object.
+set bond_pads {}
+foreach name [concat $north_pads $east_pads $south_pads $west_pads] {
+  lappend bond_pads [$block findInst $name]
+}
+pad::place_bondpads [pad::find_master $::env(IO_BONDPAD_NAME)] $bond_pads R0 \
+  [ord::microns_to_dbu 5.0] [ord::microns_to_dbu [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+set bond_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(IO_BONDPAD_NAME)} {
+    incr bond_count
+  }
+}
+if {$bond_count != 92} {
+  error "pad_ring: $bond_count bond pads placed, 92 expected"
+}
+
+# port pins
+# A port's pin lies on its bond pad. It is drawn on Metal5, the highest
+# signal layer, because the bond pad carries the same metal on every layer
+# from Metal2 to TopMetal2 and a TopMetal2 pin would count as signal wiring.
+set pin_layer [[ord::get_db_tech] findLayer Metal5]
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  if {[llength $boxes] != 1} {
+    error "pad_ring: port [$bterm getName] has [llength $boxes] pin shapes on its bond pad, 1 expected"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $pin_layer {*}[lindex $boxes 0]
+  $bpin setPlacementStatus FIRM
+  incr pin_count
+}
+puts "pad_ring: 92 bond pads, $pin_count port pins on Metal5"
 
 remove_io_rows
 
