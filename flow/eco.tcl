@@ -83,9 +83,12 @@ puts "eco: $rerouted nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # routing and antennas
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+# Each detailed route here starts again from the router's first passes,
+# so the router and the antenna repair get fewer rounds than in the route
+# stage.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }

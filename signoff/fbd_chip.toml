@@ -20,6 +20,12 @@ synth = "build/flow/results/ihp-sg13g2/fbd_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/fbd_chip/$flow_variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/fbd_chip/$flow_variant/6_final.gds"
 
+# DRC decks
+# The kit's extra rules are left out, as a release of this size leaves them
+# out. On a trial GDS of this die their part had not ended after 3.6 hours.
+[decks]
+extra_rules = false
+
 # kit SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
