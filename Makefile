@@ -184,7 +184,8 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sum $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco ROUTED_DIR=$(abspath $(RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ORFS) FLOW_VARIANT=eco ROUTED_DIR=$(abspath $(RESULTS)) ROUTE_DRC=$(abspath $(REPORTS))/5_route_drc.rpt \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -80,6 +80,30 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "eco: $rerouted nets changed"
+
+# Signal nets that the route stage left in a violation (pass-4: one net
+# shorted to VSS on Metal4) lose their wires too, so that the router lays
+# them again.
+set report [open $::env(ROUTE_DRC)]
+set marked {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $marked} {
+        lappend marked $name
+      }
+    }
+  }
+}
+close $report
+foreach name $marked {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $marked] nets with route violations laid again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # routing and antennas
