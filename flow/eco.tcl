@@ -60,9 +60,11 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Setup is repaired by sizing only. Rebuffering builds its trees from the
-# global routes, which no longer match the routed nets (RSZ-0074).
+# global routes, which no longer match the routed nets (RSZ-0074). On
+# pass-4 the repair held its worst slack at -2.70 ns from iteration 330 on
+# and was still resizing at 357, so it is bounded as in placement.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -repair_tns $::env(ECO_TNS_END_PERCENT) -skip_buffering -verbose
+  -repair_tns $::env(ECO_TNS_END_PERCENT) -skip_buffering -max_passes 100 -max_iterations 300 -verbose
 detailed_placement
 check_placement -verbose
 
