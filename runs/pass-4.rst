@@ -1,0 +1,111 @@
+Full pass 4
+===========
+
+Pass-4 is pass-3's design with the fixes that pass-3 and its trials called for: every pad now has
+its bond pad, the pad straps' via arrays no longer overlap the grid's own vias, and the seal-ring
+fill is placed tile by tile. It is ``make final`` from synthesis in a new build on 12 threads
+(flow of 0fe628d), then ``make gds`` (fbec9b7) and ``make eco`` (41aa67a and the bound of the
+next commit), while the sign-off command ran as a whole on the base variant, DRC and LVS
+included. The RTL is pass-3's.
+
+What changed
+------------
+
+- ``place_bondpad`` looked the pads up through STA, which missed the escaped names of the
+  generate-block pads (``g_host_data\[0\].u_pad``, 56 ``STA-0349`` warnings in pass-3's
+  floorplan log), so only 36 of the 92 pads had a bond pad, and the 56 bus ports took Metal2 or
+  Metal3 pins at the die edge. ``flow/pad_ring.tcl`` now places the bond pads by database object,
+  checks that there are 92, and gives each of the 77 signal ports one Metal5 pin over its bond
+  pad instead of the TopMetal2 one that counted as signal wiring above Metal5.
+- ``flow/pdn.tcl`` takes out pdngen's TopMetal1 to TopMetal2 vias under the pad straps' via
+  arrays (3771cf4, first used here).
+- ``flow/seal_fill.py`` fills in tiles of 243.6 um (see below).
+- The sign-off configuration leaves the kit's extra DRC rules out, as a release of this size does.
+
+The placement, tree and timing up to the global route repeat pass-3's figures exactly, since the
+core netlist and floorplan did not change: placement repair ends at -1.053 ns on 84 endpoints,
+``flow/clock_balance.tcl`` puts delay cells at 87 clock gates (eight at each of the tile
+cache's skid, stage-2 and stage-3 gates), and after the tree clk_core misses by 3.43 ns (TNS
+-708) at the slow corner, with hold at -0.48 ns at the fast corner (``pass-4/cts_*_units.txt``).
+
+Global and detailed route
+-------------------------
+
+The global route ended with 71 units of overflow (pass-3 45), 39 on Metal5 and 27 on Metal3,
+with 13.2 m of wire, after all 30 extra iterations (25 minutes). The detailed route took 82
+minutes and stopped at its bound of ten rounds with six markers left (``pass-4/route_rounds.txt``):
+
+=====================  ==========  ==========
+Violations after       pass-3      pass-4
+=====================  ==========  ==========
+round 1                68,373      69,753
+round 2                23,051      23,419
+round 3                20,682      20,401
+round 4                528         593
+rounds 5 to 10         21, 11,     118, 43, 8, 8,
+                       3, 3, 0     6, 6, 6
+=====================  ==========  ==========
+
+The six markers are Metal4 shorts between one signal net (``net28480``) and VSS at x = 1,217.7
+um, y = 1,710 to 1,724 um, beside the overflow near x = 1,200 um. The route has 10.63 m of wire
+and 920,804 vias. The eco stage now takes the wires off every signal net that the route report
+names (41aa67a), so that its detailed route lays them again.
+
+GDS
+---
+
+The stream and merge took 51 seconds, and the seal ring and fill 7 minutes (pass-3: over 60
+minutes without ending). On a synthetic 3.5 mm layout with the design's wire length and via
+count, the tiled script took 8.7 minutes, and the kit's fill rules found nothing on its output;
+the untiled script took 67 minutes to reach Metal4 on a heavier one. The tiled script also keeps
+the free pieces that take no large square for the smaller ones, which the untiled one dropped,
+so the fill is slightly denser on Metal1.
+
+Eco stage
+---------
+
+``make eco`` (8 threads) ran on the routed database with its extracted slow and fast parasitics.
+The first start was stopped in its setup repair, which held -2.70 ns from iteration 330 on and was
+still resizing at iteration 357, and the repair is now bounded like the placement's second pass.
+The second start read 2,627 slew and 217 capacitance misses, setup -6.36 ns (TNS -1,923) and hold
+-1.18 ns. ``repair_design`` resized 416 cells and put 246 buffers on 886 nets, the hold repair
+added 27 buffers (RSZ-0064: it could not repair all), and the bounded setup repair resized 209
+cells and left -2.74 ns (TNS -816, 1,693 endpoints), on the estimate of the changed nets. 7,644
+nets had changed. The incremental global route of those nets then ran for over an hour at about
+one core without ending, and the stage was stopped there when this record was written, so the
+eco variant has no database yet and ``make signoff`` has not run as a whole.
+
+Trial: clock gates with registered enables
+------------------------------------------
+
+The delay cells in front of the clock gates come from the RTL: the enables of the tile cache's
+four 544-bit data registers and of the palette decoder's 74 gates were deep functions of the
+lookup decision and of ``wr_ready``. While pass-4 routed, both units were changed so that every
+one of these gates takes its enable from a register: the tile cache's skid register loads
+whenever the skid is empty, each later data register copies the one before a cycle after its
+item moved, the banks are accessed a cycle after the bank stage grants, and the palette
+decoder registers its paint decision and paints from the head of its span queue. The bench,
+mutants and coverage pass on both, with the same throughput but copy (7.03 cycles a tile against
+6.34). The trial ran synthesis to the global route on 3 threads from the same flow:
+
+==============================  ============  ===============
+                                pass-4        trial
+==============================  ============  ===============
+Gates missing their enable      87            5
+Delay cells at gates            about 290     4
+Hold endpoints after the tree   5,752         3,857
+clk_core setup after the tree   -3.43 (-708)  -1.92 (-252)
+Hold after the tree (fast)      -0.48         -0.21
+Global-route overflow           71            0
+Wire at the global route        13.2 m        12.4 m
+clk_core setup at the GR        not timed     -2.35 (-490)
+==============================  ============  ===============
+
+The worst setup paths at the global route now end at the banks' ``read_pending`` and read data
+registers. Two points keep the tile cache's change out of the design for now. The trial ran its
+first form, in which a hitting lookup waited under a miss's conditions, which the plan does not
+allow. A second form without that rule passes the bench, mutants and coverage and the Murphi
+models at their original state counts, but was not laid out. The later bank access also lengthens a hitting copy from the grant of its last source to its first
+destination write from 8 to 10 cycles (measured on the bench's copy runs by a monitor outside
+the repository), against the plan's bound of eight. The palette decoder's change holds its
+port behaviour cycle for cycle and is taken in (see the run table).
