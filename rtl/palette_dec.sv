@@ -1,9 +1,10 @@
 // Palette decoder. Palette entries and runs are issued one a cycle in stream
 // order, so a load never reaches the SRAM ahead of a read for an earlier
-// tile. A run reads its colour from the palette SRAM and paints its pixel
-// span into a single 64-pixel tile buffer, which sends its rows to the cache
-// one a cycle. The next tile is painted into the same buffer behind the
-// outgoing rows: a span may write a row once the tile before has sent it.
+// tile. A run reads its colour from the palette SRAM, joins a short span
+// queue, and at its head paints its pixel span into a single 64-pixel tile
+// buffer, which sends its rows to the cache one a cycle. The next tile is
+// painted into the same buffer behind the outgoing rows: a span may write a
+// row once the tile before has sent it.
 module palette_dec
   import fbd_pkg::*;
 (
@@ -30,8 +31,8 @@ module palette_dec
 );
 
   localparam int CREDITS = 4;
-  localparam int QUEUE_DEPTH = CREDITS - 1;
-  localparam int SPAN_BITS = 46;
+  localparam int QUEUE_DEPTH = CREDITS;
+  localparam int SPAN_BITS = 54;
 
   logic control_clk;
   logic header_clk;
@@ -39,7 +40,6 @@ module palette_dec
   logic head_word_clk;
   logic spare_word_clk;
   logic stage_clk;
-  logic span_clk;
   logic geometry_clk;
   logic payload_clk;
   logic beat_clk;
@@ -92,46 +92,39 @@ module palette_dec
   logic [5:0] stage2_last;
   logic stage2_final;
   logic [15:0] stage2_tile;
+  logic [7:0] stage2_wait_row;
   logic [15:0] palette_colour;
 
   // span queue
-  logic [1:0] queue_count;
+  logic [2:0] queue_count;
   logic [QUEUE_DEPTH-1:0] queue_write;
   logic [QUEUE_DEPTH-1:0] queue_read;
-  logic queue_push;
-  logic take_queue;
-  logic take_stage2;
   logic [SPAN_BITS-1:0] stage2_span;
   logic [SPAN_BITS-1:0] queue_entry [QUEUE_DEPTH];
 
-  // span decode
-  logic [1:0] count_next;
+  // head span
+  logic [2:0] count_next;
   logic [QUEUE_DEPTH-1:0] read_next;
-  logic [QUEUE_DEPTH:0] pick_next;
-  logic [QUEUE_DEPTH:0] pick_geometry;
-  logic [QUEUE_DEPTH:0] pick_payload;
+  logic [QUEUE_DEPTH-1:0] pick_geometry;
+  logic [QUEUE_DEPTH-1:0] pick_payload;
   logic [SPAN_BITS-1:0] geometry_span;
   logic [SPAN_BITS-1:0] payload_span;
-  logic [15:0] next_colour;
-  logic [6:0] next_start;
-  logic [5:0] next_last;
-  logic next_final;
-  logic [15:0] next_tile;
-  logic [63:0] next_mask;
-  logic [7:0] next_wait_row;
-  logic [7:0] next_complete;
-
-  // span register
   logic span_valid;
-  logic span_load;
+  logic [15:0] span_colour;
+  logic [6:0] span_start;
+  logic [5:0] span_last;
+  logic span_final;
+  logic [15:0] span_tile;
   logic [63:0] span_mask;
-  logic [15:0] span_colour [2];
   logic [7:0] span_wait_row;
   logic [7:0] span_complete;
-  logic span_final;
-  logic [5:0] span_last;
-  logic [15:0] span_tile;
   logic retire;
+
+  // paint register
+  logic paint_busy;
+  logic [63:0] paint_next;
+  logic [63:0] paint_mask;
+  logic [15:0] paint_colour [2];
 
   // buffer ownership
   logic paint_parity;
@@ -151,6 +144,7 @@ module palette_dec
   logic [2:0] read_row;
   logic [7:0] row_here;
   logic [7:0] row_select [4];
+  logic [7:0] row_paint;
   logic [5:0] keep_last;
   logic [7:0] column_keep;
   logic [127:0] row_pixels;
@@ -203,14 +197,6 @@ module palette_dec
     .scan_en    (scan_en),
     .test_phase (shift_phase[1]),
     .gated_clk  (stage_clk)
-  );
-
-  clock_gate u_cg_span (
-    .clk        (clk_core),
-    .enable     (take_queue | take_stage2),
-    .scan_en    (scan_en),
-    .test_phase (shift_phase[2]),
-    .gated_clk  (span_clk)
   );
 
   clock_gate u_cg_beat (
@@ -334,8 +320,8 @@ module palette_dec
 
   // run pipeline
   // A run holds a credit from its SRAM read until its span retires. Four
-  // credits cover the read latency and the span register, so runs issue
-  // every cycle unless a span waits for a row still to be sent.
+  // credits cover the read latency and the cycle at the head of the queue,
+  // so runs issue every cycle unless a span waits for a row still to be sent.
   always_ff @(posedge stage_clk) begin
     stage1_start <= current_position;
     stage1_last <= run_last;
@@ -353,29 +339,39 @@ module palette_dec
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       queue_count <= '0;
-      queue_write <= 3'b001;
-      queue_read <= 3'b001;
+      queue_write <= 4'b0001;
+      queue_read <= 4'b0001;
       span_valid <= 1'b0;
+      paint_busy <= 1'b0;
     end else begin
       credits <= credits + {2'b0, run_issue} - {2'b0, retire};
       stage1_valid <= run_issue;
       stage2_valid <= stage1_valid;
       queue_count <= count_next;
-      queue_write <= queue_push ? {queue_write[QUEUE_DEPTH-2:0], queue_write[QUEUE_DEPTH-1]} : queue_write;
+      queue_write <= stage2_valid ? {queue_write[QUEUE_DEPTH-2:0], queue_write[QUEUE_DEPTH-1]} : queue_write;
       queue_read <= read_next;
-      span_valid <= take_queue | take_stage2 | (span_valid & ~retire);
+      // count_next != 0, with retire kept off the adder
+      span_valid <= stage2_valid | (queue_count > 3'd1) | (span_valid & ~retire);
+      paint_busy <= span_valid;
+    end
+  end
+
+  // wait row
+  // The final span of a tile waits for row 7 of the tile before, so the
+  // buffer never holds more than two tiles. The row is decoded ahead of the
+  // queue, so that retire sees it through one multiplexer only.
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      stage2_wait_row[r] = stage2_final ? (r == 7) : (3'(r) == stage2_last[5:3]);
     end
   end
 
   // span queue
-  // A span goes straight from the SRAM stage to the span register when the
-  // queue is empty. The queue is a ring, so that a retiring span steers only
-  // clock gate enables and pointers, never a wide multiplexer.
-  assign stage2_span = {palette_colour, stage2_start, stage2_last, stage2_final, stage2_tile};
-  assign span_load = ~span_valid | retire;
-  assign take_queue = span_load & (queue_count != 2'd0);
-  assign take_stage2 = span_load & (queue_count == 2'd0) & stage2_valid;
-  assign queue_push = stage2_valid & ~take_stage2;
+  // Every span enters the queue, and the span at its head paints. The queue
+  // is a ring, so that a retiring span steers only pointers, never a wide
+  // multiplexer. A run in stage 2 holds one of the four credits, so the entry
+  // at the write pointer is always free for it.
+  assign stage2_span = {stage2_wait_row, palette_colour, stage2_start, stage2_last, stage2_final, stage2_tile};
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic entry_clk;
@@ -383,7 +379,7 @@ module palette_dec
 
     clock_gate u_cg_entry (
       .clk        (clk_core),
-      .enable     (queue_push & queue_write[i]),
+      .enable     (stage2_valid & queue_write[i]),
       .scan_en    (scan_en),
       .test_phase (shift_phase[(i + 2) % 4]),
       .gated_clk  (entry_clk)
@@ -396,21 +392,17 @@ module palette_dec
     assign queue_entry[i] = entry;
   end
 
-  // span decode
-  // The source of the next span is decoded a cycle early and held twice,
-  // once for the pixel range and once for colour and tile, so that no select
-  // drives more than about 30 multiplexer inputs. Separate gates keep
-  // synthesis from merging the two copies. These gates and the row select
-  // gate also open while rst_core_n is low, because the reset may be low
-  // from the first instant and never fall, and a flop whose gate stays shut
-  // would then keep its power-up state in simulation.
-  assign count_next = queue_count + {1'b0, queue_push} - {1'b0, take_queue};
-  assign read_next = take_queue ? {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]} : queue_read;
-  assign pick_next = (count_next == 2'd0) ? 4'b0001 : {read_next, 1'b0};
+  // head span
+  // The read pointer is held twice more, once to select the pixel range and
+  // once for colour and tile, so that no select drives more than about 30
+  // multiplexer inputs. The copies load in every cycle, and gates of their
+  // own keep synthesis from merging them.
+  assign count_next = queue_count + {2'b0, stage2_valid} - {2'b0, retire};
+  assign read_next = retire ? {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]} : queue_read;
 
   clock_gate u_cg_geometry (
     .clk        (clk_core),
-    .enable     (queue_push | take_queue | ~rst_core_n),
+    .enable     (1'b1),
     .scan_en    (scan_en),
     .test_phase (shift_phase[1]),
     .gated_clk  (geometry_clk)
@@ -418,7 +410,7 @@ module palette_dec
 
   clock_gate u_cg_payload (
     .clk        (clk_core),
-    .enable     (queue_push | take_queue | ~rst_core_n),
+    .enable     (1'b1),
     .scan_en    (scan_en),
     .test_phase (shift_phase[2]),
     .gated_clk  (payload_clk)
@@ -428,7 +420,7 @@ module palette_dec
     if (!rst_core_n) begin
       pick_geometry <= 4'b0001;
     end else begin
-      pick_geometry <= pick_next;
+      pick_geometry <= read_next;
     end
   end
 
@@ -436,72 +428,37 @@ module palette_dec
     if (!rst_core_n) begin
       pick_payload <= 4'b0001;
     end else begin
-      pick_payload <= pick_next;
+      pick_payload <= read_next;
     end
   end
 
   always_comb begin
-    geometry_span = stage2_span & {SPAN_BITS{pick_geometry[0]}};
-    payload_span = stage2_span & {SPAN_BITS{pick_payload[0]}};
+    geometry_span = '0;
+    payload_span = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      geometry_span = geometry_span | (queue_entry[i] & {SPAN_BITS{pick_geometry[i + 1]}});
-      payload_span = payload_span | (queue_entry[i] & {SPAN_BITS{pick_payload[i + 1]}});
+      geometry_span = geometry_span | (queue_entry[i] & {SPAN_BITS{pick_geometry[i]}});
+      payload_span = payload_span | (queue_entry[i] & {SPAN_BITS{pick_payload[i]}});
     end
   end
 
-  assign next_colour = payload_span[45:30];
-  assign next_start = geometry_span[29:23];
-  assign next_last = geometry_span[22:17];
-  assign next_final = geometry_span[16];
-  assign next_tile = payload_span[15:0];
+  assign span_wait_row = geometry_span[53:46];
+  assign span_colour = payload_span[45:30];
+  assign span_start = geometry_span[29:23];
+  assign span_last = geometry_span[22:17];
+  assign span_final = geometry_span[16];
+  assign span_tile = payload_span[15:0];
 
-  // The final span of a tile waits for row 7 of the tile before, so the
-  // buffer never holds more than two tiles. Row 7 counts as done only on the
-  // final span, because cut runs past pixel 63 may still follow.
+  // Row 7 counts as done only on the final span, because cut runs past pixel
+  // 63 may still follow.
   always_comb begin
     for (int r = 0; r < 8; r++) begin
       for (int c = 0; c < 8; c++) begin
-        next_mask[8 * r + c] = ~next_start[6]
-                             & ((3'(r) > next_start[5:3]) | ((3'(r) == next_start[5:3]) & (3'(c) >= next_start[2:0])))
-                             & ((3'(r) < next_last[5:3]) | ((3'(r) == next_last[5:3]) & (3'(c) <= next_last[2:0])));
+        span_mask[8 * r + c] = ~span_start[6]
+                             & ((3'(r) > span_start[5:3]) | ((3'(r) == span_start[5:3]) & (3'(c) >= span_start[2:0])))
+                             & ((3'(r) < span_last[5:3]) | ((3'(r) == span_last[5:3]) & (3'(c) <= span_last[2:0])));
       end
-      next_wait_row[r] = next_final ? (r == 7) : (3'(r) == next_last[5:3]);
-      next_complete[r] = (r < 7) & ((3'(r) < next_last[5:3]) | ((3'(r) == next_last[5:3]) & (next_last[2:0] == 3'd7)));
+      span_complete[r] = (r < 7) & ((3'(r) < span_last[5:3]) | ((3'(r) == span_last[5:3]) & (span_last[2:0] == 3'd7)));
     end
-  end
-
-  // span register
-  // The colour is held twice, one copy for each half of the buffer, to keep
-  // the load on each copy at 32 pixel inputs. Each half has its own gate, which
-  // also keeps synthesis from merging the two copies.
-  for (genvar h = 0; h < 2; h++) begin : g_span_half
-    logic half_clk;
-    logic [15:0] colour;
-    logic [31:0] mask;
-
-    clock_gate u_cg_half (
-      .clk        (clk_core),
-      .enable     (take_queue | take_stage2),
-      .scan_en    (scan_en),
-      .test_phase (shift_phase[(h + 3) % 4]),
-      .gated_clk  (half_clk)
-    );
-
-    always_ff @(posedge half_clk) begin
-      colour <= next_colour;
-      mask <= next_mask[32 * h +: 32];
-    end
-
-    assign span_colour[h] = colour;
-    assign span_mask[32 * h +: 32] = mask;
-  end
-
-  always_ff @(posedge span_clk) begin
-    span_wait_row <= next_wait_row;
-    span_complete <= next_complete;
-    span_final <= next_final;
-    span_last <= next_last;
-    span_tile <= next_tile;
   end
 
   // buffer ownership
@@ -512,6 +469,7 @@ module palette_dec
     for (int r = 0; r < 8; r++) begin
       row_ok[r] = same_tile | rows_read[r] | (row_here[r] & read_go);
       row_go[r] = span_valid & row_ok[r];
+      paint_next[8 * r +: 8] = span_mask[8 * r +: 8] & {8{row_go[r]}};
     end
   end
 
@@ -533,6 +491,9 @@ module palette_dec
     end
   end
 
+  // A slot loads while a span of its tile is at the head, and so ends with
+  // the final span's tile and last pixel. The reader takes a row before then
+  // only once it is complete, and a later last pixel never cuts such a row.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic slot_clk;
     logic [15:0] tile;
@@ -540,7 +501,7 @@ module palette_dec
 
     clock_gate u_cg_slot (
       .clk        (clk_core),
-      .enable     (retire && paint_parity == 1'(s)),
+      .enable     (span_valid && paint_parity == 1'(s)),
       .scan_en    (scan_en),
       .test_phase (shift_phase[(s + 1) % 4]),
       .gated_clk  (slot_clk)
@@ -555,6 +516,44 @@ module palette_dec
     assign slot_last[s] = last;
   end
 
+  // paint register
+  // A paint is registered and reaches the pixels one edge later, so that
+  // every pixel gate is enabled straight from a flop. The row read takes a
+  // paint still in this register in place of the pixel, so the buffer reads
+  // as if painted at once. The colour is held twice, one copy for each half
+  // of the buffer, to keep the load on each copy at 32 pixel inputs. These
+  // gates and the row select gate also open while rst_core_n is low, because
+  // the reset may be low from the first instant and never fall, and a flop
+  // whose gate stays shut would then keep its power-up state in simulation.
+  for (genvar h = 0; h < 2; h++) begin : g_paint_half
+    logic half_clk;
+    logic [15:0] colour;
+    logic [31:0] mask;
+
+    clock_gate u_cg_half (
+      .clk        (clk_core),
+      .enable     (span_valid | paint_busy | ~rst_core_n),
+      .scan_en    (scan_en),
+      .test_phase (shift_phase[(h + 3) % 4]),
+      .gated_clk  (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      colour <= span_colour;
+    end
+
+    always_ff @(posedge half_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        mask <= '0;
+      end else begin
+        mask <= paint_next[32 * h +: 32];
+      end
+    end
+
+    assign paint_colour[h] = colour;
+    assign paint_mask[32 * h +: 32] = mask;
+  end
+
   // tile buffer
   for (genvar p = 0; p < 64; p++) begin : g_pixel
     logic pixel_clk;
@@ -562,14 +561,14 @@ module palette_dec
 
     clock_gate u_cg_pixel (
       .clk        (clk_core),
-      .enable     (span_mask[p] & row_go[p / 8]),
+      .enable     (paint_mask[p]),
       .scan_en    (scan_en),
       .test_phase (shift_phase[(p + 3) % 4]),
       .gated_clk  (pixel_clk)
     );
 
     always_ff @(posedge pixel_clk) begin
-      pixel <= span_colour[p / 32];
+      pixel <= paint_colour[p / 32];
     end
 
     assign buffer_pixel[p] = pixel;
@@ -631,9 +630,14 @@ module palette_dec
 
   always_comb begin
     row_pixels = '0;
+    row_paint = '0;
     for (int c = 0; c < 8; c++) begin
       for (int r = 0; r < 8; r++) begin
         row_pixels[16 * c +: 16] = row_pixels[16 * c +: 16] | (buffer_pixel[8 * r + c] & {16{row_select[c / 2][r]}});
+        row_paint[c] = row_paint[c] | (paint_mask[8 * r + c] & row_select[c / 2][r]);
+      end
+      if (row_paint[c]) begin
+        row_pixels[16 * c +: 16] = paint_colour[read_row[2]];
       end
       row_pixels[16 * c +: 16] = row_pixels[16 * c +: 16] & {16{column_keep[c]}};
     end
