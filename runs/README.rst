@@ -131,6 +131,30 @@ The record of each run is the ``.rst`` file of the same name.
      - 0 router violations; deck not run
      - 2,521,111 at the final database
      - pass-3.rst
+   * - pass-4
+     - 0fe628d to the final database, fbec9b7 for the GDS, 41aa67a and the next commit for the eco
+       stage
+     - bond pads on every pad; route stopped at ten rounds; GDS in 8 minutes; eco stage not
+       finished; whole sign-off run on the base variant not finished
+     - -6.36 at sign-off (-3.43 after the tree)
+     - -1,923 at sign-off
+     - -1.18 (slow) / -0.72 (fast) at sign-off
+     - 71
+     - 6 router markers; deck front end 0, back end only Pad.fR, wells 1 (NW.b1), density not
+       finished
+     - 2,521,111 at the final database
+     - pass-4.rst
+   * - trial-5a
+     - 411c688 with the trial's registered-enable RTL of the tile cache and the palette decoder,
+       of which only the palette decoder's is in this history (8abbfa9)
+     - global route
+     - -2.35 at the global route (-1.92 after the tree)
+     - -490 at the global route
+     - -0.48 at the global route
+     - 0
+     - not routed
+     - not measured
+     - pass-4.rst
    * - scan-1
      - between 4e8b3e5 and f401dd4
      - global placement, chains stitched, shift simulation

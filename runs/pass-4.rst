@@ -108,4 +108,48 @@ allow. A second form without that rule passes the bench, mutants and coverage an
 models at their original state counts, but was not laid out. The later bank access also lengthens a hitting copy from the grant of its last source to its first
 destination write from 8 to 10 cycles (measured on the bench's copy runs by a monitor outside
 the repository), against the plan's bound of eight. The palette decoder's change holds its
-port behaviour cycle for cycle and is taken in (see the run table).
+port behaviour cycle for cycle in a comparison with the previous decoder over eight random
+streams, and is taken in (8abbfa9).
+
+Sign-off
+--------
+
+The sign-off command ran as a whole on the base variant (``signoff run signoff/fbd_chip.toml -D
+flow_variant=base -j 6``), started once the GDS was written. The DRC decks held four of its six
+lanes for over an hour, and the run had not finished when this record was written:
+
+==============================  ==========================================================
+Check                           Result on pass-4 (base variant)
+==============================  ==========================================================
+bench, equiv, structure,        pass
+crossings, coverage
+placement, grid, parasitics,    pass
+corners, power
+antenna                         608 nets (eco stage not finished)
+electrical                      2,503 pins over slew, 174 over capacitance, 14 over fanout
+slack                           setup -6.36 ns slow, -0.71 ns typical; hold -1.18 / -0.88
+                                / -0.72 ns; DQ output hold -2.29 ns; shift setup -3.99 ns,
+                                hold -0.86 ns
+drc                             front-end part clean; back-end part only 1,307 Pad.fR
+                                markers at the bond pads; well part one NW.b1 marker;
+                                density part not finished after over an hour
+lvs                             Magic's extraction not finished
+gatesim, rtl, macros, mutants,  not reached
+ir, routing, goals
+==============================  ==========================================================
+
+The NW.b1 marker is a p-well 1.6 um wide between n-wells of different nets, along y = 1,857 um
+from x = 512 to 1,298 um; its cause has not been looked at. The excerpt is in
+``pass-4/signoff_base.txt``. On the final database ``scripts/check_floorplan.py`` passes every
+item but utilisation (54.31%), and its pin-side and signal-layer items now see all 77 signal pads
+with their Metal5 pins. ``scripts/check_hold_share.py`` reads 9.03%, ``scripts/check_scan_enable.tcl``
+passes, the scan shift simulation on the final netlist compares 19,442 bits through the 16 chains
+with no data or clock error, and the four-state reset check passes.
+
+What was not done
+-----------------
+
+- The eco stage's route, antenna repair, final report and GDS, and with them ``make signoff``.
+- The rest of the whole sign-off run: the DRC density part, LVS, gatesim, rtl, macros, mutants,
+  IR, routing and goals on pass-4, and the shift-workload power and IR run.
+- The global-route timing of pass-4 itself (the trial's was taken).
