@@ -121,10 +121,10 @@ lanes for over an hour, and the run had not finished when this record was writte
 ==============================  ==========================================================
 Check                           Result on pass-4 (base variant)
 ==============================  ==========================================================
-bench, equiv, structure,        pass
-crossings, coverage
-placement, grid, parasitics,    pass
-corners, power
+bench, gatesim, equiv,          pass
+structure, crossings, coverage
+placement, macros, grid,        pass
+parasitics, corners, power
 antenna                         608 nets (eco stage not finished)
 electrical                      2,503 pins over slew, 174 over capacitance, 14 over fanout
 slack                           setup -6.36 ns slow, -0.71 ns typical; hold -1.18 / -0.88
@@ -134,8 +134,10 @@ drc                             front-end part clean; back-end part only 1,307 P
                                 markers at the bond pads; well part one NW.b1 marker;
                                 density part not finished after over an hour
 lvs                             Magic's extraction not finished
-gatesim, rtl, macros, mutants,  not reached
-ir, routing, goals
+sdc, constrained, exceptions,   no result: OpenSTA stopped with signal 11 in
+clocks                          sta::CheckCrpr::findCrpr, as on pass-3
+rtl, mutants, ir, routing,      not reached
+goals
 ==============================  ==========================================================
 
 The NW.b1 marker is a p-well 1.6 um wide between n-wells of different nets, along y = 1,857 um
@@ -150,6 +152,9 @@ What was not done
 -----------------
 
 - The eco stage's route, antenna repair, final report and GDS, and with them ``make signoff``.
-- The rest of the whole sign-off run: the DRC density part, LVS, gatesim, rtl, macros, mutants,
-  IR, routing and goals on pass-4, and the shift-workload power and IR run.
+- The rest of the whole sign-off run: the DRC density part, LVS, rtl, mutants, IR, routing and
+  goals on pass-4, and the shift-workload power and IR run. The palette decoder's change (8abbfa9)
+  reached the checkout while the run was in its decks, after bench, equiv and coverage had
+  finished on the previous RTL, so a later check of this run that reads the RTL (rtl, mutants)
+  would have read the new decoder. Gatesim, which finished after it, reads the two netlists.
 - The global-route timing of pass-4 itself (the trial's was taken).

@@ -16,12 +16,13 @@ The design is **not signed off**. Pass-4 (the flow of 0fe628d to the final datab
 on Metal5 over each signal pad. Its detailed route stopped at its bound of ten rounds with six
 Metal4 short markers between one signal net and VSS, and its GDS, with seal ring and fill, was
 written in 8 minutes. The sign-off command was started on it as a whole (base variant, the routed
-database before the eco stage). Logic, function, placement, grid, parasitics, corners and power
-pass. Timing misses by 6.36 ns at the slow corner, hold misses at every corner, 608 nets break
+database before the eco stage). Logic, function, gate-level simulation, placement, macros, grid,
+parasitics, corners and power pass. Timing misses by 6.36 ns at the slow corner, hold misses at every corner, 608 nets break
 the antenna rule and slew limits are broken, because the eco stage that repairs the routed
 database did not finish: its incremental global route ran for over an hour. DRC's front-end
-and back-end parts found only the bond pads' exit-length markers (Pad.fR), but the density and
-well parts, LVS and the remaining checks had not finished when this was written.
+part found nothing, its back-end part only the bond pads' exit-length markers (Pad.fR) and its
+well part one NW.b1 marker, but the density part, LVS and the remaining checks had not finished
+when this was written.
 
 RTL freeze, declared at a0d7b3e, is lifted. Pass-4 shows that the clock gates of the tile cache
 and the palette decoder need enables from registers: the flow put about 290 delay cells in
@@ -72,10 +73,10 @@ macro floorplan, the power grid with a strap from every core supply pad, scan re
 stitching, placement with timing repair, the clock trees with clock gates, SRAM ports, forwarded
 clocks and the SDRAM read return balanced on the built tree, shift-mode hold repair, the detailed
 route, the final netlist and SPEF, and a GDS with seal ring and fill in 8 minutes. On pass-4's
-routed database the sign-off command passes bench, equiv, structure, crossings, placement, grid,
-parasitics, corners, coverage and power, and the project's floorplan, hold-share, scan-enable, scan
-shift and four-state reset checks pass on it, all but utilisation. On pass-3's database gatesim,
-rtl, macros and the IR drop of both workloads passed as well.
+routed database the sign-off command passes bench, gatesim (the bench on both netlists), equiv,
+structure, crossings, placement, macros, grid, parasitics, corners, coverage and power, and the project's floorplan, hold-share, scan-enable, scan
+shift and four-state reset checks pass on it, all but utilisation. On pass-3's database rtl and
+the IR drop of both workloads passed as well.
 
 Open (each is a row of `signoff/pending` with its figure):
 - The eco stage (slew, hold and setup repair, antenna repair and a route of the changed nets on
@@ -83,8 +84,8 @@ Open (each is a row of `signoff/pending` with its figure):
   of the 7,644 changed nets ran for over an hour. So pass-4 keeps 608 antenna violations, 2,503
   pins over the slew limit, the route's six short markers and the timing below, and `make
   signoff`, which judges the eco variant, has not been run as a whole.
-- The sign-off run on pass-4's base variant had not finished its DRC density and well parts, LVS,
-  routing, gatesim, rtl, macros, mutants, IR and goals when this was written. Its DRC front-end
+- The sign-off run on pass-4's base variant had not finished its DRC density part, LVS, routing,
+  rtl, mutants, IR and goals when this was written. Its DRC front-end
   part found nothing and its back-end part only the Pad.fR exit-length markers where each bond
   pad meets its I/O cell.
 - Setup misses by 6.36 ns at sign-off on the tile cache's paths into the banks, and hold misses at
@@ -98,9 +99,9 @@ Open (each is a row of `signoff/pending` with its figure):
 - The bank SRAMs' data inputs and read data miss setup, and the SDRAM read return misses by 1.11
   ns after the tree, because the capture clock comes back about 18 ns after the clk_mem edge.
   The DQ output enables miss output hold by 2.29 ns at the slow corner.
-- OpenSTA (OpenROAD 26Q2) crashed with signal 11 in its CRPR code at a latch in the sign-off
-  command's audit session on pass-3, so the sdc, constrained, exceptions and clocks checks have no
-  result on a routed database ('tool:' rows; AUDIT_PLACEHOLDER). The early run on the placed
+- OpenSTA (OpenROAD 26Q2) crashes with signal 11 in its CRPR code at a latch in the sign-off
+  command's audit session, on pass-3 and again on pass-4, so the sdc, constrained, exceptions and
+  clocks checks have no result on a routed database ('tool:' rows). The early run on the placed
   database, which CI runs, stands in for sdc, exceptions and constrained.
 - The `sdram_clk` rows of the constrained check stay 'tool:' (signoff 1.6d): OpenSTA gives a
   generated clock on the bidirectional port no latency, so the clock stands on the pad pin.
