@@ -141,7 +141,10 @@ goals
 ==============================  ==========================================================
 
 The NW.b1 marker is a p-well 1.6 um wide between n-wells of different nets, along y = 1,857 um
-from x = 512 to 1,298 um; its cause has not been looked at. The excerpt is in
+from x = 512 to 1,298 um, under bank 4. The bank's bottom edge lies 2.22 um above the top of the
+row below it, and that row's n-well and the SRAM's own n-well, which reaches 0.2 um below the
+macro, leave less than the 1.8 um that the rule asks. No other macro edge gave a marker; the
+floorplan should keep a row's n-well at least 1.8 um from every macro's own. The excerpt is in
 ``pass-4/signoff_base.txt``. On the final database ``scripts/check_floorplan.py`` passes every
 item but utilisation (54.31%), and its pin-side and signal-layer items now see all 77 signal pads
 with their Metal5 pins. ``scripts/check_hold_share.py`` reads 9.03%, ``scripts/check_scan_enable.tcl``
