@@ -136,8 +136,10 @@ drc                             front-end part clean; back-end part only 1,307 P
 lvs                             Magic's extraction not finished
 sdc, constrained, exceptions,   no result: OpenSTA stopped with signal 11 in
 clocks                          sta::CheckCrpr::findCrpr, as on pass-3
-rtl, mutants, ir, routing,      not reached
-goals
+rtl                             no result for pass-4: it ran after the palette decoder's
+                                change reached the checkout, and compared pass-4's netlist
+                                with the new RTL (2 of 62 outputs, 10,621 registers differ)
+mutants, ir, routing, goals     not reached
 ==============================  ==========================================================
 
 The NW.b1 marker is a p-well 1.6 um wide between n-wells of different nets, along y = 1,857 um
@@ -158,6 +160,7 @@ What was not done
 - The rest of the whole sign-off run: the DRC density part, LVS, rtl, mutants, IR, routing and
   goals on pass-4, and the shift-workload power and IR run. The palette decoder's change (8abbfa9)
   reached the checkout while the run was in its decks, after bench, equiv and coverage had
-  finished on the previous RTL, so a later check of this run that reads the RTL (rtl, mutants)
-  would have read the new decoder. Gatesim, which finished after it, reads the two netlists.
+  finished on the previous RTL, so the rtl check, which came later, compared pass-4's netlist
+  with the new decoder and failed for that reason. Gatesim, which also finished after it, reads
+  the two netlists.
 - The global-route timing of pass-4 itself (the trial's was taken).

@@ -85,7 +85,8 @@ Open (each is a row of `signoff/pending` with its figure):
   pins over the slew limit, the route's six short markers and the timing below, and `make
   signoff`, which judges the eco variant, has not been run as a whole.
 - The sign-off run on pass-4's base variant had not finished its DRC density part, LVS, routing,
-  rtl, mutants, IR and goals when this was written. Its DRC front-end
+  mutants, IR and goals when this was written, and its rtl check read the RTL after the palette
+  decoder's change, so it compared pass-4's netlist with the new decoder and has no result. Its DRC front-end
   part found nothing and its back-end part only the Pad.fR exit-length markers where each bond
   pad meets its I/O cell.
 - Setup misses by 6.36 ns at sign-off on the tile cache's paths into the banks, and hold misses at
