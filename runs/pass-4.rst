@@ -130,9 +130,10 @@ electrical                      2,503 pins over slew, 174 over capacitance, 14 o
 slack                           setup -6.36 ns slow, -0.71 ns typical; hold -1.18 / -0.88
                                 / -0.72 ns; DQ output hold -2.29 ns; shift setup -3.99 ns,
                                 hold -0.86 ns
-drc                             front-end part clean; back-end part only 1,307 Pad.fR
-                                markers at the bond pads; well part one NW.b1 marker;
-                                density part not finished after over an hour
+drc                             43 markers of 5 rules: M2.j (global Metal2 density under
+                                35%), M2Fil.h, M3Fil.h and M4Fil.h (22, 13 and 6 windows
+                                of 800 um under 25%), NW.b1 (1); the 1,307 Pad.fR markers
+                                at the bond pads are not counted; 2.5 hours
 lvs                             Magic's extraction not finished
 sdc, constrained, exceptions,   no result: OpenSTA stopped with signal 11 in
 clocks                          sta::CheckCrpr::findCrpr, as on pass-3
@@ -142,7 +143,8 @@ rtl                             no result for pass-4: it ran after the palette d
 mutants, ir, routing, goals     not reached
 ==============================  ==========================================================
 
-The NW.b1 marker is a p-well 1.6 um wide between n-wells of different nets, along y = 1,857 um
+The fill leaves Metal2 to Metal4 too sparse in the routed core, where its squares keep 0.5 um
+from every wire, so ``flow/seal_fill.py`` needs a denser pattern there. The NW.b1 marker is a p-well 1.6 um wide between n-wells of different nets, along y = 1,857 um
 from x = 512 to 1,298 um, under bank 4. The bank's bottom edge lies 2.22 um above the top of the
 row below it, and that row's n-well and the SRAM's own n-well, which reaches 0.2 um below the
 macro, leave less than the 1.8 um that the rule asks. No other macro edge gave a marker; the
@@ -157,8 +159,7 @@ What was not done
 -----------------
 
 - The eco stage's route, antenna repair, final report and GDS, and with them ``make signoff``.
-- The rest of the whole sign-off run: the DRC density part, LVS, rtl, mutants, IR, routing and
-  goals on pass-4, and the shift-workload power and IR run. The palette decoder's change (8abbfa9)
+- The rest of the whole sign-off run: LVS, mutants, IR, routing and goals on pass-4, and the shift-workload power and IR run. The palette decoder's change (8abbfa9)
   reached the checkout while the run was in its decks, after bench, equiv and coverage had
   finished on the previous RTL, so the rtl check, which came later, compared pass-4's netlist
   with the new decoder and failed for that reason. Gatesim, which also finished after it, reads

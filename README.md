@@ -19,10 +19,10 @@ written in 8 minutes. The sign-off command was started on it as a whole (base va
 database before the eco stage). Logic, function, gate-level simulation, placement, macros, grid,
 parasitics, corners and power pass. Timing misses by 6.36 ns at the slow corner, hold misses at every corner, 608 nets break
 the antenna rule and slew limits are broken, because the eco stage that repairs the routed
-database did not finish: its incremental global route ran for over an hour. DRC's front-end
-part found nothing, its back-end part only the bond pads' exit-length markers (Pad.fR) and its
-well part one NW.b1 marker, but the density part, LVS and the remaining checks had not finished
-when this was written.
+database did not finish: its incremental global route ran for over an hour. DRC finds 43
+markers of five rules: the fill leaves Metal2 to Metal4 under their density minimums (M2.j,
+M2Fil.h, M3Fil.h, M4Fil.h), and one bank sits too close to the row below it (NW.b1). LVS and the
+remaining checks had not finished when this was written.
 
 RTL freeze, declared at a0d7b3e, is lifted. Pass-4 shows that the clock gates of the tile cache
 and the palette decoder need enables from registers: the flow put about 290 delay cells in
@@ -48,7 +48,7 @@ report (global-route parasitics). "not yet" means the step that measures it has 
 | Antennas | none | 608 nets at sign-off; the eco stage, which repairs them, did not finish | pass-4 |
 | Static IR drop, functional workload | 1.6% | 0.79% on VDD, 0.51% on VSS at sign-off, at 186.5 mW | pass-3 |
 | Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | 0.71% on VDD, 0.32% on VSS at sign-off, at 175.2 mW (`make signoff-shift-power` settings) | pass-3 |
-| DRC, LVS | clean | DRC front-end part clean, back-end part only the bond pads' Pad.fR markers; density and well parts and LVS not finished | pass-4 |
+| DRC, LVS | clean | DRC: 43 markers of 5 rules (Metal2 to Metal4 density under the minimum, one NW.b1 under bank 4); LVS not finished | pass-4 |
 | Scan chains | 16, balanced within 5% | 16 chains of 1,206 or 1,207 flops, 19,310 of 19,310 scan flops on them | pass-4 |
 | Flops per shift group | within 1% | 4,828 / 4,827 / 4,827 / 4,828 (0.02%) | pass-4 |
 | Shift through every chain | every bit out, one edge per flop every 40 ns | 19,442 bits, 0 data errors, 0 clock errors, on the final netlist (`scripts/check_scan_shift.sh`) | pass-4 |
@@ -84,11 +84,12 @@ Open (each is a row of `signoff/pending` with its figure):
   of the 7,644 changed nets ran for over an hour. So pass-4 keeps 608 antenna violations, 2,503
   pins over the slew limit, the route's six short markers and the timing below, and `make
   signoff`, which judges the eco variant, has not been run as a whole.
-- The sign-off run on pass-4's base variant had not finished its DRC density part, LVS, routing,
-  mutants, IR and goals when this was written, and its rtl check read the RTL after the palette
-  decoder's change, so it compared pass-4's netlist with the new decoder and has no result. Its DRC front-end
-  part found nothing and its back-end part only the Pad.fR exit-length markers where each bond
-  pad meets its I/O cell.
+- DRC on pass-4 finds the fill too sparse on Metal2 to Metal4 (global Metal2 density under 35%,
+  41 windows of 800 um under 25%), since its squares keep 0.5 um from every wire, and one NW.b1
+  marker where bank 4 sits 2.22 um above the row below it.
+- The sign-off run on pass-4's base variant had not finished LVS, routing, mutants, IR and goals
+  when this was written, and its rtl check read the RTL after the palette decoder's change, so it
+  compared pass-4's netlist with the new decoder and has no result.
 - Setup misses by 6.36 ns at sign-off on the tile cache's paths into the banks, and hold misses at
   every corner. The clock gates of the tile cache and the palette decoder took enables that were
   deep functions of the lookup decision and of `wr_ready`, so the flow delayed their clocks by up
