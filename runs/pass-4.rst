@@ -71,9 +71,9 @@ The second start read 2,627 slew and 217 capacitance misses, setup -6.36 ns (TNS
 -1.18 ns. ``repair_design`` resized 416 cells and put 246 buffers on 886 nets, the hold repair
 added 27 buffers (RSZ-0064: it could not repair all), and the bounded setup repair resized 209
 cells and left -2.74 ns (TNS -816, 1,693 endpoints), on the estimate of the changed nets. 7,644
-nets had changed. The incremental global route of those nets then ran for over an hour at about
-one core without ending, and the stage was stopped there when this record was written, so the
-eco variant has no database yet and ``make signoff`` has not run as a whole.
+nets had changed. The incremental global route of those nets then ran for over two hours at
+about one core without ending, and the stage was stopped there when this record was written, so
+the eco variant has no database yet and ``make signoff`` has not run as a whole.
 
 Trial: clock gates with registered enables
 ------------------------------------------
@@ -116,7 +116,8 @@ Sign-off
 
 The sign-off command ran as a whole on the base variant (``signoff run signoff/fbd_chip.toml -D
 flow_variant=base -j 6``), started once the GDS was written. The DRC decks held four of its six
-lanes for over an hour, and the run had not finished when this record was written:
+lanes for 2.5 hours, and the run was stopped after 2 hours 49 minutes, with Magic's extraction
+for LVS still running after 74 minutes:
 
 ==============================  ==========================================================
 Check                           Result on pass-4 (base variant)
@@ -134,7 +135,8 @@ drc                             43 markers of 5 rules: M2.j (global Metal2 densi
                                 35%), M2Fil.h, M3Fil.h and M4Fil.h (22, 13 and 6 windows
                                 of 800 um under 25%), NW.b1 (1); the 1,307 Pad.fR markers
                                 at the bond pads are not counted; 2.5 hours
-lvs                             Magic's extraction not finished
+lvs                             no result: Magic's extraction had not ended when the run
+                                was stopped
 sdc, constrained, exceptions,   no result: OpenSTA stopped with signal 11 in
 clocks                          sta::CheckCrpr::findCrpr, as on pass-3
 rtl                             no result for pass-4: it ran after the palette decoder's

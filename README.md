@@ -19,10 +19,10 @@ written in 8 minutes. The sign-off command was started on it as a whole (base va
 database before the eco stage). Logic, function, gate-level simulation, placement, macros, grid,
 parasitics, corners and power pass. Timing misses by 6.36 ns at the slow corner, hold misses at every corner, 608 nets break
 the antenna rule and slew limits are broken, because the eco stage that repairs the routed
-database did not finish: its incremental global route ran for over an hour. DRC finds 43
+database did not finish: its incremental global route ran for over two hours. DRC finds 43
 markers of five rules: the fill leaves Metal2 to Metal4 under their density minimums (M2.j,
 M2Fil.h, M3Fil.h, M4Fil.h), and one bank sits too close to the row below it (NW.b1). LVS and the
-remaining checks had not finished when this was written.
+remaining checks had not ended when the run was stopped after 2 hours 49 minutes.
 
 RTL freeze, declared at a0d7b3e, is lifted. Pass-4 shows that the clock gates of the tile cache
 and the palette decoder need enables from registers: the flow put about 290 delay cells in
@@ -81,14 +81,14 @@ the IR drop of both workloads passed as well.
 Open (each is a row of `signoff/pending` with its figure):
 - The eco stage (slew, hold and setup repair, antenna repair and a route of the changed nets on
   the routed database) did not finish on pass-4: after its repairs the incremental global route
-  of the 7,644 changed nets ran for over an hour. So pass-4 keeps 608 antenna violations, 2,503
+  of the 7,644 changed nets ran for over two hours. So pass-4 keeps 608 antenna violations, 2,503
   pins over the slew limit, the route's six short markers and the timing below, and `make
   signoff`, which judges the eco variant, has not been run as a whole.
 - DRC on pass-4 finds the fill too sparse on Metal2 to Metal4 (global Metal2 density under 35%,
   41 windows of 800 um under 25%), since its squares keep 0.5 um from every wire, and one NW.b1
   marker where bank 4 sits 2.22 um above the row below it.
-- The sign-off run on pass-4's base variant had not finished LVS, routing, mutants, IR and goals
-  when this was written, and its rtl check read the RTL after the palette decoder's change, so it
+- The sign-off run on pass-4's base variant was stopped before LVS, routing, mutants, IR and goals
+  ended, and its rtl check read the RTL after the palette decoder's change, so it
   compared pass-4's netlist with the new decoder and has no result.
 - Setup misses by 6.36 ns at sign-off on the tile cache's paths into the banks, and hold misses at
   every corner. The clock gates of the tile cache and the palette decoder took enables that were
