@@ -70,14 +70,33 @@ foreach inst [$block getInsts] {
 }
 
 # repairs
-# The design repair splits nets over the fanout limit of 8. On pass-7 it
-# took buf_1 for that on routed nets of 0.4 pF, each 2 ns on a failing path
-# (the aligner and a bank's read_pending), so the two smallest buffers are
-# kept out of it.
-set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# The design repair splits nets over the fanout limit of 8. It sees no wire
+# on the nets that it makes (the session's parasitics are the route stage's
+# SPEF), so it takes the smallest buffer that drives the pins. On pass-7
+# that was buf_1 on routed nets of 0.4 pF, each 2 ns on a failing path (the
+# aligner and a bank's read_pending). On pass-8, with buf_1 and buf_2 kept
+# out, it took delay cells, which the setup sizing then made buf_1:
+# fanout38710, fanout38618 and fanout38617 took 4.1 ns of the worst path,
+# at -3.25 ns, and drove 4 ns slews. Those sizes and the delay cells are
+# kept out of the design repair, and any buffer of theirs that it still
+# adds or resizes is made a buf_4, which the legalisation below places.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $weak_buffers
 log_cmd repair_design -verbose
 unset_dont_use $weak_buffers
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set strengthened 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $weak_buffers} continue
+  set name [$inst getName]
+  if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq $master} continue
+  if {![$inst swapMaster $strong_buffer]} {
+    error "eco: $name ($master) could not be made a buf_4"
+  }
+  incr strengthened
+}
+puts "eco: $strengthened weak buffers of the design repair made buf_4"
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Setup is repaired by sizing only. Rebuffering builds its trees from the
 # global routes, which no longer match the routed nets (RSZ-0074). On
@@ -85,6 +104,10 @@ log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # and was still resizing at 357, so it is bounded as in placement.
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(ECO_TNS_END_PERCENT) -skip_buffering -max_passes 100 -max_iterations 300 -verbose
+# The setup sizing speeds up paths that the hold repair had just met: pass-8
+# came out of this session at -0.19 ns of hold, and sign-off read -0.05 to
+# -0.16 ns at SRAM inputs. Hold is therefore repaired once more.
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # New and resized cells are legalised first with the routed cells locked.
 # On pass-4 a free legalisation moved routed cells up to 207 um to make
