@@ -58,18 +58,50 @@ proc insert_delay_cell {iterm name x y} {
   return $cell
 }
 
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# A head latch, fed from its scan-in pad through buffers and delay cells only, keeps a
+# larger margin than the flow's hold margin. On pass-8 this step left
+# scan_lockup_3_0 above 0.03 ns at the fast corner on placement parasitics,
+# and sign-off read -0.05 ns there and -0.09 ns at the slow corner on the
+# routed layout (the latch's clock runs through the host clock's root mux
+# and gate, 1.5 ns behind the shift clock's reference gate). A delay cell
+# adds about twice as much at the slow corner as here, so 0.25 ns at the
+# fast corner covers both. Latches inside the chains met at sign-off and
+# keep the flow's margin.
+proc fed_from_pad {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} { return 1 }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return 0 }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+set head_margin 0.25
 foreach latch [get_cells -filter "ref_name =~ sg13g2_dllrq_*" scan_lockup_*] {
   set name [get_full_name $latch]
   set pin [get_pins $name/D]
   set hold [get_property $pin slack_min]
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  if {[fed_from_pad [[$block findInst $name] findITerm D]]} {
+    set hold_margin $head_margin
+    puts [format "shift_hold: head latch %s, hold %.3f ns" $name $hold]
+  }
   if {$hold >= $hold_margin} continue
   set inst [$block findInst $name]
   set iterm [$inst findITerm D]
   lassign [$inst getLocation] x y
   set count 0
   while {$hold < $hold_margin && $count < $max_cells} {
-    set cell [insert_delay_cell $iterm dly_${name}_$count $x $y]
+    # names go on from those that an earlier run of this step left
+    set index $count
+    while {[$block findInst dly_${name}_$index] ne "NULL"} { incr index }
+    set cell [insert_delay_cell $iterm dly_${name}_$index $x $y]
     estimate_parasitics -placement
     set new_hold [get_property $pin slack_min]
     set setup [expr {min([get_property $pin slack_max], [get_property [get_pins $name/Q] slack_max])}]
