@@ -195,6 +195,16 @@ The record of each run is the ``.rst`` file of the same name.
      - 0 router markers; sign-off 617 M1.b and 6 NW.b1, density clean
      - 2,456,371
      - pass-8.rst
+   * - pass-9
+     - e2ce5cb, one uninterrupted make signoff from an empty build
+     - eco stage, GDS, sign-off run on the eco variant, own checks, record run
+     - -2.04 at sign-off (-3.59 before the eco stage, -0.32 after the tree)
+     - -81.0 at sign-off
+     - met in func at every corner (+0.016 fast); shift -0.044 (fast), one endpoint
+     - 0
+     - 0 router markers; sign-off DRC clean
+     - 2,410,723
+     - pass-9.rst
    * - scan-1
      - between 4e8b3e5 and f401dd4
      - global placement, chains stitched, shift simulation

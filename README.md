@@ -7,26 +7,25 @@ into a 256-tile cache of eight SRAM banks, dirty tiles go back to a 16-bit SDR S
 framebuffer is scanned out as 720p60 RGB666. The core holds 12 SRAMs inside a 92-pad ring and
 has full scan with clock gating, shifted in four staggered groups.
 
-![fbd_chip after the eco stage of pass-8: bank column west, queue and palette north, scanout FIFO east below the keep-out with the blocked strip above it, tag store south, pad ring around](doc/layout.png)
+![fbd_chip after the eco stage of pass-9: bank column west with the rows stopping short of the banks' sides, queue and palette north, scanout FIFO east below the keep-out with the blocked strip above it, tag store south, pad ring around](doc/layout.png)
 
-*Cells and macros of pass-8 after its eco stage (see `runs/`).*
+*Cells and macros of pass-9 after its eco stage (see `runs/`).*
 
-The design is **not signed off**. Pass-8 (d4151b5 with the fill of 449369a, `runs/pass-8.rst`),
-a `make signoff` in an empty build, routes clean, finishes its eco stage and writes its GDS, and
-its sign-off run on the eco variant ended with **SIGNOFF FAIL** after 70 minutes. Lock, design,
-size, bench, structure, crossings, equiv, coverage, placement, grid, parasitics, corners,
-gatesim, macros, power, IR, mutants and rtl passed. Routing and LVS passed every item of their
-own and failed only on pending rows that predated them (now removed), and sdc, constrained and
-exceptions failed because OpenSTA stopped with signal 11 in the audit session while their
-'tool:' rows were out of `signoff/pending` (they are back). Antenna, DRC, slack, clocks,
-electrical, goals and record are open on rows of `signoff/pending`: setup is 3.25 ns short at
-the slow corner, and DRC keeps 623 markers of two rules at the banks' sides. Pass-7 (6b86ac8,
-`runs/pass-7.rst`) was the first pass routed clean; its sign-off run was killed for memory.
+The design is **not signed off**. Pass-9 (e2ce5cb, `runs/pass-9.rst`) is one uninterrupted
+`make signoff` from a clean checkout and an empty build, 2 hours 42 minutes on 8 threads. It
+routes clean, finishes its eco stage and GDS, and its sign-off run on the eco variant ended with
+**SIGNOFF FAIL**: lock, design, size, bench, structure, crossings, equiv, coverage, placement,
+grid, parasitics, corners, gatesim, macros, power, IR, mutants, rtl, routing and LVS passed, and
+the DRC found no violation at all; drc failed only because its pending row, written for pass-8's
+markers, had nothing left to hold (the row is gone). Antenna, slack, clocks, electrical, sdc,
+constrained, exceptions, goals and record are open on rows of `signoff/pending`: setup is 2.04
+ns short at the slow corner (392 endpoints), one net breaks the antenna ratio, and the audit
+session of OpenSTA crashes. Every one of `make signoff`'s own checks passed. RECORD_SENTENCE
 
 RTL freeze is declared at f513856, the last RTL change, which forwards `sdram_clk` from the
 launch registers' gated clock. Later commits change the flow, constraints and sign-off
-configuration only. The core stays a 2,721.6 um square: the eco variants of pass-7 and pass-8
-read 53.21% and 53.43% utilisation, within 53% +- 1.
+configuration only. The core stays a 2,721.6 um square: the eco variants of pass-7, pass-8 and
+pass-9 read 53.21%, 53.43% and 52.82% utilisation, within 53% +- 1.
 
 ## Targets and results
 
@@ -38,30 +37,30 @@ has not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -3.25 ns at sign-off (the tile cache's touch_select to bank 3's read_pending; 1,143 endpoints, TNS -498.5); -0.61 ns after the tree (stage timing); pass-7: -2.32 ns | pass-8 |
-| clk_mem 100 MHz | slack >= 0 | read return met after the tree (transfer +0.75 ns, read_data's launches +2.27 ns, slow corner) | pass-8 |
-| Hold, every corner | slack >= 0, 50 ps uncertainty | -0.05 / -0.09 / -0.16 ns at sign-off (slow / typical / fast; 5, 7 and 23 endpoints, touch_select and bank data to the banks' inputs); SDRAM output hold met at every corner | pass-8 |
-| SDRAM outputs | lag 0.85 to 5.2 ns at both corners | hold met; setup -0.08 / -0.17 / -0.16 ns at sign-off (slow / typical / fast; 4, 17 and 22 of 57 outputs, the DQ output enables' turn-on arc); pass-7: hold -1.83 ns (slow) | pass-8 |
-| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup met at every corner; hold -0.09 / -0.07 / -0.05 ns at sign-off (slow / typical / fast), one endpoint, from sdram_dq[3] to chain 3's head latch | pass-8 |
-| Global routing | no overflow | 0, 12.65 m of wire | pass-8 |
-| Detailed routing | no violation | 0 after eight rounds, 42 minutes on 8 threads, and 0 after each of the eco stage's three routes; the sign-off command's routing check passes every item | pass-8 |
-| Antennas | none | 3 nets at sign-off, all clock nets on Metal2 at register clock pins (worst ratio 252.8 against 200); pass-7: 89 | pass-8 |
-| Slew, capacitance | within limits | 725 pins over the slew limit at the slow corner (worst 4.02 ns, an antenna diode's net), 161 over capacitance, among them every DQ pad at 10.39 pF against 10 pF | pass-8 |
-| Static IR drop, functional workload | 1.6% | 0.45% on VDD, 0.53% on VSS at sign-off, at 192.2 mW | pass-8 |
-| Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | 0.28% on VDD, 0.32% on VSS at sign-off, at 173.3 mW (the shift-power variant, run beside the whole run) | pass-8 |
-| DRC, LVS | clean | DRC at sign-off: 617 M1.b along the banks' west edges and 6 NW.b1 at bank corners, all else clean, density included (Metal2 42.41% against 35%); LVS clean (28 of 28 items) | pass-8 |
-| Scan chains | 16, balanced within 5% | 16 chains of 1,210 or 1,211 flops, 19,369 of 19,369 scan flops on them | pass-8 |
+| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -2.04 ns at sign-off (the tile cache's touch_select to bank 1's read_pending through two hold cells; 392 endpoints, TNS -81.0, among them a clk_core to clk_pix crossing bound missed by 0.10 ns); -3.59 ns on the routed database before the eco stage, -0.32 ns after the tree (stage timing); pass-8: -3.25 ns | pass-9 |
+| clk_mem 100 MHz | slack >= 0 | met at sign-off in the clk_mem group; read return met after the tree on pass-8 (transfer +0.75 ns, read_data's launches +2.27 ns, slow corner) | pass-9, pass-8 |
+| Hold, every corner | slack >= 0, 50 ps uncertainty | functional hold met at every corner at sign-off (+0.090 / +0.055 / +0.016 ns, slow / typical / fast); SDRAM output hold met at every corner | pass-9 |
+| SDRAM outputs | lag 0.85 to 5.2 ns at both corners | hold met; setup -0.16 / -0.23 / -0.18 ns at sign-off (slow / typical / fast; 11, 19 and 26 of 57 outputs, the DQ output enables' turn-on arc) | pass-9 |
+| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup met at every corner; hold met at the slow and typical corners, -0.044 ns at the fast corner at one endpoint, from sdram_dq[9] to chain 9's first flop | pass-9 |
+| Global routing | no overflow | 0, 12.53 m of wire | pass-9 |
+| Detailed routing | no violation | 0 after eight rounds, 29 minutes on 8 threads, and 0 after each of the eco stage's three routes; the sign-off command's routing check passes every item | pass-9 |
+| Antennas | none | 1 net at sign-off, net20097 on Metal2 at a register's D pin (ratio 220.49 against 200); pass-8: 3 clock nets | pass-9 |
+| Slew, capacitance | within limits | 458 pins over the slew limit at the slow corner (worst 2.58 ns, the DQ bond pads under the board's 10 pF), 138 over capacitance, among them every DQ pad at 10.39 pF against 10 pF | pass-9 |
+| Static IR drop, functional workload | 1.6% | 0.44% on VDD, 0.52% on VSS at sign-off, at 191.8 mW | pass-9 |
+| Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | 0.28% on VDD, 0.31% on VSS at sign-off, at 171.6 mW (the shift-power variant) | pass-9 |
+| DRC, LVS | clean | DRC clean at sign-off (0 violations, density included); LVS clean (28 of 28 items) | pass-9 |
+| Scan chains | 16, balanced within 5% | 16 chains of 1,210 or 1,211 flops, 19,369 of 19,369 scan flops on them | pass-9 |
 | Flops per shift group | within 1% | 4,828 / 4,827 / 4,827 / 4,828 (0.02%) | pass-4 |
-| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,511 bits, 0 data errors, 0 clock errors, on the eco variant's netlist (`scripts/check_scan_shift.sh`) | pass-8 |
-| Hold buffers | under 10% of cell area | 4.43% (6,674 cells, 108,938 of 2,456,371 um2) | pass-8 |
-| Core | square, 53% utilisation | 2,721.6 um; 53.43% on the eco variant | pass-8 |
-| Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides, each with its bond pad | pass-8 |
-| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, every signal port pin on Metal5 over its bond pad (`scripts/check_floorplan.py`) | pass-8 |
+| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,511 bits, 0 data errors, 0 clock errors, on the eco variant's netlist (`scripts/check_scan_shift.sh`) | pass-9 |
+| Hold buffers | under 10% of cell area | 3.48% (5,143 cells, 83,978 of 2,410,723 um2) | pass-9 |
+| Core | square, 53% utilisation | 2,721.6 um; 52.82% on the eco variant | pass-9 |
+| Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides, each with its bond pad | pass-9 |
+| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, every signal port pin on Metal5 over its bond pad (`scripts/check_floorplan.py`) | pass-9 |
 | Fill throughput | 8.0 core cycles a tile | 8.000 | bench at f513856 |
 | Copy throughput, sources hitting | 8.0 | 6.344 | bench at f513856 |
 | Palette throughput, 8 runs | 8.0 | 8.000 | bench at f513856 |
 | Transform throughput, 24 coefficients | 24.0 at 8 lanes | 47.89 at 4 lanes (open, see below) | bench at f513856 |
-| Cells | estimate 30,000; size check 90,000 | 72,209 logic cells at sign-off (size check passed) | pass-8 |
+| Cells | estimate 30,000; size check 90,000 | 72,209 logic cells at sign-off (size check passed) | pass-9 |
 
 ## Status
 
@@ -76,36 +75,35 @@ clocks and the SDRAM read return balanced on the built tree, shift-mode hold rep
 route without overflow and a clean detailed route, the eco stage (antenna, design, hold and setup
 repair and a route of the changed nets), the final netlist and SPEF, and a GDS with seal ring and
 fill. The project's floorplan, hold-share, scan-enable, scan shift and four-state reset checks
-pass on the eco variants of pass-7 and pass-8, and `make check-selftest` shows each of them
-failing on 23 broken inputs (`runs/checks-1.rst`).
+pass on the eco variants of pass-7, pass-8 and pass-9, and `make check-selftest` shows each of them
+failing on 23 broken inputs (`runs/checks-1.rst`). On pass-9 the sign-off command finds the
+layout DRC- and LVS-clean, functional hold met at every corner, shift setup met, and static IR
+drop within its limit in both modes.
 
 Open (each is a row of `signoff/pending` with its figure):
-- Pass-8's sign-off run is the first whole run with a verdict on a routed design (SIGNOFF FAIL,
-  above). It ran without `--record`, so `runs/signoff.csv` has no row yet (record check).
-- Setup misses by 3.25 ns at the slow corner on pass-8 (1,143 endpoints), from the tile cache's
-  `touch_select` into a bank's `read_pending`, and hold by up to 0.16 ns at the fast corner from
-  the same register into the banks' byte masks. The worst path runs through two buf_1 fanout
-  buffers of the eco stage's design repair on 0.33 pF each (1.64 and 1.48 ns): six of its fanout
-  buffers are still buf_1, although the stage keeps buf_1 and buf_2 out of that repair (d4151b5),
-  and its sizing of all 1,280 failing endpoints stopped at its iteration bound without reaching
-  them. The tile cache's paths also take 1.5 to 2 ns of adverse skew from clock gates with
-  balancing delay cells and from SRAM clocks delayed for their inputs. The eco stage sizes cells
-  only, since its rebuffering works from global routes that no longer match the routed nets.
-- The DQ outputs miss setup by up to 0.17 ns (typical corner) on their output enables' turn-on
+- RECORD_OPEN
+- Setup misses by 2.04 ns at the slow corner on pass-9 (392 endpoints, TNS -81.0), from the tile
+  cache's `touch_select` into bank 1's `read_pending`. The path runs through two hold cells: one
+  of the base flow on `touch_select` itself (0.78 ns) and one that the eco stage put on a net of
+  0.13 pF with three loads (1.38 ns). The eco session holds the route stage's SPEF and no
+  estimate, so it times the nets that its repairs create with no wire (EST-0027); its own figure
+  after the repairs was -0.37 ns. Before the eco stage the routed database read -3.59 ns, where
+  the tree stage had read -0.32 ns on placement parasitics: the placement's fanout repair leaves
+  buf_1 and buf_2 on nets that route to 0.3 to 0.4 pF. The eco stage sizes cells only, since its
+  rebuffering works from global routes that no longer match the routed nets. One clk_core to
+  clk_pix crossing bound (8.333 ns) is missed by 0.10 ns.
+- The DQ outputs miss setup by up to 0.23 ns (typical corner) on their output enables' turn-on
   arc, now that `sdram_clk` is the launch registers' gated clock (f513856) and hold is met; the
   forwarded-clock paths are left out of the flow's repairs, so the window is set by the tree alone.
-- DRC on pass-7 found 618 M1.b markers and 6 NW.b1 markers at the banks' sides, where the rows
-  ran up to the SRAMs; the rows now stop at the side halos (4a1d6b1), which no pass has routed
-  yet, so pass-8 keeps them (617 and 6 at sign-off). The density rules, which failed on pass-4
-  and pass-7 (Metal2 26.92% over the die against 35%), pass at sign-off on pass-8 with the fill
-  cut from the free area (449369a): Metal2 42.41%.
-- Three clock nets break the antenna ratio on Metal2 at register clock pins after the eco
-  stage's two antenna rounds (89 nets on pass-7 before those rounds). 725 pins are over the slew
-  limit, the worst behind antenna diodes, and every DQ pad pin carries 10.39 pF against the pad's
-  10 pF (the board's 10 pF load plus the pad's own input side).
-- One shift hold miss of 0.05 to 0.09 ns from `sdram_dq[3]` to chain 3's head latch.
+- One shift hold miss of 0.044 ns at the fast corner, from `sdram_dq[9]` to chain 9's first flop;
+  the shift-hold step's 0.25 ns margin (87e59dc, which no pass has run yet) goes to head latches
+  only, and pass-9's head latches met.
+- One net breaks the antenna ratio on Metal2 (220.49 against 200) after the eco stage's two
+  antenna rounds (pass-8: three clock nets). 458 pins are over the slew limit at the slow corner,
+  the worst the DQ bond pads under the board's 10 pF, and every DQ pad pin carries 10.39 pF
+  against the pad's 10 pF (the board's 10 pF load plus the pad's own input side).
 - OpenSTA (OpenROAD 26Q2) stops with signal 11 in its CRPR code at a latch in the sign-off
-  command's audit session on pass-8, as on pass-3 and pass-4 ('tool:' rows for sdc,
+  command's audit session on pass-9, as on pass-3, pass-4 and pass-8 ('tool:' rows for sdc,
   constrained, exceptions and clocks). It ran through on pass-7, where sdc and exceptions passed,
   constrained failed only on its listed items, and clocks found clk_mem port skew of 2.14 ns
   (with the old `sdram_clk` tap), a chain head latch's skew of 2.45 ns in shift, and 72 clock pins
