@@ -63,6 +63,22 @@ global_route -start_incremental
 # incremental global router, which must accept the overflow as below.
 log_cmd repair_antennas -allow_congestion
 
+# parasitics of the repairs
+# By default the repairs time the routed nets on the route stage's SPEF, and
+# the nets that they create with no wire (EST-0027). On pass-9 that let the
+# hold repair put a delay cell on 0.13 pF (1.38 ns on the worst setup path).
+# With ECO_PARASITICS = global_route the repairs use the global router's
+# estimate for every net, new ones included. Tried on pass-9's routed
+# database (runs/eco-1.rst): setup -1.09 ns against -2.04 ns, but TNS -115.6
+# against -81.4 and fast-corner hold -0.15 ns against met, so the default
+# stays.
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_route"} {
+  log_cmd estimate_parasitics -global_routing
+  report_misses "global-route parasitics"
+} elseif {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne "extracted"} {
+  error "eco: ECO_PARASITICS is $::env(ECO_PARASITICS), not extracted or global_route"
+}
+
 set block [ord::get_db_block]
 set places {}
 foreach inst [$block getInsts] {

@@ -205,6 +205,16 @@ The record of each run is the ``.rst`` file of the same name.
      - 0 router markers; sign-off DRC clean
      - 2,410,723
      - pass-9.rst
+   * - eco-1
+     - pass-9's routed database, eco.tcl with global-route parasitics (now ECO_PARASITICS = global_route)
+     - eco stage, extraction, stage timing; no sign-off run
+     - -1.09 (stage timing, extracted)
+     - -115.6
+     - -0.15 (fast)
+     - 
+     - 0 router markers
+     - 
+     - eco-1.rst
    * - scan-1
      - between 4e8b3e5 and f401dd4
      - global placement, chains stitched, shift simulation
