@@ -29,7 +29,7 @@ pass-9 read 53.21%, 53.43% and 52.82% utilisation, within 53% +- 1.
 
 ## Targets and results
 
-Figures name the run that made them; `runs/README.rst` gives each run's commit. "Sign-off" means
+Figures name the run that made them and its commit; `runs/README.rst` gives each run's record. "Sign-off" means
 the sign-off command on the eco variant of the run named (the routed database after the eco
 stage), with the command's extraction and corners; "stage timing" is the flow's own extraction
 read one corner a session (`flow/report_timing.tcl`). "not yet" means the step that measures it
@@ -37,30 +37,30 @@ has not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -2.04 ns at sign-off (the tile cache's touch_select to bank 1's read_pending through two hold cells; 392 endpoints, TNS -81.0, among them a clk_core to clk_pix crossing bound missed by 0.10 ns); -3.59 ns on the routed database before the eco stage, -0.32 ns after the tree (stage timing); pass-8: -3.25 ns | pass-9 |
-| clk_mem 100 MHz | slack >= 0 | met at sign-off in the clk_mem group; read return met after the tree on pass-8 (transfer +0.75 ns, read_data's launches +2.27 ns, slow corner) | pass-9, pass-8 |
-| Hold, every corner | slack >= 0, 50 ps uncertainty | functional hold met at every corner at sign-off (+0.090 / +0.055 / +0.016 ns, slow / typical / fast); SDRAM output hold met at every corner | pass-9 |
-| SDRAM outputs | lag 0.85 to 5.2 ns at both corners | hold met; setup -0.16 / -0.23 / -0.18 ns at sign-off (slow / typical / fast; 11, 19 and 26 of 57 outputs, the DQ output enables' turn-on arc) | pass-9 |
-| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup met at every corner; hold met at the slow and typical corners, -0.044 ns at the fast corner at one endpoint, from sdram_dq[9] to chain 9's first flop | pass-9 |
-| Global routing | no overflow | 0, 12.53 m of wire | pass-9 |
-| Detailed routing | no violation | 0 after eight rounds, 29 minutes on 8 threads, and 0 after each of the eco stage's three routes; the sign-off command's routing check passes every item | pass-9 |
-| Antennas | none | 1 net at sign-off, net20097 on Metal2 at a register's D pin (ratio 220.49 against 200); pass-8: 3 clock nets | pass-9 |
-| Slew, capacitance | within limits | 458 pins over the slew limit at the slow corner (worst 2.58 ns, the DQ bond pads under the board's 10 pF), 138 over capacitance, among them every DQ pad at 10.39 pF against 10 pF | pass-9 |
-| Static IR drop, functional workload | 1.6% | 0.44% on VDD, 0.52% on VSS at sign-off, at 191.8 mW | pass-9 |
-| Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | 0.28% on VDD, 0.31% on VSS at sign-off, at 171.6 mW (the shift-power variant) | pass-9 |
-| DRC, LVS | clean | DRC clean at sign-off (0 violations, density included); LVS clean (28 of 28 items) | pass-9 |
-| Scan chains | 16, balanced within 5% | 16 chains of 1,210 or 1,211 flops, 19,369 of 19,369 scan flops on them | pass-9 |
-| Flops per shift group | within 1% | 4,828 / 4,827 / 4,827 / 4,828 (0.02%) | pass-4 |
-| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,511 bits, 0 data errors, 0 clock errors, on the eco variant's netlist (`scripts/check_scan_shift.sh`) | pass-9 |
-| Hold buffers | under 10% of cell area | 3.48% (5,143 cells, 83,978 of 2,410,723 um2) | pass-9 |
-| Core | square, 53% utilisation | 2,721.6 um; 52.82% on the eco variant | pass-9 |
-| Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides, each with its bond pad | pass-9 |
-| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, every signal port pin on Metal5 over its bond pad (`scripts/check_floorplan.py`) | pass-9 |
-| Fill throughput | 8.0 core cycles a tile | 8.000 | bench at f513856 |
-| Copy throughput, sources hitting | 8.0 | 6.344 | bench at f513856 |
-| Palette throughput, 8 runs | 8.0 | 8.000 | bench at f513856 |
-| Transform throughput, 24 coefficients | 24.0 at 8 lanes | 47.89 at 4 lanes (open, see below) | bench at f513856 |
-| Cells | estimate 30,000; size check 90,000 | 72,209 logic cells at sign-off (size check passed) | pass-9 |
+| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -2.04 ns at sign-off (the tile cache's touch_select to bank 1's read_pending through two hold cells; 392 endpoints, TNS -81.0, among them a clk_core to clk_pix crossing bound missed by 0.10 ns); -3.59 ns on the routed database before the eco stage, -0.32 ns after the tree (stage timing); pass-8: -3.25 ns | pass-9, e2ce5cb |
+| clk_mem 100 MHz | slack >= 0 | met at sign-off in the clk_mem group; read return met after the tree on pass-8 (transfer +0.75 ns, read_data's launches +2.27 ns, slow corner) | pass-9, e2ce5cb; pass-8, d4151b5 |
+| Hold, every corner | slack >= 0, 50 ps uncertainty | functional hold met at every corner at sign-off (+0.090 / +0.055 / +0.016 ns, slow / typical / fast); SDRAM output hold met at every corner | pass-9, e2ce5cb |
+| SDRAM outputs | lag 0.85 to 5.2 ns at both corners | hold met; setup -0.16 / -0.23 / -0.18 ns at sign-off (slow / typical / fast; 11, 19 and 26 of 57 outputs, the DQ output enables' turn-on arc) | pass-9, e2ce5cb |
+| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup met at every corner; hold met at the slow and typical corners, -0.044 ns at the fast corner at one endpoint, from sdram_dq[9] to chain 9's first flop | pass-9, e2ce5cb |
+| Global routing | no overflow | 0, 12.53 m of wire | pass-9, e2ce5cb |
+| Detailed routing | no violation | 0 after eight rounds, 29 minutes on 8 threads, and 0 after each of the eco stage's three routes; the sign-off command's routing check passes every item | pass-9, e2ce5cb |
+| Antennas | none | 1 net at sign-off, net20097 on Metal2 at a register's D pin (ratio 220.49 against 200); pass-8: 3 clock nets | pass-9, e2ce5cb |
+| Slew, capacitance | within limits | 458 pins over the slew limit at the slow corner (worst 2.58 ns, the DQ bond pads under the board's 10 pF), 138 over capacitance, among them every DQ pad at 10.39 pF against 10 pF | pass-9, e2ce5cb |
+| Static IR drop, functional workload | 1.6% | 0.44% on VDD, 0.52% on VSS at sign-off, at 191.8 mW | pass-9, e2ce5cb |
+| Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | 0.28% on VDD, 0.31% on VSS at sign-off, at 171.6 mW (the shift-power variant) | pass-9, e2ce5cb |
+| DRC, LVS | clean | DRC clean at sign-off (0 violations, density included); LVS clean (28 of 28 items) | pass-9, e2ce5cb |
+| Scan chains | 16, balanced within 5% | 16 chains of 1,210 or 1,211 flops, 19,369 of 19,369 scan flops on them | pass-9, e2ce5cb |
+| Flops per shift group | within 1% | 4,842 / 4,842 / 4,843 / 4,842 scan flops (0.02%), each group in all four quadrants (scan stitch report) | pass-9, e2ce5cb |
+| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,511 bits, 0 data errors, 0 clock errors, on the eco variant's netlist (`scripts/check_scan_shift.sh`) | pass-9, e2ce5cb |
+| Hold buffers | under 10% of cell area | 3.48% (5,143 cells, 83,978 of 2,410,723 um2) | pass-9, e2ce5cb |
+| Core | square, 53% utilisation | 2,721.6 um; 52.82% on the eco variant | pass-9, e2ce5cb |
+| Pads | 22 to 24 a side, sides as planned | 22 / 22 / 24 / 24, all on their sides, each with its bond pad | pass-9, e2ce5cb |
+| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, every signal port pin on Metal5 over its bond pad (`scripts/check_floorplan.py`) | pass-9, e2ce5cb |
+| Fill throughput | 8.0 core cycles a tile | 8.000 | pass-9 sign-off bench, e2ce5cb (RTL of f513856) |
+| Copy throughput, sources hitting | 8.0 | 6.344 | pass-9 sign-off bench, e2ce5cb (RTL of f513856) |
+| Palette throughput, 8 runs | 8.0 | 8.000 | pass-9 sign-off bench, e2ce5cb (RTL of f513856) |
+| Transform throughput, 24 coefficients | 24.0 at 8 lanes | 47.89 at 4 lanes (open, see below) | pass-9 sign-off bench, e2ce5cb (RTL of f513856) |
+| Cells | estimate 30,000; size check 90,000 | 72,209 logic cells at sign-off (size check passed) | pass-9, e2ce5cb |
 
 ## Status
 
@@ -90,8 +90,11 @@ Open (each is a row of `signoff/pending` with its figure):
   after the repairs was -0.37 ns. Before the eco stage the routed database read -3.59 ns, where
   the tree stage had read -0.32 ns on placement parasitics: the placement's fanout repair leaves
   buf_1 and buf_2 on nets that route to 0.3 to 0.4 pF. The eco stage sizes cells only, since its
-  rebuffering works from global routes that no longer match the routed nets. One clk_core to
-  clk_pix crossing bound (8.333 ns) is missed by 0.10 ns.
+  rebuffering works from global routes that no longer match the routed nets. Repeated on
+  pass-9's routed database with its repairs on global-route parasitics (`runs/eco-1.rst`,
+  stage timing, no sign-off run), the eco stage reached -1.09 ns but TNS -115.6 and a fast-corner
+  hold miss of 0.15 ns, so the default is unchanged. One clk_core to clk_pix crossing bound
+  (8.333 ns) is missed by 0.10 ns.
 - The DQ outputs miss setup by up to 0.23 ns (typical corner) on their output enables' turn-on
   arc, now that `sdram_clk` is the launch registers' gated clock (f513856) and hold is met; the
   forwarded-clock paths are left out of the flow's repairs, so the window is set by the tree alone.
