@@ -98,6 +98,16 @@ enables, 327 gate enables and 15 SRAM memory enables as required).
 
 The layout picture (``pass-9/layout.png``) shows the rows stopping short of the banks' sides.
 
+Record run
+----------
+
+The run with ``--record`` ended after 43 minutes with **SIGNOFF OPEN**
+(``pass-9/signoff_record.txt``): 21 checks passed, DRC among them, everything that failed is on a
+row of ``signoff/pending``, and record wrote its 15 figures to ``runs/signoff.csv`` (setup
+-2.0396 ns, hold -0.0444 ns, 191.8 mW, the same as the first run's). Its first attempt was killed
+by the out-of-memory killer after 21 minutes, when the command's own process held 16.4 GB beside
+the eco experiment (``eco-1.rst``) and CI; it was started again alone.
+
 Not checked
 -----------
 

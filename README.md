@@ -20,7 +20,10 @@ the DRC found no violation at all; drc failed only because its pending row, writ
 markers, had nothing left to hold (the row is gone). Antenna, slack, clocks, electrical, sdc,
 constrained, exceptions, goals and record are open on rows of `signoff/pending`: setup is 2.04
 ns short at the slow corner (392 endpoints), one net breaks the antenna ratio, and the audit
-session of OpenSTA crashes. Every one of `make signoff`'s own checks passed. RECORD_SENTENCE
+session of OpenSTA crashes. Every one of `make signoff`'s own checks passed. A second whole sign-off run on
+the same build, with `--record` and the pending rows of c4f4a56 (the drc row gone), ended with
+**SIGNOFF OPEN**: 21 checks passed, DRC included, everything that failed is on a pending row, and
+its figures, equal to the first run's, are in `runs/signoff.csv`.
 
 RTL freeze is declared at f513856, the last RTL change, which forwards `sdram_clk` from the
 launch registers' gated clock. Later commits change the flow, constraints and sign-off
@@ -81,7 +84,6 @@ layout DRC- and LVS-clean, functional hold met at every corner, shift setup met,
 drop within its limit in both modes.
 
 Open (each is a row of `signoff/pending` with its figure):
-- RECORD_OPEN
 - Setup misses by 2.04 ns at the slow corner on pass-9 (392 endpoints, TNS -81.0), from the tile
   cache's `touch_select` into bank 1's `read_pending`. The path runs through two hold cells: one
   of the base flow on `touch_select` itself (0.78 ns) and one that the eco stage put on a net of
