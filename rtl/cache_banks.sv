@@ -5,6 +5,7 @@
 module cache_banks (
   input  logic clk_core,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic access_valid,
   input  logic access_write,
@@ -49,6 +50,7 @@ module cache_banks (
     sram_1p_512x64 u_bank (
       .clk        (clk_core),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[b % 4]),
       .enable     (enable),
       .write      (write),

@@ -8,6 +8,7 @@ module cache_lookup (
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic [3:0] wr_valid,
   output logic [3:0] wr_ready,
@@ -108,6 +109,7 @@ module cache_lookup (
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (clk)
   );
@@ -123,6 +125,7 @@ module cache_lookup (
   sram_1p_64x64 u_tags (
     .clk        (clk_core),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .enable     (tag_enable),
     .write      (tag_write),

@@ -8,6 +8,7 @@ module cache_memory (
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic bridge_reset,
   output logic bridge_cut,
@@ -60,6 +61,7 @@ module cache_memory (
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (clk)
   );
@@ -117,6 +119,7 @@ module cache_memory (
     .clk        (clk_core),
     .enable     (beat_push),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (beat_clk)
   );
@@ -166,6 +169,7 @@ module cache_memory (
     .clk        (clk_core),
     .enable     (drain_capture),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (drain_clk)
   );

@@ -80,6 +80,7 @@ module clock_reset (
     .clk        (clk_mem),
     .rst_n      (rst_n_pad),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .async_in   (1'b1),
     .sync_out   (divider_sync_n)
@@ -91,6 +92,7 @@ module clock_reset (
     .clk        (clk_mem),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (divider_gated_clk)
   );
@@ -115,6 +117,7 @@ module clock_reset (
     .clk        (clk_core),
     .rst_n      (rst_n_pad),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .async_in   (1'b1),
     .sync_out   (config_sync_n)
@@ -129,6 +132,7 @@ module clock_reset (
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (core_gated_clk)
   );
@@ -176,6 +180,7 @@ module clock_reset (
     .clk        (clk_core),
     .rst_n      (rst_n_pad),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .async_in   (~core_hold),
     .sync_out   (core_sync_n)
@@ -185,6 +190,7 @@ module clock_reset (
     .clk        (clk_mem),
     .rst_n      (rst_n_pad),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .async_in   (~mem_hold),
     .sync_out   (mem_sync_n)
@@ -194,6 +200,7 @@ module clock_reset (
     .clk        (clk_mem_fb),
     .rst_n      (rst_n_pad),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .async_in   (~mem_hold),
     .sync_out   (mem_fb_sync_n)
@@ -203,6 +210,7 @@ module clock_reset (
     .clk        (clk_pix),
     .rst_n      (rst_n_pad),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .async_in   (~pix_hold),
     .sync_out   (pix_sync_n)
@@ -212,6 +220,7 @@ module clock_reset (
     .clk        (clk_host),
     .rst_n      (rst_n_pad),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .async_in   (1'b1),
     .sync_out   (host_sync_n)

@@ -12,6 +12,7 @@ module cmd_parser
   input  logic rst_core_n,
   input  logic rst_config_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic queue_valid,
   output logic queue_ready,
@@ -131,6 +132,7 @@ module cmd_parser
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (control_clk)
   );
@@ -139,6 +141,7 @@ module cmd_parser
     .clk        (clk_core),
     .enable     (state == STATE_CONFIG_VALUE),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (config_clk)
   );
@@ -147,6 +150,7 @@ module cmd_parser
     .clk        (clk_core),
     .enable     (load_out),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (output_clk)
   );
@@ -159,6 +163,7 @@ module cmd_parser
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .async_in   (irq_ack_toggle),
     .sync_out   (irq_acknowledged)
@@ -168,6 +173,7 @@ module cmd_parser
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .async_in   (vblank_toggle),
     .sync_out   (vblank_synced)
@@ -542,6 +548,7 @@ module cmd_parser
       .clk        (clk_core),
       .enable     (rect_write && rect_index == 2'(i)),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[i]),
       .gated_clk  (word_clk)
     );
@@ -574,6 +581,7 @@ module cmd_parser
     .clk        (clk_core),
     .enable     ((settings_write && config_register == REG_SCAN_BASE) || !rst_config_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (scan_base_clk)
   );
@@ -582,6 +590,7 @@ module cmd_parser
     .clk        (clk_core),
     .enable     ((settings_write && config_register == REG_H_TIMING0) || !rst_config_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (h_timing0_clk)
   );
@@ -590,6 +599,7 @@ module cmd_parser
     .clk        (clk_core),
     .enable     ((settings_write && config_register == REG_H_TIMING1) || !rst_config_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (h_timing1_clk)
   );
@@ -598,6 +608,7 @@ module cmd_parser
     .clk        (clk_core),
     .enable     ((settings_write && config_register == REG_V_TIMING0) || !rst_config_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (v_timing0_clk)
   );
@@ -606,6 +617,7 @@ module cmd_parser
     .clk        (clk_core),
     .enable     ((settings_write && config_register == REG_V_TIMING1) || !rst_config_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (v_timing1_clk)
   );

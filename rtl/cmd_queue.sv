@@ -10,6 +10,7 @@ module cmd_queue (
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   output logic write_reset_n,
   input  logic write_valid,
@@ -60,6 +61,7 @@ module cmd_queue (
     .clk        (clk_host),
     .rst_n      (both_resets_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .async_in   (1'b1),
     .sync_out   (write_active)
@@ -72,6 +74,7 @@ module cmd_queue (
     .clk        (clk_host),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (write_clk_gated)
   );
@@ -97,6 +100,7 @@ module cmd_queue (
       .clk        (clk_host),
       .rst_n      (write_rst_n),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(i + 2) % 4]),
       .async_in   (issue_gray[i]),
       .sync_out   (issue_gray_synced[i])
@@ -114,6 +118,7 @@ module cmd_queue (
     .read_addr    (issue_pointer[7:0]),
     .read_data    (sram_read_data),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .test_phase   (shift_phase[3])
   );
 
@@ -122,6 +127,7 @@ module cmd_queue (
     .clk        (clk_core),
     .rst_n      (both_resets_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .async_in   (1'b1),
     .sync_out   (read_active)
@@ -133,6 +139,7 @@ module cmd_queue (
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (read_clk_gated)
   );
@@ -142,6 +149,7 @@ module cmd_queue (
       .clk        (clk_core),
       .rst_n      (read_rst_n),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(i + 2) % 4]),
       .async_in   (write_gray[i]),
       .sync_out   (write_gray_synced[i])
@@ -191,6 +199,7 @@ module cmd_queue (
       .clk        (clk_core),
       .enable     (fetch_stage2 && buffer_tail[1:0] == 2'(i)),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[i]),
       .gated_clk  (entry_clk)
     );

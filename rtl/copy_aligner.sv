@@ -11,6 +11,7 @@ module copy_aligner #(
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic desc_push,
   input  logic [15:0] desc_tile,
@@ -52,6 +53,7 @@ module copy_aligner #(
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (clk)
   );
@@ -117,6 +119,7 @@ module copy_aligner #(
       .clk        (clk_core),
       .enable     (desc_load[i]),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(i + 2) % 4]),
       .gated_clk  (desc_clk[i])
     );
@@ -242,6 +245,7 @@ module copy_aligner #(
     .clk        (clk_core),
     .enable     (rd_data_valid),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (kept_clk)
   );
@@ -363,6 +367,7 @@ module copy_aligner #(
     .clk        (clk_core),
     .enable     (aligned_valid && aligned_builds && !aligned_half),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (carry_zero_clk)
   );
@@ -371,6 +376,7 @@ module copy_aligner #(
     .clk        (clk_core),
     .enable     (aligned_valid && aligned_builds && aligned_half),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (carry_one_clk)
   );
@@ -418,6 +424,7 @@ module copy_aligner #(
       .clk        (clk_core),
       .enable     (ring_load && int'(ring_write) == j),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(j + 1) % 4]),
       .gated_clk  (ring_clk[j])
     );
@@ -454,6 +461,7 @@ module copy_aligner #(
     .clk        (clk_core),
     .enable     (head_load),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (head_clk)
   );

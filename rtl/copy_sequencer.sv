@@ -10,6 +10,7 @@ module copy_sequencer #(
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic cmd_valid,
   output logic cmd_ready,
@@ -56,6 +57,7 @@ module copy_sequencer #(
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (clk)
   );

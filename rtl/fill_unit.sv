@@ -8,6 +8,7 @@ module fill_unit
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic cmd_valid,
   output logic cmd_ready,
@@ -96,6 +97,7 @@ module fill_unit
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (control_clk)
   );
@@ -104,6 +106,7 @@ module fill_unit
     .clk        (clk_core),
     .enable     (accept),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (capture_clk)
   );
@@ -112,6 +115,7 @@ module fill_unit
     .clk        (clk_core),
     .enable     (prepare),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (prepare_clk)
   );
@@ -120,6 +124,7 @@ module fill_unit
     .clk        (clk_core),
     .enable     (advance | start_next),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (run_clk)
   );
@@ -128,6 +133,7 @@ module fill_unit
     .clk        (clk_core),
     .enable     (advance),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (beat_clk)
   );

@@ -7,6 +7,7 @@ module host_if (
   input  logic clk_host,
   input  logic rst_host_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic [7:0] host_data,
   input  logic host_valid,
@@ -33,6 +34,7 @@ module host_if (
     .clk        (clk_host),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gated_clk)
   );
@@ -78,6 +80,7 @@ module host_if (
       .clk        (clk_host),
       .enable     (byte_valid && byte_count == 2'(i)),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(i + 2) % 4]),
       .gated_clk  (lane_clk)
     );
@@ -102,6 +105,7 @@ module host_if (
     .clk        (clk_host),
     .rst_n      (rst_host_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .async_in   (irq_toggle),
     .sync_out   (irq_request)

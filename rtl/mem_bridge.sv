@@ -11,6 +11,7 @@ module mem_bridge (
   input  logic clk_mem,
   input  logic rst_mem_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
 
   input  logic mreq_valid,
@@ -85,6 +86,7 @@ module mem_bridge (
     .clk        (clk_mem),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (mem_gclk)
   );
@@ -93,6 +95,7 @@ module mem_bridge (
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (core_gclk)
   );
@@ -101,6 +104,7 @@ module mem_bridge (
     .clk        (clk_core),
     .enable     (refill_pop),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (refill_gclk)
   );
@@ -108,6 +112,7 @@ module mem_bridge (
   // reset handshake, core side asks and memory side answers
   mem_bridge_reset u_link (
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .shift_phase (shift_phase),
     .clk_a       (clk_core),
     .rst_a_n     (rst_core_n),
@@ -134,6 +139,7 @@ module mem_bridge (
     .ADDR_BITS (1)
   ) u_request_fifo (
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .shift_phase    (shift_phase),
     .write_clk      (clk_core),
     .write_rst_n    (rst_core_n),
@@ -163,6 +169,7 @@ module mem_bridge (
     .ADDR_BITS (3)
   ) u_wdata_fifo (
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .shift_phase    (shift_phase),
     .write_clk      (clk_core),
     .write_rst_n    (rst_core_n),
@@ -194,6 +201,7 @@ module mem_bridge (
     .ADDR_BITS (3)
   ) u_refill_fifo (
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .shift_phase    (shift_phase),
     .write_clk      (clk_mem),
     .write_rst_n    (rst_mem_n),

@@ -4,6 +4,7 @@ module mem_bridge_fifo #(
   parameter int ADDR_BITS = 3
 ) (
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
 
   input  logic write_clk,
@@ -62,6 +63,7 @@ module mem_bridge_fifo #(
     .clk        (write_clk),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (write_gclk)
   );
@@ -70,6 +72,7 @@ module mem_bridge_fifo #(
     .clk        (read_clk),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (read_gclk)
   );
@@ -83,6 +86,7 @@ module mem_bridge_fifo #(
       .clk        (write_clk),
       .enable     (write_push && write_pointer[ADDR_BITS-1:0] == entry),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(entry + 2) % 4]),
       .gated_clk  (entry_clk)
     );
@@ -134,6 +138,7 @@ module mem_bridge_fifo #(
       .clk        (read_clk),
       .rst_n      (read_rst_n),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(bit_index + 2) % 4]),
       .async_in   (write_gray[bit_index]),
       .sync_out   (write_gray_sync[bit_index])
@@ -143,6 +148,7 @@ module mem_bridge_fifo #(
       .clk        (write_clk),
       .rst_n      (write_rst_n),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(bit_index + 3) % 4]),
       .async_in   (read_gray[bit_index]),
       .sync_out   (read_gray_sync[bit_index])

@@ -4,6 +4,7 @@
 // trusts the other's pointers only while both handshake bits are up.
 module mem_bridge_reset (
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
 
   input  logic clk_a,
@@ -35,6 +36,7 @@ module mem_bridge_reset (
     .clk        (clk_a),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (a_gclk)
   );
@@ -43,6 +45,7 @@ module mem_bridge_reset (
     .clk        (clk_b),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (b_gclk)
   );
@@ -53,6 +56,7 @@ module mem_bridge_reset (
     .clk        (clk_a),
     .rst_n      (rst_a_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .async_in   (b_ack),
     .sync_out   (ack_seen)
@@ -62,6 +66,7 @@ module mem_bridge_reset (
     .clk        (clk_b),
     .rst_n      (rst_b_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .async_in   (a_request),
     .sync_out   (request_seen)
@@ -71,6 +76,7 @@ module mem_bridge_reset (
     .clk        (clk_b),
     .rst_n      (rst_b_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .async_in   (a_running),
     .sync_out   (running_seen)

@@ -11,6 +11,7 @@ module palette_dec
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic cmd_valid,
   output logic cmd_ready,
@@ -155,6 +156,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (control_clk)
   );
@@ -163,6 +165,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (accept_header),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (header_clk)
   );
@@ -171,6 +174,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (header_move),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (current_clk)
   );
@@ -179,6 +183,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (head_from_spare | head_from_input),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (head_word_clk)
   );
@@ -187,6 +192,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (accept_word),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (spare_word_clk)
   );
@@ -195,6 +201,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (run_issue | stage1_valid),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (stage_clk)
   );
@@ -203,6 +210,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (read_go),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (beat_clk)
   );
@@ -211,6 +219,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (read_go | ~rst_core_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (row_clk)
   );
@@ -315,6 +324,7 @@ module palette_dec
     .read_addr    (item[7:0]),
     .read_data    (palette_colour),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .test_phase   (shift_phase[1])
   );
 
@@ -381,6 +391,7 @@ module palette_dec
       .clk        (clk_core),
       .enable     (stage2_valid & queue_write[i]),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(i + 2) % 4]),
       .gated_clk  (entry_clk)
     );
@@ -404,6 +415,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (geometry_clk)
   );
@@ -412,6 +424,7 @@ module palette_dec
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (payload_clk)
   );
@@ -503,6 +516,7 @@ module palette_dec
       .clk        (clk_core),
       .enable     (span_valid && paint_parity == 1'(s)),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(s + 1) % 4]),
       .gated_clk  (slot_clk)
     );
@@ -534,6 +548,7 @@ module palette_dec
       .clk        (clk_core),
       .enable     (span_valid | paint_busy | ~rst_core_n),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(h + 3) % 4]),
       .gated_clk  (half_clk)
     );
@@ -563,6 +578,7 @@ module palette_dec
       .clk        (clk_core),
       .enable     (paint_mask[p]),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(p + 3) % 4]),
       .gated_clk  (pixel_clk)
     );

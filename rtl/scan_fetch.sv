@@ -10,6 +10,7 @@ module scan_fetch (
   input  logic clk_mem,
   input  logic rst_mem_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
 
   input  logic [8:0] cfg_scan_base,
@@ -73,6 +74,7 @@ module scan_fetch (
     .clk        (clk_mem),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );
@@ -82,6 +84,7 @@ module scan_fetch (
     .clk        (clk_mem),
     .enable     (take_word && !half_valid),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (low_gclk)
   );
@@ -90,6 +93,7 @@ module scan_fetch (
     .clk        (clk_mem),
     .enable     (take_word && half_valid),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (pair_gclk)
   );
@@ -99,6 +103,7 @@ module scan_fetch (
     .clk        (clk_mem),
     .rst_n      (rst_mem_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .async_in   (vblank_toggle),
     .sync_out   (vblank_seen)

@@ -9,6 +9,7 @@ module scanout_fifo (
   input  logic clk_pix,
   input  logic rst_pix_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
 
   input  logic write_valid,
@@ -67,6 +68,7 @@ module scanout_fifo (
     .clk        (clk_mem),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (mem_gclk)
   );
@@ -75,12 +77,14 @@ module scanout_fifo (
     .clk        (clk_pix),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (pix_gclk)
   );
 
   mem_bridge_reset u_link (
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .shift_phase (shift_phase),
     .clk_a       (clk_pix),
     .rst_a_n     (rst_pix_n),
@@ -105,6 +109,7 @@ module scanout_fifo (
     .read_addr    (read_pointer[7:0]),
     .read_data    (sram_data),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .test_phase   (shift_phase[2])
   );
 
@@ -114,6 +119,7 @@ module scanout_fifo (
       .clk        (clk_pix),
       .rst_n      (rst_pix_n),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[bit_index % 4]),
       .async_in   (write_gray[bit_index]),
       .sync_out   (write_gray_sync[bit_index])
@@ -123,6 +129,7 @@ module scanout_fifo (
       .clk        (clk_mem),
       .rst_n      (rst_mem_n),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(bit_index + 1) % 4]),
       .async_in   (read_gray[bit_index]),
       .sync_out   (read_gray_sync[bit_index])
@@ -207,6 +214,7 @@ module scanout_fifo (
       .clk        (clk_pix),
       .enable     (in_flight[1] && buffer_tail == entry),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(entry + 3) % 4]),
       .gated_clk  (entry_clk)
     );

@@ -12,6 +12,7 @@ module sdram_ctrl #(
   input  logic clk_mem,
   input  logic rst_mem_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
 
   input  logic run_valid,
@@ -62,9 +63,10 @@ module sdram_ctrl #(
   localparam int T_RFC = 7;
   localparam int T_MRD = 2;
 
-  // A WRITE follows a READ by four cycles, so that our drivers turn on only
-  // after the device lets go of DQ 2.5 ns past its third edge.
-  localparam int READ_TO_WRITE = 4;
+  // A WRITE follows a READ by six cycles. Our drivers turn on a cycle ahead
+  // of the write word, and must stay off until a cycle after the device lets
+  // go of DQ, 5.4 ns past the edge of the read word.
+  localparam int READ_TO_WRITE = 6;
 
   // Refresh is asked for 6.4 us after the last one. Draining the slots takes
   // at most about 1.1 us, which keeps every interval under 7.8 us.
@@ -84,10 +86,11 @@ module sdram_ctrl #(
   localparam logic [15:0] WAIT_LAST = 16'(INIT_CYCLES - 1);
   localparam int EARLY_PRECHARGE_CYCLE = 8;
 
-  // A READ decided in cycle c leaves the pad registers in the middle of c+1
-  // and is sampled at edge c+2. Its word is valid at edge c+4, two edges later,
-  // where clk_mem_fb catches it, and read_data holds it in cycle c+5.
-  localparam int READ_STAGES = 5;
+  // A READ decided in cycle c passes the phy's stage at edge c+2, leaves the
+  // pad registers in the middle of c+2 and is sampled at edge c+3. Its word is
+  // valid at edge c+5, two edges later, where clk_mem_fb catches it, and
+  // read_data holds it in cycle c+6.
+  localparam int READ_STAGES = 6;
 
   localparam logic [3:0] CMD_NOP = 4'b0111;
   localparam logic [3:0] CMD_ACTIVE = 4'b0011;
@@ -191,6 +194,7 @@ module sdram_ctrl #(
     .clk        (clk_mem),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );
@@ -199,6 +203,7 @@ module sdram_ctrl #(
     .clk        (clk_mem),
     .enable     (data_go && current.write),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (data_gclk)
   );
@@ -207,6 +212,7 @@ module sdram_ctrl #(
     .clk        (clk_mem),
     .enable     (!run_held),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (run_gclk)
   );
@@ -215,6 +221,7 @@ module sdram_ctrl #(
     .clk        (clk_mem),
     .enable     (mark_write),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (mark_gclk)
   );

@@ -10,12 +10,13 @@ module shift_phase (
 
   logic gated_clk;
 
-  // The gate opens only in test mode. Its scan enable is tied low, so the
-  // counter sees every test-clock edge while scan_en is high.
+  // The gate opens in test mode alone, in shift and capture. Its scan enable
+  // and test mode are tied low, so it takes no phase and no group.
   clock_gate u_cg (
     .clk        (clk_test),
     .enable     (test_mode),
     .scan_en    (1'b0),
+    .test_mode  (1'b0),
     .test_phase (1'b0),
     .gated_clk  (gated_clk)
   );

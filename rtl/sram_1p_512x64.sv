@@ -2,6 +2,7 @@
 module sram_1p_512x64 (
   input  logic clk,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic test_phase,
   input  logic enable,
   input  logic write,
@@ -20,6 +21,7 @@ module sram_1p_512x64 (
     .clk        (clk),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (test_phase),
     .gated_clk  (free_clk)
   );
@@ -28,14 +30,16 @@ module sram_1p_512x64 (
     .clk        (clk),
     .enable     (read_pending),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (test_phase),
     .gated_clk  (data_clk)
   );
 
-  // MEN stays low in shift so that scan data never reaches the array
+  // MEN stays low in test mode, so scan data never reaches the array and
+  // the SRAMs stay inert in capture
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable & ~scan_en),
+    .A_MEN       (enable & ~test_mode),
     .A_WEN       (write),
     .A_REN       (~write),
     .A_ADDR      (addr),

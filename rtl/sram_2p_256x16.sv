@@ -10,6 +10,7 @@ module sram_2p_256x16 (
   input  logic [7:0] read_addr,
   output logic [15:0] read_data,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic test_phase
 );
 
@@ -22,6 +23,7 @@ module sram_2p_256x16 (
     .clk        (read_clk),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (test_phase),
     .gated_clk  (free_clk)
   );
@@ -30,14 +32,16 @@ module sram_2p_256x16 (
     .clk        (read_clk),
     .enable     (read_pending),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (test_phase),
     .gated_clk  (data_clk)
   );
 
-  // MEN stays low in shift so that scan data never reaches the array
+  // MEN stays low in test mode, so scan data never reaches the array and
+  // the SRAMs stay inert in capture
   RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
-    .A_MEN       (write_enable & ~scan_en),
+    .A_MEN       (write_enable & ~test_mode),
     .A_WEN       (1'b1),
     .A_REN       (1'b0),
     .A_ADDR      (write_addr),
@@ -54,7 +58,7 @@ module sram_2p_256x16 (
     .A_BIST_DIN  ('0),
     .A_BIST_BM   ('0),
     .B_CLK       (read_clk),
-    .B_MEN       (read_enable & ~scan_en),
+    .B_MEN       (read_enable & ~test_mode),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
     .B_ADDR      (read_addr),

@@ -5,6 +5,7 @@ module sync_2ff #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic test_phase,
   input  logic async_in,
   output logic sync_out
@@ -17,6 +18,7 @@ module sync_2ff #(
     .clk        (clk),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (test_phase),
     .gated_clk  (gated_clk)
   );

@@ -7,6 +7,7 @@ module tile_cache (
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic [3:0] wr_valid,
   output logic [3:0] wr_ready,
@@ -91,6 +92,7 @@ module tile_cache (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .shift_phase     (shift_phase),
     .wr_valid        (wr_valid),
     .wr_ready        (wr_ready),
@@ -148,6 +150,7 @@ module tile_cache (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .shift_phase     (shift_phase),
     .bridge_reset    (bridge_reset),
     .bridge_cut      (bridge_cut),
@@ -216,6 +219,7 @@ module tile_cache (
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (clk)
   );
@@ -243,6 +247,7 @@ module tile_cache (
     .clk        (clk_core),
     .enable     (skid_open),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (skid_clk)
   );
@@ -251,6 +256,7 @@ module tile_cache (
     .clk        (clk_core),
     .enable     (stage2_load),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (stage2_clk)
   );
@@ -259,6 +265,7 @@ module tile_cache (
     .clk        (clk_core),
     .enable     (stage3_load),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (stage3_clk)
   );
@@ -267,6 +274,7 @@ module tile_cache (
     .clk        (clk_core),
     .enable     (bank_load),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (bank_clk)
   );
@@ -320,6 +328,7 @@ module tile_cache (
   cache_banks u_banks (
     .clk_core     (clk_core),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .shift_phase  (shift_phase),
     .access_valid (access_valid),
     .access_write (access_write),

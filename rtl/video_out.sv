@@ -4,6 +4,7 @@ module video_out (
   input  logic clk_pix,
   input  logic rst_pix_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
 
   input  logic timing_de,
@@ -42,6 +43,7 @@ module video_out (
     .clk        (clk_pix),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );

@@ -6,6 +6,7 @@ module video_timing (
   input  logic clk_pix,
   input  logic rst_pix_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
 
   input  logic [11:0] cfg_h_active,
@@ -72,6 +73,7 @@ module video_timing (
     .clk        (clk_pix),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );

@@ -12,6 +12,7 @@ module xform_columns #(
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic [1:0] advance,
   input  logic head_valid,
@@ -100,6 +101,7 @@ module xform_columns #(
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );
@@ -108,6 +110,7 @@ module xform_columns #(
     .clk        (clk_core),
     .enable     (advance[1]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (gclk_output)
   );
@@ -116,6 +119,7 @@ module xform_columns #(
     .clk        (clk_core),
     .enable     (stepping),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (gclk_input)
   );
@@ -125,6 +129,7 @@ module xform_columns #(
       .clk        (clk_core),
       .enable     (lane_enable[g]),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[3 - g]),
       .gated_clk  (gclk_lanes[g])
     );

@@ -12,6 +12,7 @@ module xform_entropy #(
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic cmd_valid,
   output logic cmd_ready,
@@ -151,6 +152,7 @@ module xform_entropy #(
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );
@@ -159,6 +161,7 @@ module xform_entropy #(
     .clk        (clk_core),
     .enable     (take_head | take_counts),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (gclk_header)
   );
@@ -167,6 +170,7 @@ module xform_entropy #(
     .clk        (clk_core),
     .enable     (header_state == 2'd2 | drop | insert),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (gclk_buffer)
   );
@@ -175,6 +179,7 @@ module xform_entropy #(
     .clk        (clk_core),
     .enable     (decode_one),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
     .gated_clk  (gclk_stage)
   );
@@ -183,6 +188,7 @@ module xform_entropy #(
     .clk        (clk_core),
     .enable     (stage_valid[0]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk_token)
   );
@@ -192,6 +198,7 @@ module xform_entropy #(
       .clk        (clk_core),
       .enable     (take_bits & !receiving & prefetch_count == 3'(i)),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[i % 4]),
       .gated_clk  (gclk_prefetch[i])
     );

@@ -9,6 +9,7 @@ module xform_output #(
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic row_valid,
   input  logic [1:0] row_plane,
@@ -90,6 +91,7 @@ module xform_output #(
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );
@@ -98,6 +100,7 @@ module xform_output #(
     .clk        (clk_core),
     .enable     (take & (is_y | is_cg)),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (gclk_y)
   );
@@ -106,6 +109,7 @@ module xform_output #(
     .clk        (clk_core),
     .enable     (take & (is_co | is_cg)),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (gclk_co)
   );
@@ -143,6 +147,7 @@ module xform_output #(
       .clk        (clk_core),
       .enable     (take & is_cg & !row_index[0]),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[3]),
       .gated_clk  (gclk_left)
     );
@@ -193,6 +198,7 @@ module xform_output #(
       .clk        (clk_core),
       .enable     (write_first | write_second),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[i % 4]),
       .gated_clk  (gclk_entry[i])
     );

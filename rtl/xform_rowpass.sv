@@ -9,6 +9,7 @@ module xform_rowpass #(
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic advance,
   input  logic column_valid,
@@ -36,6 +37,7 @@ module xform_rowpass #(
     .clk        (clk_core),
     .enable     (advance),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );
@@ -44,6 +46,7 @@ module xform_rowpass #(
     .clk        (clk_core),
     .enable     (low_enable),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[1]),
     .gated_clk  (gclk_low)
   );
@@ -52,6 +55,7 @@ module xform_rowpass #(
     .clk        (clk_core),
     .enable     (out_enable),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[2]),
     .gated_clk  (gclk_out)
   );

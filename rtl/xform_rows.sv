@@ -12,6 +12,7 @@ module xform_rows #(
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic [3:0] shift_phase,
   input  logic [PAIRS-1:0] token_valid,
   input  logic [PAIRS-1:0] token_coef,
@@ -93,6 +94,7 @@ module xform_rows #(
     .clk        (clk_core),
     .enable     (1'b1),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );
@@ -102,6 +104,7 @@ module xform_rows #(
       .clk        (clk_core),
       .enable     (lane_write[u]),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(u + 1) % 4]),
       .gated_clk  (gclk_lane[u])
     );
@@ -219,6 +222,7 @@ module xform_rows #(
       .clk        (clk_core),
       .enable     (write_first | write_second),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[i % 4]),
       .gated_clk  (gclk_entry[i])
     );
@@ -305,6 +309,7 @@ module xform_rows #(
       .clk        (clk_core),
       .enable     (tile_push && queue_write[SLOT_BITS-1:0] == SLOT_BITS'(t)),
       .scan_en    (scan_en),
+      .test_mode  (test_mode),
       .test_phase (shift_phase[(t + 2) % 4]),
       .gated_clk  (gclk_tile[t])
     );
