@@ -25,9 +25,24 @@ is the registered read data, and stage 3 compares the tags, checks the
 in-flight table and decides hit, miss or stall. Stage 3 sees the tag word from
 its own read with the allocations of the two lookups ahead of it applied
 through a bypass, because those two read the tag store before either
-allocation was written. A stall holds stages 1 to 3 and the lookup is decided
-again in the next cycle. The tag write of an allocation takes the tag port in
-the cycle after the decision, and the lookup in stage 1 waits for that cycle.
+allocation was written. A stall holds stage 3 and the lookup is decided again
+in the next cycle. A lookup moves into stage 2 only when stage 2 is empty or
+moving, and the tag store reads its set only at that edge, so a stall never
+leaves a read in flight for a lookup that stays where it is. The tag write of
+an allocation takes the tag port in the cycle after the decision, and the
+lookup in stage 1 waits for that cycle.
+
+Each tag word is kept in two registers while its lookup waits. The read data
+register at the SRAM loads only in the cycle after a read, so it keeps a
+waiting stage 2 lookup's word, and stage 3 copies that register into its held
+word in its first cycle and compares the held word from then on. For example,
+lookup A of set 0 stalls in stage 3 on a full set while B, of set 1, has just
+been read and C, of set 0, waits in stage 1. No read starts at the next edge,
+because B cannot move, and the data register takes B's word. When A leaves, B
+compares that word and C is read as it moves into stage 2. Had the SRAM read
+C's address at the stall, B would compare against set 0's word, and with
+B = tile (9,0) and tile (8,0) in set 0 both tags are 1, so B would hit a way
+of the wrong set.
 
 The in-flight table holds one entry per transfer:
 
@@ -132,13 +147,18 @@ engine writes whole or partial tiles, and the copy engine reads a source tile
 and writes it whole to a destination. A tile is two halves, and each half
 carries the number of the command that wrote it, so the model knows exactly
 which data every read should return. ``tag_pipeline.m`` models the three
-stages cycle by cycle with the tag store, the valid, dirty and LRU bits, the
-in-flight table, the bypass, the stalls and the tag port. Rows move as one
-event per entry behind the pipeline.
+stages cycle by cycle with the tag store, its read data register and the held
+word, the valid, dirty and LRU bits, the in-flight table, the bypass, the
+stalls and the tag port. Stages move as in the RTL, so a stage behind a
+stalled one moves up when it is empty. Besides lookups of the modelled set, the
+fill engine can send a lookup of a second set, which carries that set's word
+through the pipeline and never stalls. Rows move as one event per entry behind
+the pipeline.
 
 ===================== ======================================================================
 Property              Checked as
 ===================== ======================================================================
+tag word              stage 3 compares a word read for its own set (pipeline model)
 ownership             a tile is valid in one way only, and no two entries write one tile or
                       one way at once
 data                  a source read returns the last write to that tile in command order,
@@ -171,8 +191,10 @@ fill engine at this level and are not modelled separately. A copy moves one
 aligned tile, so the aligner, pixel offsets and memmove order inside one copy
 are not covered. FLUSH is modelled as the final comparison, not as a command
 among others. Bank port conflicts, cycle counts and scanout traffic are left
-out, and the 64 writes that clear the tag store are one step. After a memory
-reset, lost tiles accept any data for the rest of the run. In the RTL a hit
+out, and the 64 writes that clear the tag store are one step. The second set
+has no ways, entries or stalls of its own, so it checks only which word
+reaches stage 3, and the flush's tag reads are left out with FLUSH. After a
+memory reset, lost tiles accept any data for the rest of the run. In the RTL a hit
 that only a miss would wait for is decided at once but leaves stage 3 a cycle
 later, while the pipeline model decides and moves in one step. That cycle
 changes no decision, so it is left out like the bank stage's waits.
@@ -188,7 +210,7 @@ Decisions
 These points were not fixed by the plan and were decided for the models. The
 RTL must follow them.
 
-1. A stall in stage 3 holds all three stages. Nothing is replayed.
+1. A stall in stage 3 holds stage 3, and stages 1 and 2 move up only into a stage that is empty or moving. The tag store reads only when a lookup moves into stage 2, its data register loads only after a read, and stage 3 compares the word it held from its first cycle. Nothing is replayed.
 2. The allocation's tag write takes the tag port in the cycle after the decision, and stage 1 waits for that cycle.
 3. The bypass holds the last two lookups that left stage 3. A hit leaves an empty slot.
 4. Dirty is set when a write lookup is granted.
@@ -232,27 +254,37 @@ cut refill       Unit testbench. Raise ``bridge_reset`` while the refill for a c
 cut allocation   Unit testbench. Raise ``bridge_reset`` in the cycle after stage 3
                  allocates a way for a partial write miss. The way must stay invalid
                  and the next lookup of that tile must miss.
+held read        Unit testbench. Hold the refills (``mrdata_valid`` low) of partial
+                 writes to tiles (0,0), (8,0), (24,0) and (32,0), so that every way of
+                 set 0 has an entry, then send lookups of tiles (40,0), (9,0) and
+                 (16,0) in consecutive cycles. (40,0) stalls on the full set, (9,0) is
+                 in set 1 and must miss, and every tile ends with its own data.
 ================ =====================================================================
 
 The window move and back-to-back cases are DR-4 and DR-3 of the design review,
 which the pipeline model found again when the read entries or the bypass were
-removed. The other cases come from the runs without the later rules.
+removed. The held read case is DR-12, which the pipeline model finds when the
+tag store reads at a stall or stage 3 compares the data register after its
+first cycle. The other cases come from the runs without the later rules.
 
 Runs
 ----
 
 Both models pass with every rule above. They were run through ``make model``
-with rumur 2025.02.02 and two threads.
+with rumur 2025.02.02 and four threads.
 
 =================== ============ ========== ============= ==========
 Model               States       Rules      State size    Time (s)
 =================== ============ ========== ============= ==========
-``cache_messages``  2,139,951    4,229,364  319 bits      109
-``tag_pipeline``    946,087      2,587,847  224 bits      64
+``cache_messages``  2,139,951    4,229,364  319 bits      33
+``tag_pipeline``    1,977,953    5,478,660  250 bits      47
 =================== ============ ========== ============= ==========
 
 ``make -C model plan`` switches each rule off alone and checks that the model
 then gives a counterexample. Each model keeps these rules as constants at its
 top: ``ORDER_QUEUE``, ``CLEAR_TAGS``, ``INVALIDATE_CUT_REFILL``,
-``VICTIM_FIRST`` and ``REFILL_PARTIAL``, and ``INVALIDATE_BYPASS`` in the
-pipeline model only.
+``VICTIM_FIRST`` and ``REFILL_PARTIAL``, and ``INVALIDATE_BYPASS``,
+``READ_ON_TAKE`` and ``HELD_WORD`` in the pipeline model only. Without
+``READ_ON_TAKE`` the tag store reads the set at stage 1 at every edge that the
+port is free, and without ``HELD_WORD`` stage 3 always compares the data
+register. Both give a stage 3 lookup that compares another set's word.

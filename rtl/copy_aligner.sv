@@ -96,14 +96,16 @@ module copy_aligner #(
   end
 
   // A slot takes the new descriptor when it is the first free slot before or
-  // after a pop, which depends on the count alone. Its clock enable carries
-  // the push and pop.
+  // after a pop, which depends on the count alone. Without a pop the first
+  // free slot loads in every cycle, push or not, so that its clock enable
+  // comes from registers and not from the sequencer's read handshake. A slot
+  // at or above the count is never read.
   for (genvar i = 0; i < READ_SLOTS; i++) begin : g_desc
     logic take_in;
     descriptor_t next;
 
     assign take_in = (int'(desc_count) == i) || (int'(desc_count) == i + 1);
-    assign desc_load[i] = rd_data_valid ? (int'(desc_count) > i) : (desc_push && int'(desc_count) == i);
+    assign desc_load[i] = rd_data_valid ? (int'(desc_count) > i) : (int'(desc_count) == i);
 
     if (i + 1 < READ_SLOTS) begin : g_shift
       assign next = take_in ? desc_in : desc_entry[i+1];
@@ -409,7 +411,11 @@ module copy_aligner #(
 
   // Beat queue
   // The head register drives the write port. The other beats wait in a ring
-  // behind it, so that no beat moves more than once.
+  // behind it, so that no beat moves more than once. The pop comes from the
+  // cache's ready, too late for a clock gate, so the ring slot at the write
+  // pointer takes every pushed beat, and the head holds its beat with a data
+  // enable. A beat that goes straight to the head also lands in the ring
+  // slot, which is then empty and is written again before it is read.
   logic [RING_SLOTS-1:0] ring_clk;
   logic [RING_SLOTS-1:0][511:0] ring_data;
   logic [RING_SLOTS-1:0][META_BITS-1:0] ring_meta;
@@ -422,7 +428,7 @@ module copy_aligner #(
   for (genvar j = 0; j < RING_SLOTS; j++) begin : g_ring
     clock_gate u_cg_ring (
       .clk        (clk_core),
-      .enable     (ring_load && int'(ring_write) == j),
+      .enable     (beat_push && int'(ring_write) == j),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
       .test_phase (shift_phase[(j + 1) % 4]),
@@ -459,7 +465,7 @@ module copy_aligner #(
 
   clock_gate u_cg_head (
     .clk        (clk_core),
-    .enable     (head_load),
+    .enable     (1'b1),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
@@ -469,14 +475,16 @@ module copy_aligner #(
   always_ff @(posedge head_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       head_meta <= '0;
-    end else begin
+    end else if (head_load) begin
       head_meta <= meta_source[meta_select];
     end
   end
 
   always_ff @(posedge head_clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      head_data[32 * g +: 32] <= head_source[group_select[g]][32 * g +: 32];
+    if (head_load) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        head_data[32 * g +: 32] <= head_source[group_select[g]][32 * g +: 32];
+      end
     end
   end
 

@@ -206,9 +206,11 @@ module palette_dec
     .gated_clk  (stage_clk)
   );
 
+  // The row beat and row select registers hold with a data enable, because
+  // read_go carries the cache's ready and arrives too late for a clock gate.
   clock_gate u_cg_beat (
     .clk        (clk_core),
-    .enable     (read_go),
+    .enable     (1'b1),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .test_phase (shift_phase[3]),
@@ -217,7 +219,7 @@ module palette_dec
 
   clock_gate u_cg_row (
     .clk        (clk_core),
-    .enable     (read_go | ~rst_core_n),
+    .enable     (1'b1),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .test_phase (shift_phase[0]),
@@ -536,9 +538,9 @@ module palette_dec
   // paint still in this register in place of the pixel, so the buffer reads
   // as if painted at once. The colour is held twice, one copy for each half
   // of the buffer, to keep the load on each copy at 32 pixel inputs. These
-  // gates and the row select gate also open while rst_core_n is low, because
-  // the reset may be low from the first instant and never fall, and a flop
-  // whose gate stays shut would then keep its power-up state in simulation.
+  // gates also open while rst_core_n is low, because the reset may be low
+  // from the first instant and never fall, and a flop whose gate stays shut
+  // would then keep its power-up state in simulation.
   for (genvar h = 0; h < 2; h++) begin : g_paint_half
     logic half_clk;
     logic [15:0] colour;
@@ -605,7 +607,7 @@ module palette_dec
       for (int k = 0; k < 4; k++) begin
         row_select[k] <= 8'h01;
       end
-    end else begin
+    end else if (read_go) begin
       row_here <= {row_here[6:0], row_here[7]};
       for (int k = 0; k < 4; k++) begin
         row_select[k] <= {row_select[k][6:0], row_select[k][7]};
@@ -660,12 +662,14 @@ module palette_dec
   end
 
   always_ff @(posedge beat_clk) begin
-    wr_tile <= slot_tile[read_parity];
-    wr_half <= read_row[2];
-    beat_quarter <= 4'b0001 << read_row[1:0];
-    wr_first <= read_row == 3'd0;
-    wr_last <= read_row == 3'd7;
-    beat_pixels <= row_pixels;
+    if (read_go) begin
+      wr_tile <= slot_tile[read_parity];
+      wr_half <= read_row[2];
+      beat_quarter <= 4'b0001 << read_row[1:0];
+      wr_first <= read_row == 3'd0;
+      wr_last <= read_row == 3'd7;
+      beat_pixels <= row_pixels;
+    end
   end
 
   // A row beat carries its eight pixels in every row slot of the half-tile,

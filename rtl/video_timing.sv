@@ -31,6 +31,14 @@ module video_timing (
   localparam logic [1:0] BACK = 2'd3;
 
   logic gclk;
+  logic [11:0] h_active;
+  logic [11:0] h_front;
+  logic [11:0] h_sync;
+  logic [11:0] h_back;
+  logic [11:0] v_active;
+  logic [11:0] v_front;
+  logic [11:0] v_sync;
+  logic [11:0] v_back;
 
   logic started;
   logic [1:0] h_segment;
@@ -53,19 +61,19 @@ module video_timing (
 
   function automatic logic [11:0] h_length(input logic [1:0] segment);
     case (segment)
-      ACTIVE: return cfg_h_active;
-      FRONT: return cfg_h_front;
-      SYNC: return cfg_h_sync;
-      default: return cfg_h_back;
+      ACTIVE: return h_active;
+      FRONT: return h_front;
+      SYNC: return h_sync;
+      default: return h_back;
     endcase
   endfunction
 
   function automatic logic [11:0] v_length(input logic [1:0] segment);
     case (segment)
-      ACTIVE: return cfg_v_active;
-      FRONT: return cfg_v_front;
-      SYNC: return cfg_v_sync;
-      default: return cfg_v_back;
+      ACTIVE: return v_active;
+      FRONT: return v_front;
+      SYNC: return v_sync;
+      default: return v_back;
     endcase
   endfunction
 
@@ -77,6 +85,23 @@ module video_timing (
     .test_phase (shift_phase[0]),
     .gated_clk  (gclk)
   );
+
+  // pixel-domain copy of the raster configuration
+  // The configuration registers are written in clk_core, and a write to one
+  // of them resets the pixel domain, whose clock keeps running, so the copy
+  // holds the new value before the reset ends. The copy keeps the segment
+  // arithmetic inside clk_pix, so the crossing is a register-to-register path
+  // under its bound.
+  always_ff @(posedge gclk) begin
+    h_active <= cfg_h_active;
+    h_front  <= cfg_h_front;
+    h_sync   <= cfg_h_sync;
+    h_back   <= cfg_h_back;
+    v_active <= cfg_v_active;
+    v_front  <= cfg_v_front;
+    v_sync   <= cfg_v_sync;
+    v_back   <= cfg_v_back;
+  end
 
   // segment after the current one, skipping empty porches
   always_comb begin
@@ -105,9 +130,9 @@ module video_timing (
     frame_start_next = 1'b0;
     if (!started) begin
       h_segment_next = ACTIVE;
-      h_remaining_next = cfg_h_active - 12'd1;
+      h_remaining_next = h_active - 12'd1;
       v_segment_next = ACTIVE;
-      v_remaining_next = cfg_v_active - 12'd1;
+      v_remaining_next = v_active - 12'd1;
       frame_start_next = 1'b1;
     end else if (h_end) begin
       h_segment_next = h_following;

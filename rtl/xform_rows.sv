@@ -304,10 +304,12 @@ module xform_rows #(
   end
 
   // tile queue
+  // The push is the end of the entropy stage's decode permission and arrives
+  // too late for a clock gate, so the tile number is held with a data enable.
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     clock_gate u_cg_tile (
       .clk        (clk_core),
-      .enable     (tile_push && queue_write[SLOT_BITS-1:0] == SLOT_BITS'(t)),
+      .enable     (1'b1),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
       .test_phase (shift_phase[(t + 2) % 4]),
@@ -317,7 +319,9 @@ module xform_rows #(
     logic [15:0] tile;
 
     always_ff @(posedge gclk_tile[t]) begin
-      tile <= tile_id;
+      if (tile_push && queue_write[SLOT_BITS-1:0] == SLOT_BITS'(t)) begin
+        tile <= tile_id;
+      end
     end
 
     assign queue_tile[t] = tile;

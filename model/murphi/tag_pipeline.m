@@ -13,10 +13,15 @@ const
   INVALIDATE_BYPASS: true;
   VICTIM_FIRST: true;
   REFILL_PARTIAL: true;
+  READ_ON_TAKE: true;
+  HELD_WORD: true;
 
 type
   Tile: scalarset(TILE_COUNT);
   Way: 0..WAY_COUNT-1;
+  -- Set 0 is modelled in full. A lookup of set 1 only carries its set's tag
+  -- word through the pipeline and never stalls.
+  SetIndex: 0..1;
   CommandIndex: 1..COMMAND_COUNT;
   CommandCount: 0..COMMAND_COUNT;
 
@@ -24,6 +29,7 @@ type
   CommandKind: enum {FillWhole, FillPartial, Copy};
   Command: record
     kind: CommandKind;
+    set: SetIndex;
     source: Tile;
     target: Tile;
     read_done: boolean;
@@ -38,6 +44,7 @@ type
   end;
 
   TagWord: record
+    set: SetIndex;
     tag: array[Way] of Tile;
     valid: array[Way] of boolean;
   end;
@@ -45,6 +52,7 @@ type
   Lookup: record
     engine: Engine;
     command: CommandIndex;
+    set: SetIndex;
     writing: boolean;
     tile: Tile;
     whole: boolean;
@@ -52,7 +60,6 @@ type
   Stage: record
     busy: boolean;
     lookup: Lookup;
-    word: TagWord;
   end;
 
   Allocation: record
@@ -89,6 +96,13 @@ var
   stage3: Stage;
   ahead: array[0..1] of Allocation;
   tag_write: Allocation;
+
+  -- tag read path: macro output, its data register, stage 3's held word
+  sram_out: TagWord;
+  read_pending: boolean;
+  read_data: TagWord;
+  held_word: TagWord;
+  fresh: boolean;
 
   -- tables
   sram: TagWord;
@@ -195,12 +209,44 @@ end;
 
 -- Stage 3
 
+-- A lookup that entered stage 3 at the last edge compares the read data
+-- register, and one that has waited compares the word held from its first
+-- cycle.
+function stage3_word(): TagWord;
+begin
+  if fresh | !HELD_WORD then
+    return read_data;
+  endif;
+  return held_word;
+end;
+
+function own_word(): boolean;
+var
+  word: TagWord;
+begin
+  word := stage3_word();
+  return !isundefined(word.set) & word.set = stage3.lookup.set;
+end;
+
+-- a read of set 1 returns a word whose ways are not modelled
+function tag_read(s: SetIndex): TagWord;
+var
+  word: TagWord;
+begin
+  if s = 0 then
+    return sram;
+  endif;
+  undefine word;
+  word.set := 1;
+  return word;
+end;
+
 -- tag word as stage 3 sees it: its own SRAM read plus the two allocations ahead
 function stage3_view(): TagWord;
 var
   view: TagWord;
 begin
-  view := stage3.word;
+  view := stage3_word();
   for a: 0..1 do
     if ahead[1 - a].used then
       view.tag[ahead[1 - a].way] := ahead[1 - a].tag;
@@ -249,6 +295,9 @@ var
   needed: 0..3;
 begin
   l := stage3.lookup;
+  if l.set != 0 then
+    return false;
+  endif;
   if l.writing & any_entry(l.tile) then
     return true;
   endif;
@@ -281,7 +330,7 @@ end;
 procedure check_order(l: Lookup);
 begin
   for j: CommandIndex do
-    if j <= issued & !command[j].discarded then
+    if j <= issued & !command[j].discarded & command[j].set = 0 then
       if j < l.command & command[j].target = l.tile then
         assert command[j].write_done "lookup granted before an earlier write to its tile landed";
       endif;
@@ -301,6 +350,12 @@ var
   refill: boolean;
 begin
   l := stage3.lookup;
+  if l.set != 0 then
+    command[l.command].write_done := true;
+    ahead[1] := ahead[0];
+    clear_allocation(ahead[0]);
+    return;
+  endif;
   view := stage3_view();
   hit := view_hits(view, l.tile);
 
@@ -375,11 +430,17 @@ begin
   clear_allocation(ahead[0]);
   clear_allocation(ahead[1]);
   clear_allocation(tag_write);
+  undefine sram_out;
+  undefine read_data;
+  undefine held_word;
+  read_pending := false;
+  fresh := false;
 
   -- The tag store powers up with arbitrary contents. Invalid tags and rows of no
   -- single tile are left undefined.
   undefine sram;
   undefine content;
+  sram.set := 0;
   for w: Way do
     sram.valid[w] := false;
     dirty[w] := false;
@@ -421,11 +482,24 @@ rule "parser issues a fill"
 begin
   issued := issued + 1;
   command[issued].kind := whole ? FillWhole : FillPartial;
+  command[issued].set := 0;
   command[issued].target := target;
   engine[FillEngine].command := issued;
   engine[FillEngine].next := WriteNext;
   push_order(FillEngine);
 end;
+end;
+
+rule "parser issues a fill of set 1"
+  issued < COMMAND_COUNT & engine[FillEngine].next = NoLookup
+==>
+begin
+  issued := issued + 1;
+  command[issued].kind := FillWhole;
+  command[issued].set := 1;
+  engine[FillEngine].command := issued;
+  engine[FillEngine].next := WriteNext;
+  push_order(FillEngine);
 end;
 
 ruleset source: Tile; target: Tile do
@@ -435,6 +509,7 @@ rule "parser issues a copy"
 begin
   issued := issued + 1;
   command[issued].kind := Copy;
+  command[issued].set := 0;
   command[issued].source := source;
   command[issued].target := target;
   engine[CopyEngine].command := issued;
@@ -452,36 +527,80 @@ begin
     & (!ORDER_QUEUE | (order_count > 0 & order[1] = e));
 end;
 
+-- Stage 3 leaves unless it stalls, stage 2 moves up whenever stage 3 is free
+-- after this edge, and stage 1 whenever stage 2 is free and the tag port is
+-- not taken by last cycle's allocation.
+function stage2_free(): boolean;
+begin
+  return !stage2.busy | !stage3.busy | !stage3_stalls();
+end;
+
+function stage1_moves(): boolean;
+begin
+  return stage1.busy & stage2_free() & !tag_write.used;
+end;
+
 procedure clock(entering: boolean; e: Engine);
 var
   stall: boolean;
+  stage3_go: boolean;
+  stage2_go: boolean;
+  take: boolean;
+  reading: boolean;
   port_busy: boolean;
   pending: Allocation;
   k: CommandIndex;
 begin
+  -- movement, all from this cycle's state
+  stall := stage3.busy & stage3_stalls();
+  stage3_go := stage3.busy & !stall;
+  stage2_go := stage2.busy & (!stage3.busy | stage3_go);
+  take := stage1_moves();
+
+  -- The SRAM reads the set at stage 1 only when that lookup moves up, so a
+  -- stalled pipeline never has a read in flight for a lookup that stays.
+  if READ_ON_TAKE then
+    reading := take;
+  else
+    reading := stage1.busy & !tag_write.used;
+  endif;
+
   -- last cycle's allocation owns the tag port in this cycle
   port_busy := tag_write.used;
   pending := tag_write;
   clear_allocation(tag_write);
 
   -- stage 3 decision
-  stall := false;
-  if stage3.busy then
-    stall := stage3_stalls();
-    if !stall then
-      stage3_grant();
-    endif;
+  if stage3_go then
+    stage3_grant();
   endif;
 
-  if !stall then
+  -- tag read path. The data register loads only after a read, so it keeps a
+  -- waiting stage 2 lookup's word, and stage 3 keeps its own in the held word.
+  if stage3.busy & fresh then
+    held_word := read_data;
+  endif;
+  if read_pending then
+    read_data := sram_out;
+  endif;
+  read_pending := reading;
+  if reading then
+    sram_out := tag_read(stage1.lookup.set);
+  elsif port_busy then
+    undefine sram_out;
+  endif;
+  fresh := stage2_go;
+
+  if stage3_go then
+    clear_stage(stage3);
+  endif;
+  if stage2_go then
     stage3 := stage2;
-    if stage1.busy & !port_busy then
-      stage2 := stage1;
-      stage2.word := sram;
-      clear_stage(stage1);
-    else
-      clear_stage(stage2);
-    endif;
+    clear_stage(stage2);
+  endif;
+  if take then
+    stage2 := stage1;
+    clear_stage(stage1);
   endif;
 
   -- a new lookup enters stage 1
@@ -490,6 +609,7 @@ begin
     stage1.busy := true;
     stage1.lookup.engine := e;
     stage1.lookup.command := k;
+    stage1.lookup.set := command[k].set;
     if engine[e].next = ReadNext then
       stage1.lookup.writing := false;
       stage1.lookup.tile := command[k].source;
@@ -497,7 +617,11 @@ begin
       engine[e].next := WriteNext;
     else
       stage1.lookup.writing := true;
-      stage1.lookup.tile := command[k].target;
+      if command[k].set = 0 then
+        stage1.lookup.tile := command[k].target;
+      else
+        undefine stage1.lookup.tile;
+      endif;
       stage1.lookup.whole := command[k].kind != FillPartial;
       undefine engine[e];
       engine[e].next := NoLookup;
@@ -528,7 +652,7 @@ end;
 
 ruleset e: Engine do
 rule "clock edge, lookup enters"
-  !finished & may_enter(e) & !(stage1.busy & (tag_write.used | (stage3.busy & stage3_stalls())))
+  !finished & may_enter(e) & (!stage1.busy | stage1_moves())
 ==>
 begin
   clock(true, e);
@@ -626,8 +750,15 @@ begin
           dirty[w] := false;
           if INVALIDATE_BYPASS then
             -- the invalidation overrides every copy of the tag word still in flight
-            stage2.word.valid[w] := false;
-            stage3.word.valid[w] := false;
+            if !isundefined(sram_out.set) & sram_out.set = 0 then
+              sram_out.valid[w] := false;
+            endif;
+            if !isundefined(read_data.set) & read_data.set = 0 then
+              read_data.valid[w] := false;
+            endif;
+            if !isundefined(held_word.set) & held_word.set = 0 then
+              held_word.valid[w] := false;
+            endif;
             for a: 0..1 do
               if ahead[a].used & ahead[a].way = w then
                 ahead[a].valid := false;
@@ -667,6 +798,11 @@ begin
   clear_allocation(ahead[0]);
   clear_allocation(ahead[1]);
   clear_allocation(tag_write);
+  undefine sram_out;
+  undefine read_data;
+  undefine held_word;
+  read_pending := false;
+  fresh := false;
   for i: EntryIndex do
     undefine entry[i];
     entry[i].used := false;
@@ -704,6 +840,9 @@ end;
 
 -- Properties
 
+invariant "stage 3 compares its own set's tag word"
+  !stage3.busy | own_word();
+
 invariant "a tile is held by one way only"
   truth.valid[0] & truth.valid[1] -> truth.tag[0] != truth.tag[1];
 
@@ -715,7 +854,7 @@ invariant "tag store matches the allocations"
 
 invariant "a dirty way is valid"
   forall w: Way do
-    !dirty[w] | (truth.valid[w] & (!stage3.busy | view_valid(w)))
+    !dirty[w] | (truth.valid[w] & (!stage3.busy | stage3.lookup.set != 0 | !own_word() | view_valid(w)))
   end;
 
 invariant "one writer per tile"
