@@ -28,8 +28,15 @@ define content_stamp
 endef
 
 # synthesis
-$(STAMPS)/synth.sum: FORCE
-	$(call content_stamp,design.json $(RTL) $(FLOW_SETTINGS))
+# Synthesis reads only the top, the RTL files and their include folders from
+# design.json, so the bench's part of it stays out of the stamp.
+$(STAMPS)/design_rtl.json: FORCE
+	@mkdir -p $(STAMPS)
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print(json.dumps({k: d[k] for k in ("top", "files", "inc")}))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sum: $(STAMPS)/design_rtl.json FORCE
+	$(call content_stamp,$(STAMPS)/design_rtl.json $(RTL) $(FLOW_SETTINGS))
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -264,7 +271,19 @@ check-selftest:
 	$(PYTHON) tests/checks/selftest.py --odb $(SELFTEST_ODB) --netlist $(SELFTEST_NETLIST) \
 	  --scan-report $(SELFTEST_SCAN_REPORT) --work $(BUILD)/check_selftest -j $(SELFTEST_JOBS)
 
-ci: mutants coverage global-place early check-floorplan check-reset
+# CI runs the bench with its mutants and coverage in one sign-off run, so
+# the bench is simulated once, and that run goes alongside the flow to
+# global placement and the checks on its database.
+.PHONY: ci-bench ci-flow
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-flow
+
+ci-bench:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ci-flow:
+	$(MAKE) --no-print-directory global-place
+	$(MAKE) --no-print-directory early check-floorplan check-reset
 
 # scan chains, stitched by flow/scan_stitch.tcl after global placement
 .PHONY: stitch check-scan

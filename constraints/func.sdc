@@ -70,7 +70,9 @@ set_timing_derate -late 1.05
 set_max_transition 1.0 [current_design]
 
 # board
-set_load 10.0 [all_outputs]
+# One SDRAM, video or host device pin with a short trace, 8 pF. The pad's
+# delay tables end at 10 pF on its pad pin, which adds 0.37 pF of its own.
+set_load 8.0 [all_outputs]
 set_input_transition 0.5 [all_inputs]
 
 # clock domain crossings
@@ -123,6 +125,16 @@ set_input_delay -clock sdram_clk -min 2.5 [get_ports {sdram_dq[*]}]
 set_output_delay -clock sdram_clk -max 4.5 $sdram_outputs
 set_output_delay -clock sdram_clk -min -0.8 $sdram_outputs
 
+# DQ output enables
+# The enables turn on a cycle before the first write word and off after the
+# cycle of the last, so the device never samples DQ at the first edge after an
+# enable changes. The bench asserts that at every sampled write word the
+# enable has been on for the whole cycle before. The enable arc therefore
+# gets two cycles for setup, and hold stays at the edge of its launch.
+set dq_enables [get_pins {g_sdram_dq*.u_pad/c2p_en}]
+set_multicycle_path -setup 2 -through $dq_enables -to [get_ports {sdram_dq[*]}]
+set_multicycle_path -hold 1 -through $dq_enables -to [get_ports {sdram_dq[*]}]
+
 # scan chains
 # The library's SCD checks carry no condition on the scan enable, so the case
 # analysis above leaves every chain link timed, against the functional clocks
@@ -136,14 +148,12 @@ set_output_delay -clock sdram_clk -min -0.8 $sdram_outputs
 set_max_delay 8.333 -ignore_clock_latency -to [get_pins -hierarchical */SCD]
 
 # sdram_dq also carries scan-in, so each DQ pin reaches the scan-data pin of
-# the first flop of a chain. OpenSTA counts sdram_clk's source latency in the
-# arrival at a DQ pin even under the bound above, so these 16 paths are cut.
-# A chain that starts on a falling-edge flop starts instead at the D pin of
-# its lockup latch, which the bound does not reach, and that path is cut as
-# well. In this mode scan_en is 0, so nothing downstream of the latch is
-# ever taken. Shift timing covers these paths.
-set scan_inputs [concat [get_pins -hierarchical */SCD] [get_pins scan_lockup_*/D]]
-set_false_path -from [get_ports {sdram_dq[*]}] -to $scan_inputs
+# its chain's first flop, a rising-edge clk_mem flop beside the west pad
+# street, and the path stays inside the clk_mem family. OpenSTA counts
+# sdram_clk's source latency in the arrival at a DQ pin even under the bound
+# above, so these 16 paths are cut. In this mode scan_en is 0 and no scan flop
+# takes SCD. Shift timing covers these paths.
+set_false_path -from [get_ports {sdram_dq[*]}] -to [get_pins -hierarchical */SCD]
 
 # video, against video_clk at its pin
 # video_clk is clk_pix inverted, so data launched on a rising clk_pix edge is

@@ -31,7 +31,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
 # Group g's clock gates pass one test-clock edge in four, the one after the
 # phase counter's bit g is set, so each group clock has a 40 ns period and
 # follows the one before by 10 ns. A gate belongs to the group of the phase
-# bit that reaches its SCE pin.
+# bit that reaches its SCE pin. The stitching routes the same bit to the AND
+# in front of its GATE pin, which only capture uses.
 proc gates_reached {pin} {
   set gates {}
   set waiting [list $pin]
@@ -79,7 +80,7 @@ set_timing_derate -late 1.05
 set_max_transition 1.0 [current_design]
 
 # tester
-set_load 10.0 [all_outputs]
+set_load 8.0 [all_outputs]
 set_input_transition 0.5 [all_inputs]
 
 # functional paths
@@ -88,7 +89,8 @@ set_input_transition 0.5 [all_inputs]
 # clock gates' GATE pins are timed against the 10 ns between group edges. In
 # shift the tester holds scan_en at 1. Every SCE pin of a scan flop is on the
 # net scan_enable (scan_en AND test_mode), and every stitched gate's GATE is
-# enable & ~scan_en, so no flop takes D and no GATE opens a gate
+# its functional enable ANDed with ~scan_enable & (~test_mode | phase[g]),
+# so no flop takes D and no GATE opens a gate
 # (scripts/check_scan_enable.tcl checks both on the netlist). These paths
 # get one shift period and no hold check. Lockup latches, the phase counter
 # and the scan_en bound above keep their checks.
@@ -97,8 +99,8 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set functional_pins [concat [get_pins -of_objects $scan_flops -filter "name == D"] \
   [get_pins -of_objects $clock_gates -filter "name == GATE"]]
 
-# Every SRAM's memory enables are enable & ~scan_en, so in shift no SRAM
-# is accessed and its other inputs are never sampled. The SRAM inputs get
+# Every SRAM's memory enables are held low in test mode, so in shift no
+# SRAM is accessed and its other inputs are never sampled. The SRAM inputs get
 # the same bound (scripts/check_scan_enable.tcl checks the enables too).
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
     -filter "direction == input"] {

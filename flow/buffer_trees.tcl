@@ -1,8 +1,9 @@
-# Reset and scan-enable trees
+# Reset, scan-enable and test-mode trees
 
-# Every net that drives more than 8 asynchronous reset pins, and every net
-# of more than 8 loads within two gates of the scan_en pad, gets a balanced
-# buffer tree by place, 8 loads a buffer, with a buf_16 beside the driver.
+# Every net that drives more than 8 asynchronous reset pins, every net of
+# more than 8 loads within two gates of the scan_en pad, and the test_mode
+# pad's own net, get a balanced buffer tree by place, 8 loads a buffer, with
+# a buf_16 beside the driver.
 # Left to repair_design, these nets became chains of up to nine buf_1
 # levels. The core reset then missed recovery by 0.4 ns behind a drive 1
 # select gate, and the scan enable reached the clock gates 11 to 12 ns after
@@ -47,6 +48,20 @@ for {set depth 0} {$depth < 2} {incr depth} {
   set frontier $next
 }
 
+# test mode
+# The test_mode pad drives the clock muxes' selects, the reset muxes and the
+# output gating directly. Every mode holds it by case analysis, so no repair
+# buffers it, and pass-9 read slews of 2.4 ns on the clock muxes' S pins.
+set test_mode_net {}
+foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    set test_mode_net [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+if {$test_mode_net eq {}} {
+  error "buffer_trees: no test_mode pad"
+}
+
 # nets and the size of their leaf buffers
 # The scan enable only has to settle within a test-clock period, so its
 # 2,300 leaf buffers are drive 2.
@@ -66,6 +81,10 @@ foreach net [$block getNets] {
     set leaf sg13g2_buf_4
   } elseif {$loads > 8 && [dict exists $scan_nets $net]} {
     set leaf sg13g2_buf_2
+  } elseif {$loads > 8 && $net eq $test_mode_net} {
+    set leaf sg13g2_buf_4
+    lappend tree_nets [list $net $leaf]
+    continue
   } else {
     continue
   }
@@ -129,7 +148,7 @@ foreach entry $tree_nets {
     incr levels
   }
 
-  # root buffer beside the driver
+  # root buffer beside the driver, or inside the core edge in front of a pad
   set driver [net_driver $net]
   set root [odb::dbInst_create $block $root_master tree_buffer_$index]
   set trunk [odb::dbNet_create $block tree_net_$index]
@@ -143,6 +162,12 @@ foreach entry $tree_nets {
   [$root findITerm X] connect $trunk
   [$root findITerm A] connect $net
   lassign [[$driver getInst] getLocation] x y
+  if {[string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+    lassign [pin_place $driver] x y
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min($x, [$core xMax]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax]))}]
+  }
   $root setLocation $x $y
   $root setPlacementStatus PLACED
 
@@ -150,7 +175,7 @@ foreach entry $tree_nets {
   # is only an inverter or buffer, because that gate drives the wire to the
   # middle of the loads (the core reset's select gate is 400 um from them).
   set cell [$driver getInst]
-  for {set step 0} {$step < 2} {incr step} {
+  for {set step 0} {$step < 2 && ![[$cell getMaster] isBlock] && ![string match sg13g2_IOPad* [[$cell getMaster] getName]]} {incr step} {
     set name [[$cell getMaster] getName]
     if {[dict exists $stronger $name]} {
       $cell swapMaster [$db findMaster [dict get $stronger $name]]

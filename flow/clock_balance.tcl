@@ -6,7 +6,7 @@
 # The registers sit below clock gates and subtrees of their own, deeper than
 # the tree nets that the SRAM clock pins and the forwarded clocks join. Each
 # of those pins gets a chain of delay cells in front of it, sized from the
-# timing of the built tree.
+# timing of the built tree. Clock gates get none.
 
 global delay_master
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -53,98 +53,22 @@ proc remove_delay_cell {iterm cell} {
 }
 
 # clock gates
-# A gate drives a subtree of its own, so it is clocked a few levels ahead of
-# the registers that launch its enable, and the enable check at the gate
-# loses that depth (-2.9 ns at the stage-2 gate of the tile cache, which
-# gates 544 registers, and 78 gates missing, in the first run of this step).
-# A gate whose enable misses gets delay cells in front of its clock pin, one
-# at a time, while the worse of two slacks improves: that of the enable and
-# the data inputs of the registers below the gate, which gain the delay, and
-# that of the paths that those registers launch, which lose it.
-proc gated_registers {gate} {
-  set registers {}
-  set waiting [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $waiting]} {
-    set net [lindex $waiting 0]
-    set waiting [lrange $waiting 1 end]
-    # the tree builder's dummy loads drive nothing
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-        lappend waiting [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
-      } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
-                && ![string match *slgcp* $master]} {
-        lappend registers [$inst getName]
-      }
-    }
-  }
-  return $registers
-}
-
-# Each delay cell under a gate also delays every register below it, which
-# costs hold on their inputs at the fast corner, so a gate stops once its
-# enable and inputs have 0.2 ns.
-set gate_margin 0.2
-set gates {}
+# No delay cell goes in front of a clock gate. On pass-9 such cells put five
+# gated subtrees up to 2 ns behind the free-running registers of clk_core,
+# and the skew then called for hold cells on setup-critical paths. Every
+# gate's enable comes from a register or from a data enable in the RTL, so
+# a gate that still misses its enable check here is only listed, and the
+# setup repair that follows works on its enable path like any other.
+set gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set slack [worst_slack -to [get_pins [$inst getName]/GATE] -path_delay max]
   if {$slack ne {} && $slack < 0} {
-    lappend gates [list [$inst getName] $slack]
+    puts [format "clock_balance: %s enable check %.2f ns" [$inst getName] $slack]
+    incr gates
   }
 }
-puts "clock_balance: [llength $gates] clock gates miss their enable check"
-
-foreach entry [lsort -real -index 1 $gates] {
-  lassign $entry gate_name gate_slack
-  set gate [$block findInst $gate_name]
-  set registers [gated_registers $gate]
-  set data_pins [get_pins $gate_name/GATE]
-  set clock_pins {}
-  foreach register $registers {
-    foreach name {D SCD} {
-      if {[[$block findInst $register] findITerm $name] ne "NULL"} {
-        lappend data_pins [get_pins $register/$name]
-      }
-    }
-    lappend clock_pins [get_pins $register/CLK]
-  }
-  if {![llength $clock_pins]} {
-    puts "clock_balance: $gate_name has no registers below it, left as it is"
-    continue
-  }
-  set in_setup [worst_slack -to $data_pins -path_delay max]
-  set out_setup [worst_slack -from $clock_pins -path_delay max]
-  if {$out_setup eq {}} {
-    set out_setup 1e9
-  }
-  set first [format "enable and inputs %.2f ns, launches %.2f ns" $in_setup $out_setup]
-
-  set target [$gate findITerm CLK]
-  lassign [$gate getLocation] x y
-  set tag [string map {. _ [ _ ] _ \\ {}} $gate_name]
-  set count 0
-  while {$count < $max_cells && $in_setup < $gate_margin && $out_setup > $in_setup} {
-    set cell [insert_delay_cell $target "clkdly_${tag}_$count" $x $y]
-    set new_in [worst_slack -to $data_pins -path_delay max]
-    set new_out [worst_slack -from $clock_pins -path_delay max]
-    if {$new_out eq {}} {
-      set new_out 1e9
-    }
-    if {min($new_in, $new_out) < min($in_setup, $out_setup)} {
-      remove_delay_cell $target $cell
-      break
-    }
-    set in_setup $new_in
-    set out_setup $new_out
-    incr count
-  }
-  puts [format "clock_balance: %s (%d registers) %s before, %d delay cells, %.2f ns and %.2f ns after" \
-    $gate_name [llength $registers] $first $count $in_setup $out_setup]
-}
+puts "clock_balance: $gates clock gates miss their enable check, no delay cells added"
 
 # SRAM clock pins
 # Each port of an SRAM is moved in time so that its input paths (address,

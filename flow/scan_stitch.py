@@ -1,9 +1,10 @@
 """Shift groups and scan chains of fbd_chip, stitched on the globally placed database.
 
 Every clock gate is given one of the four shift phases, so that each group holds a quarter of
-the scan flops spread over the whole die. Each group is cut into four chains by location, and
-a lockup latch goes wherever a chain moves from one gated clock to another, and in front of a
-chain that starts on a falling-edge flop.
+the scan flops spread over the whole die. The phase reaches the gate's SCE pin for shift and the
+AND in front of its GATE pin for capture. Each group is cut into four chains by location. Every
+chain starts on a rising-edge clk_mem flop, and a lockup latch goes wherever a chain moves from
+one gated clock to another.
 """
 
 import argparse
@@ -23,6 +24,10 @@ LOCKUP_MASTER = "sg13g2_dllrq_1"
 TIE_MASTER = "sg13g2_tiehi"
 AND_MASTER = "sg13g2_and2_1"
 NOR_MASTER = "sg13g2_nor2b_1"
+AOI_MASTER = "sg13g2_a21oi_1"
+NAND_MASTER = "sg13g2_nand2b_1"
+# clk_mem's root mux, whose flops head the chains
+MEMORY_ROOT = "u_core.u_clock_reset.u_mem_root."
 # The pad cells put a buffer between each scan-out mux and its pad, and may
 # size the mux up.
 MUX_MASTERS = ("sg13g2_mux2_1", "sg13g2_mux2_2")
@@ -155,11 +160,41 @@ def sweep(block, nets):
     return removed
 
 
+def phase_and(gate):
+    """The wrapper's kept AND in front of GATE, whose B pin takes the gate's capture phase."""
+    net = gate.findITerm("GATE").getNet()
+    source = driver(net) if net is not None else None
+    expected = gate.getName().rsplit(".", 1)[0] + ".u_phase_and"
+    if source is None or source.getInst().getName() != expected or source.getMTerm().getName() != "X":
+        fail("clock gate %s has no %s in front of GATE" % (gate.getName(), expected))
+    if source.getInst().getMaster().getName() != AND_MASTER:
+        fail("%s is a %s, not a %s" % (expected, source.getInst().getMaster().getName(), AND_MASTER))
+    if len(loads(net)) != 1:
+        fail("%s drives more than the GATE pin of %s" % (expected, gate.getName()))
+    return source.getInst()
+
+
+def clock_root(gate):
+    """Name of the cell that drives the gate's clock, through buffers and inverters."""
+    net = gate.findITerm("CLK").getNet()
+    while net is not None:
+        source = driver(net)
+        if source is None:
+            return ""
+        inst = source.getInst()
+        if not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
+            return inst.getName()
+        net = inst.findITerm("A").getNet()
+    return ""
+
+
 class Gate:
     def __init__(self, inst):
         self.inst = inst
         self.name = inst.getName()
         self.clock = inst.findITerm("GCLK").getNet()
+        self.phase_and = phase_and(inst)
+        self.memory = clock_root(inst).startswith(MEMORY_ROOT)
         self.flops = []
         self.group = None
 
@@ -272,6 +307,34 @@ def nearest_order(units, start):
     return ordered
 
 
+def head_candidate(unit):
+    """A rising-edge clk_mem flop that is no synchroniser's first stage can take the scan-in."""
+    return unit.gate.memory and not unit.falling and unit.second is None
+
+
+def give_heads(parts, scan_places, group):
+    """Swap single units between a group's chains until each holds a head candidate."""
+    for index, members in enumerate(parts):
+        if any(head_candidate(u) for u in members):
+            continue
+        for other_index, other in enumerate(parts):
+            spare = [u for u in other if head_candidate(u)]
+            if other_index == index or len(spare) < 2:
+                continue
+            incoming = min(spare, key=lambda u: distance(u.place, scan_places[index]))
+            outgoing = [u for u in members if u.second is None and not head_candidate(u)]
+            if not outgoing:
+                continue
+            leaving = min(outgoing, key=lambda u: distance(u.place, incoming.place))
+            other.remove(incoming)
+            members.append(incoming)
+            members.remove(leaving)
+            other.append(leaving)
+            break
+        else:
+            fail("group %d has no rising-edge clk_mem flop to head chain %d" % (group, group * CHAINS_PER_GROUP + index))
+
+
 def order_chain(units, start):
     """Falling-edge flops lead, then runs of one gate each, gates taken west to east."""
     ordered = []
@@ -328,10 +391,11 @@ def main():
     # scan enable from its pad, qualified by test mode
     scan_en_pad = pad_of_port(block, "scan_en")
     test_mode_pad = pad_of_port(block, "test_mode")
+    test_mode = test_mode_pad.findITerm("p2c").getNet()
     scan_enable = build.net("scan_enable")
     gate_and = build.inst(AND_MASTER, "u_scan_enable", location(scan_en_pad))
     connect(gate_and, "A", scan_en_pad.findITerm("p2c").getNet())
-    connect(gate_and, "B", test_mode_pad.findITerm("p2c").getNet())
+    connect(gate_and, "B", test_mode)
     connect(gate_and, "X", scan_enable)
 
     # phase counter outputs
@@ -379,6 +443,30 @@ def main():
             pin = gate.inst.findITerm("SCE")
             old_enables.append(pin.getNet())
             connect(gate.inst, "SCE", enable)
+
+        # In capture a gate passes its functional enable only in its group's
+        # phase, so its AND takes the same phase bit as its SCE pin.
+        # capture_open = ~scan_enable & (~test_mode | phase)
+        capture_open = build.net("capture_open[%d]" % group)
+        if inverted:
+            cell = build.inst(AOI_MASTER, "u_capture_open_%d" % group, centre)
+            connect(cell, "A1", test_mode)
+            connect(cell, "A2", flop.findITerm("Q").getNet())
+            connect(cell, "B1", scan_enable)
+            connect(cell, "Y", capture_open)
+        else:
+            phase_allowed = build.net("capture_phase[%d]" % group)
+            cell = build.inst(NAND_MASTER, "u_capture_phase_%d" % group, centre)
+            connect(cell, "A_N", flop.findITerm("Q").getNet())
+            connect(cell, "B", test_mode)
+            connect(cell, "Y", phase_allowed)
+            cell = build.inst(NOR_MASTER, "u_capture_open_%d" % group, centre)
+            connect(cell, "A", scan_enable)
+            connect(cell, "B_N", phase_allowed)
+            connect(cell, "Y", capture_open)
+        for gate in members:
+            old_enables.append(gate.phase_and.findITerm("B").getNet())
+            connect(gate.phase_and, "B", capture_open)
     swept = sweep(block, old_enables)
 
     # chain ends
@@ -398,11 +486,20 @@ def main():
     # chains of each group, chain i in group i / 4
     seconds = pair_synchronisers(flops)
     chains = []
+    # Each chain starts on a rising-edge clk_mem flop, the one nearest its
+    # scan-in pad. The scan-in path then stays inside the clk_mem family
+    # (sdram_clk is forwarded from clk_mem), so it is no clock-domain crossing
+    # in functional mode, and no chain starts on a lockup latch fed from a pad.
     for group in range(GROUPS):
         units = [f for f in flops.values() if f.gate.group == group and f.inst.getName() not in seconds]
-        for part, members in enumerate(split_group(units, CHAINS_PER_GROUP)):
-            chain = group * CHAINS_PER_GROUP + part
-            chains.append(order_chain(members, scan_ins[chain][1]))
+        parts = split_group(units, CHAINS_PER_GROUP)
+        first = group * CHAINS_PER_GROUP
+        give_heads(parts, [scan_ins[first + k][1] for k in range(CHAINS_PER_GROUP)], group)
+        for part, members in enumerate(parts):
+            chain = first + part
+            head = min((u for u in members if head_candidate(u)), key=lambda u: distance(u.place, scan_ins[chain][1]))
+            rest = [u for u in members if u is not head]
+            chains.append([head] + order_chain(rest, head.place))
 
     # Registers beside the output pads keep the scan wire off their pad path.
     port_registers = set(name for name, flop in flops.items() if drives_pad(flop.inst))
@@ -441,19 +538,19 @@ def main():
 
     # With a group's clock rising at 0 and falling at 5 ns, a rising-edge flop
     # takes SCD at 0 and a falling-edge one at 5, so a falling-edge flop may
-    # feed a rising-edge one of its own group directly. A chain that starts on
-    # a falling-edge flop gets a latch on its gate's clock, closed from 0 to
-    # 5 ns, so that its scan-in is taken at 0 like every other chain's and not
-    # inside the tester's 0 to 10 ns window. A latch between gates holds the
-    # previous flop's bit while the next gate's edge comes.
+    # feed a rising-edge one of its own group directly. A latch between gates
+    # holds the previous flop's bit while the next gate's edge comes, and the
+    # head's latch in front of the falling-edge flops that follow it, on the
+    # head's own gate too, is closed from 0 to 5 ns, so that they take the bit
+    # from before the head's edge.
     for chain, members in enumerate(chains):
         net, here = scan_ins[chain]
         previous = None
         for flop in members:
             if previous is None and flop.falling:
-                net = lockup(net, flop.gate.clock, flop.place, chain)
-                heads += 1
-            elif previous is not None and previous.gate is not flop.gate and not (previous.falling and not flop.falling):
+                fail("chain %d starts on a falling-edge flop" % chain)
+            elif previous is not None and ((previous.gate is not flop.gate and not (previous.falling and not flop.falling))
+                                           or (flop.falling and not previous.falling)):
                 net = lockup(net, previous.inst.findITerm("CLK").getNet(), previous.place, chain)
             else:
                 net = port_hop(net, previous, flop.place, chain)

@@ -32,7 +32,7 @@ report_tns -min -digits 3
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# lockup latch hold
+# lockup latch and chain head hold
 # repair_timing leaves the D pin of a lockup latch short of hold (RSZ-0064).
 # A head latch fed straight from its scan-in pad closes over 2 ns after the
 # tester may change the pin. Delay cells go in front of each such D pin, one
@@ -58,15 +58,16 @@ proc insert_delay_cell {iterm name x y} {
   return $cell
 }
 
-# A head latch, fed from its scan-in pad through buffers and delay cells only, keeps a
-# larger margin than the flow's hold margin. On pass-8 this step left
-# scan_lockup_3_0 above 0.03 ns at the fast corner on placement parasitics,
-# and sign-off read -0.05 ns there and -0.09 ns at the slow corner on the
-# routed layout (the latch's clock runs through the host clock's root mux
-# and gate, 1.5 ns behind the shift clock's reference gate). A delay cell
-# adds about twice as much at the slow corner as here, so 0.25 ns at the
-# fast corner covers both. Latches inside the chains met at sign-off and
-# keep the flow's margin.
+# A chain head, fed from its scan-in pad through buffers and delay cells
+# only, keeps a larger margin than the flow's hold margin. The scan-in wire
+# runs from the west pad street to wherever the head sits, and its routed
+# delay at the fast corner falls short of the placement estimate: on pass-9
+# chain 9's first flop read +0.347 ns here and -0.044 ns at sign-off, and on
+# pass-8 the head latch scan_lockup_3_0 read above 0.03 ns here and -0.05 ns
+# at sign-off. Heads therefore keep 0.6 ns at the fast corner, which shift
+# setup (a 10 ns input budget against 40 ns between a group's edges) can
+# afford. Latches inside the chains met at sign-off and keep the flow's
+# margin.
 proc fed_from_pad {iterm} {
   while 1 {
     set net [$iterm getNet]
@@ -82,19 +83,67 @@ proc fed_from_pad {iterm} {
     set iterm [[$driver getInst] findITerm A]
   }
 }
-set head_margin 0.25
+set head_margin 0.6
+
+# chain heads
+# The first element of a chain, a lockup latch or a scan flop, sees its
+# scan-in pad through buffers and delay cells only. Pass-9 left the first
+# flop of chain 9 (SCD fed from sdram_dq[9]) at -0.044 ns of hold at the
+# fast corner on the routed layout, so flops at the head keep the head
+# margin as latches do.
+set heads {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set waiting {}
+  foreach iterm [[[$block findBTerm "sdram_dq\[$chain\]"] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      lappend waiting [[[$iterm getInst] findITerm p2c] getNet]
+    }
+  }
+  while {[llength $waiting]} {
+    set net [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend waiting [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+        dict set heads [$inst getName] SCD
+      }
+    }
+  }
+}
+if {[dict size $heads] == 0} {
+  error "shift_hold: no chain head flop found behind the scan-in pads"
+}
+
+# pins to hold: every lockup latch's D, and the SCD of every head flop
+set targets {}
 foreach latch [get_cells -filter "ref_name =~ sg13g2_dllrq_*" scan_lockup_*] {
   set name [get_full_name $latch]
-  set pin [get_pins $name/D]
-  set hold [get_property $pin slack_min]
-  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  set margin $::env(HOLD_SLACK_MARGIN)
   if {[fed_from_pad [[$block findInst $name] findITerm D]]} {
-    set hold_margin $head_margin
-    puts [format "shift_hold: head latch %s, hold %.3f ns" $name $hold]
+    set margin $head_margin
+  }
+  lappend targets [list $name D $margin]
+}
+dict for {name pin_name} $heads {
+  lappend targets [list $name $pin_name $head_margin]
+}
+
+foreach target $targets {
+  lassign $target name pin_name hold_margin
+  set pin [get_pins $name/$pin_name]
+  set hold [get_property $pin slack_min]
+  if {$hold_margin == $head_margin} {
+    puts [format "shift_hold: head %s/%s, hold %.3f ns" $name $pin_name $hold]
   }
   if {$hold >= $hold_margin} continue
   set inst [$block findInst $name]
-  set iterm [$inst findITerm D]
+  set iterm [$inst findITerm $pin_name]
+  set is_latch [string match sg13g2_dllrq_* [[$inst getMaster] getName]]
   lassign [$inst getLocation] x y
   set count 0
   while {$hold < $hold_margin && $count < $max_cells} {
@@ -104,7 +153,10 @@ foreach latch [get_cells -filter "ref_name =~ sg13g2_dllrq_*" scan_lockup_*] {
     set cell [insert_delay_cell $iterm dly_${name}_$index $x $y]
     estimate_parasitics -placement
     set new_hold [get_property $pin slack_min]
-    set setup [expr {min([get_property $pin slack_max], [get_property [get_pins $name/Q] slack_max])}]
+    set setup [get_property $pin slack_max]
+    if {$is_latch} {
+      set setup [expr {min($setup, [get_property [get_pins $name/Q] slack_max])}]
+    }
     if {$new_hold <= $hold || $setup < 0} {
       set net [[$cell findITerm X] getNet]
       $iterm connect [[$cell findITerm A] getNet]
@@ -116,7 +168,7 @@ foreach latch [get_cells -filter "ref_name =~ sg13g2_dllrq_*" scan_lockup_*] {
     set hold $new_hold
     incr count
   }
-  puts [format "shift_hold: %d delay cells in front of %s/D, hold %.3f ns" $count $name $hold]
+  puts [format "shift_hold: %d delay cells in front of %s/%s, hold %.3f ns" $count $name $pin_name $hold]
 }
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

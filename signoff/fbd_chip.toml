@@ -71,7 +71,7 @@ name = [
   "g_sdram_dq*.u_pad/pad", "g_sdram_a*.u_pad/pad", "g_sdram_ba*.u_pad/pad", "u_pad_sdram_*/pad",
   "g_video_*.u_pad/pad", "u_pad_video_*/pad",
 ]
-reason = "the 10 pF board load exceeds the pad's Liberty capacitance and transition limits, but not its delay tables"
+reason = "the 8 pF board load exceeds the pad's Liberty capacitance and transition limits, but not its delay tables"
 
 # scan
 [[inserted]]
