@@ -92,7 +92,7 @@
       "+test=fill_partial",
       "+test=copy_offsets",
       "+test=same_set",
-      "+test=order",
+      "+test=stall_replay",
       "+test=evict",
       "+test=resets",
       "+test=scanout",

@@ -88,8 +88,14 @@ module fbd_tb;
   logic [11:0] v_back;
   logic        tester_drive = 0;
   logic [15:0] tester_data = '0;
+  logic [15:0] dq_pull;
 
   assign sdram_dq = tester_drive ? tester_data : 16'bz;
+
+  // A weak pull on every DQ line, which the SDRAM model turns over to see which lines the chip
+  // drives. The pull sits here because the simulator resolves drive strengths only on a net's
+  // own module.
+  assign (weak0, weak1) sdram_dq = dq_pull;
 
   sdram_model sdram (
     .armed (sdram_armed),
@@ -102,11 +108,13 @@ module fbd_tb;
     .ba    (sdram_ba),
     .a     (sdram_a),
     .dqm   (sdram_dqm),
-    .dq    (sdram_dq)
+    .dq    (sdram_dq),
+    .dq_pull (dq_pull)
   );
 
   host_driver host (
     .rst_n      (rst_n),
+    .sample_clk (clk_mem),
     .host_clk   (host_clk),
     .host_ready (host_ready),
     .host_irq   (host_irq),
@@ -804,11 +812,16 @@ module fbd_tb;
     irqs++;
     finish_phase("memory soft reset", irqs);
 
-    // chip: rst_n in the middle of write-backs, away from an SDRAM clock edge
+    // Chip: rst_n in the middle of write-backs, away from an SDRAM clock edge. It falls just
+    // after a READ, so the SDRAM drives that word after the reset has turned the chip's drivers
+    // off.
     send_fill(16'h4208, 512, 1440, 16, 320);
     send_end();
     wait_for_write_backs(1000);
-    @(posedge clk_mem);
+    waiting_for = "a READ on the SDRAM pins";
+    do
+      @(posedge clk_mem);
+    while (!sdram.read_coming());
     #3;
     rst_n = 0;
     host.abort();
@@ -895,7 +908,7 @@ module fbd_tb;
   // scanout from the surface's last tile rows, and WAIT_VBLANK right after pixel resets
   task automatic run_scanout();
     int irqs;
-    int attempts = 4;
+    int attempts = 24;
     int early = 0;
 
     send_compact_frame();

@@ -3,6 +3,7 @@
 // Host bus master on the forwarded host_clk, as the USB bridge drives it
 module host_driver (
   input  logic       rst_n,
+  input  logic       sample_clk,
   input  logic       host_clk,
   input  logic       host_ready,
   input  logic       host_irq,
@@ -23,7 +24,6 @@ module host_driver (
   byte unsigned pending [$];
   int gap = 0;
   int burst_left = 0;
-  int reset_edges = 0;
   bit irq_before = 0;
   bit reset_seen = 0;
 
@@ -90,15 +90,16 @@ module host_driver (
   always @(negedge rst_n)
     reset_seen = 1;
 
+  // host_clk stops while the chip is in reset, so host_ready is watched on a bench clock there
+  always @(posedge sample_clk)
+    if (reset_seen && !rst_n && host_ready)
+      fail("host_ready high during chip reset");
+
   initial forever begin
     @(posedge host_clk);
     if (!reset_seen)
       continue;
 
-    // no transfer while the chip is in reset
-    reset_edges = rst_n ? 0 : reset_edges + 1;
-    if (reset_edges > 2 && host_ready)
-      fail("host_ready high during chip reset");
     ready_low_edges = host_ready ? 0 : ready_low_edges + 1;
 
     if (host_valid && host_ready) begin

@@ -12,7 +12,8 @@ module sdram_model (
   input  logic [1:0]  ba,
   input  logic [11:0] a,
   input  logic        dqm,
-  inout  wire  [15:0] dq
+  inout  wire  [15:0] dq,
+  output logic [15:0] dq_pull
 );
 
   // timing in clocks
@@ -33,6 +34,8 @@ module sdram_model (
   localparam real T_SETUP_NS = 1.5;
   localparam real T_HOLD_NS = 0.8;
   localparam real T_AC_NS = 5.5;
+  localparam real T_OH_NS = 2.5;
+  localparam real SAMPLE_NS = 4.0;
 
   localparam int RING = 16;
   localparam longint NEVER = -1000;
@@ -86,12 +89,18 @@ module sdram_model (
   bit driving = 0;
   logic [15:0] drive_value = '0;
 
+  // chip output enable at the pins, one value per edge
+  logic [15:0] chip_enable [RING];
+  bit read_word_at [RING];
+  bit write_word_at [RING];
+
   // figures for the bench
   longint write_count = 0;
 
   assign dq = driving ? drive_value : 16'bz;
 
   initial begin
+    dq_pull = '0;
     for (int bank = 0; bank < 4; bank++) begin
       open[bank] = 0;
       activated[bank] = NEVER;
@@ -101,6 +110,9 @@ module sdram_model (
       activated_ns[bank] = 0.0;
     end
     for (int slot = 0; slot < RING; slot++) begin
+      chip_enable[slot] = '0;
+      read_word_at[slot] = 0;
+      write_word_at[slot] = 0;
       read_due[slot] = 0;
       write_due[slot] = 0;
       dqm_at[slot] = 0;
@@ -125,6 +137,13 @@ module sdram_model (
   endfunction
 
   // access for the bench and the video monitor
+  function automatic bit read_coming();
+    for (int ahead = 1; ahead <= CAS_LATENCY; ahead++)
+      if (read_due[(cycle + ahead) % RING])
+        return 1;
+    return 0;
+  endfunction
+
   function automatic logic [15:0] peek(int tile, int pixel);
     return stored(locate(tile, pixel));
   endfunction
@@ -272,10 +291,10 @@ module sdram_model (
                                    : cycle + burst_length;
   endtask
 
-  // Read data at the pins, valid from tAC after the edge before the one that samples it. The
-  // device holds the old word until then instead of driving an invalid value from tOH, which
-  // saves a simulation time step per word. A capture that comes early then takes the previous
-  // word, which the data checks see.
+  // Read data at the pins, valid from tAC after the edge before the one that samples it until tOH
+  // after that edge. The device's output between tOH and the next tAC is invalid, and the model
+  // releases the pins there, so that the chip's own drivers can be seen in every cycle of a burst.
+  // A capture that comes early or late takes the weak pull, which the data checks see.
   event read_edge;
 
   always @(read_edge) begin
@@ -289,18 +308,74 @@ module sdram_model (
     next_beat = read_due[next_edge % RING] && !dqm_at[(next_edge - 2) % RING];
     next_word = read_word[next_edge % RING];
     read_due[next_edge % RING] = 0;
+    read_word_at[next_edge % RING] = next_beat;
     if (next_beat) begin
       if (next_edge - last_write_edge < 2)
         violation("read data on the edge after write data: controller and device both drive dq");
       last_read_edge = next_edge;
     end
 
-    if (this_beat || next_beat) begin
-      #(T_AC_NS);
-      driving = next_beat;
+    if (this_beat) begin
+      #(T_OH_NS);
+      driving = 0;
+    end
+    if (next_beat) begin
+      #(T_AC_NS - (this_beat ? T_OH_NS : 0.0));
+      driving = 1;
       drive_value = next_word;
     end
   end
+
+  // Chip output enable at the pins
+  // SAMPLE_NS after every edge the device is released, and the bench's weak pull on dq is turned
+  // over for 0.1 ns. A bit that keeps its value is driven by the chip. The sample gives the
+  // enable that the device sees at the edge, because the chip launches its enables on the
+  // falling edge.
+  real sample_ns = -100.0;
+
+  always @(posedge clk) begin
+    logic [15:0] pulled_low;
+    logic [15:0] pulled_high;
+    longint edge_index;
+
+    if (armed) begin
+      #(SAMPLE_NS);
+      edge_index = cycle;
+      sample_ns = $realtime;
+      pulled_low = dq;
+      dq_pull = '1;
+      #0.1;
+      pulled_high = dq;
+      dq_pull = '0;
+      chip_enable[edge_index % RING] = ~(pulled_low ^ pulled_high);
+      check_turnaround(edge_index);
+    end
+  end
+
+  // The device drives a read word from about 1 ns after the edge before it until up to 5.4 ns
+  // after its own edge. We take the chip's enables at the two edges before and after the word's
+  // edge as well, one edge more on each side than the overlap needs, and require them all off.
+  // A write word must see the enables on at its own edge and at the edge before, so that they
+  // never change in the cycle before the device samples it (the multicycle path on the enables).
+  task automatic check_turnaround(longint edge_index);
+    longint word_edge = edge_index - 2;
+    logic [15:0] enables = '0;
+
+    if (word_edge >= 2 && read_word_at[word_edge % RING]) begin
+      read_word_at[word_edge % RING] = 0;
+      for (longint other = word_edge - 2; other <= word_edge + 2; other++)
+        enables |= chip_enable[other % RING];
+      if (enables != 0)
+        violation($sformatf("chip drives dq (enables 0x%04x) within two edges of a read word", enables));
+    end
+
+    if (edge_index >= 1 && write_word_at[edge_index % RING]) begin
+      write_word_at[edge_index % RING] = 0;
+      if (chip_enable[(edge_index - 1) % RING] != '1 || chip_enable[edge_index % RING] != '1)
+        violation($sformatf("write word with dq enables 0x%04x at the edge before and 0x%04x at its own",
+                            chip_enable[(edge_index - 1) % RING], chip_enable[edge_index % RING]));
+    end
+  endtask
 
   // command decode
   always @(posedge clk) begin
@@ -446,6 +521,7 @@ module sdram_model (
       if (!dqm) begin
         record_write(index, dq, now);
         write_count++;
+        write_word_at[cycle % RING] = 1;
       end
       last_write_edge = cycle;
       last_write[index >> 20] = cycle;
@@ -470,7 +546,7 @@ module sdram_model (
     now = $realtime;
     if (driving && dq !== drive_value)
       violation($sformatf("dq driven by both sides (device 0x%04x, pins 0x%04x)", drive_value, dq));
-    if (!driving) begin
+    if (!driving && now > sample_ns + 0.15) begin
       if (armed && now - edge_ns < T_HOLD_NS && last_write_edge == cycle)
         violation($sformatf("write data hold %0.2f ns", now - edge_ns));
       data_changed_ns = now;

@@ -224,6 +224,31 @@ def case_same_set(generator):
     return words + epilogue()
 
 
+def case_stall_replay(generator):
+    words = prologue()
+
+    # some source tiles cached, then the parser held until the SDRAM is set up
+    words += fill_tiles(0x4A69, 9, 0, 1, 1)
+    words += fill_tiles(0x4A69, 17, 8, 1, 1)
+    words += fill_tiles(0x4A69, 25, 16, 1, 1)
+    words += fill_tiles(0x5AEB, 24, 17, 1, 1)
+    words += flush()
+
+    # Three copies at vertical offsets 4, 2 and 6, each behind a fill of one of its sources, so
+    # that source lookups of vertically adjacent tiles come back to back behind stalls. In the
+    # last one the lookup of (25, 17) stalls in stage 3 for about 100 cycles on its refill, with
+    # (24, 16) in stage 2 and (24, 17) at the tag port. They lie in sets (0, 0) and (0, 1), both
+    # have tag (3, 2), and (24, 17) is valid, so a lookup of (24, 16) that compared the word read
+    # for (24, 17) would hit the wrong tile.
+    words += fill_tiles(0x7E0F, 8, 0, 1, 1)
+    words += model.copy_command(64, 4, 800, 1600, 16, 8)
+    words += fill_tiles(0x1CE7, 16, 8, 1, 1)
+    words += model.copy_command(128, 66, 816, 1600, 16, 8)
+    words += fill_tiles(0x6318, 24, 16, 1, 1)
+    words += model.copy_command(192, 134, 832, 1600, 16, 8)
+    return words + epilogue()
+
+
 def case_order(generator):
     words = prologue()
     words += model.palette_load_command(0, [0x18C3, 0x7BEF, 0xE71C, 0x2945, 0xB5B6, 0x07E0])
@@ -435,6 +460,7 @@ CASES = {
     "fill_partial": case_fill_partial,
     "copy_offsets": case_copy_offsets,
     "same_set": case_same_set,
+    "stall_replay": case_stall_replay,
     "order": case_order,
     "evict": case_evict,
     "workload": case_workload,

@@ -1,0 +1,398 @@
+// Scan capture of the stitched netlist: load, one capture frame, unload
+`timescale 1ns/10ps
+
+module fbd_capture_tb;
+
+  `include "capture_sizes.svh"
+
+  localparam int CHAINS = 16;
+  localparam int GROUPS = 4;
+  localparam realtime SHIFT_PERIOD = 10.0;
+  localparam realtime CAPTURE_PERIOD = 25.0;
+  // The tester's quiet time around every scan_en or input change, one
+  // capture group period.
+  localparam realtime QUIET = 100.0;
+  localparam realtime SCAN_IN_DELAY = 1.0;
+  localparam realtime TOLERANCE = 0.5;
+  localparam int REPORTED_ERRORS = 10;
+
+  logic clk_core = 1'b0;
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b1;
+  logic scan_en_tester = 1'b1;
+  logic scan_en_pin = 1'b1;
+  logic [15:0] scan_in = '0;
+  logic [7:0] host_data = '0;
+  logic host_valid = 1'b0;
+
+  wire [15:0] sdram_dq;
+  wire sdram_clk;
+  wire [5:0] video_r;
+  wire [5:0] video_g;
+  wire [5:0] video_b;
+  wire [15:0] scan_out;
+
+  assign sdram_dq = scan_in;
+  assign scan_out = {video_b[3:0], video_g, video_r};
+
+  fbd_chip dut (
+    .host_data   (host_data),
+    .host_valid  (host_valid),
+    .host_ready  (),
+    .host_irq    (),
+    .host_clk    (),
+    .clk_core    (clk_core),
+    .clk_mem     (1'b0),
+    .clk_pix     (1'b0),
+    .rst_n       (rst_n),
+    .sdram_dq    (sdram_dq),
+    .sdram_clk   (sdram_clk),
+    .sdram_a     (),
+    .sdram_ba    (),
+    .sdram_cs_n  (),
+    .sdram_ras_n (),
+    .sdram_cas_n (),
+    .sdram_we_n  (),
+    .sdram_cke   (),
+    .sdram_dqm   (),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en_pin),
+    .video_r     (video_r),
+    .video_g     (video_g),
+    .video_b     (video_b),
+    .video_hsync (),
+    .video_vsync (),
+    .video_de    (),
+    .video_clk   ()
+  );
+
+  // scan_en reaches the flops and gates through its pad and a buffer tree,
+  // which the run lumps into one delay at the pin.
+  realtime scan_en_delay = 0.0;
+  always @(scan_en_tester) begin
+    scan_en_pin <= #(scan_en_delay) scan_en_tester;
+  end
+
+  int chain_length [CHAINS];
+  int flop_chain [SCAN_FLOPS];
+  int flop_position [SCAN_FLOPS];
+  int flop_slot [SCAN_FLOPS];
+  int flop_gate [SCAN_FLOPS];
+  int gate_group [GATES];
+  logic [GATES-1:0] gate_enable;
+
+  bit pattern [CHAINS][MAX_LENGTH];
+  logic captured [CHAINS][MAX_LENGTH];
+  logic expected [CHAINS][MAX_LENGTH];
+  logic [15:0] capture_dq;
+  logic [7:0] capture_host_data;
+  logic capture_host_valid;
+
+  // run settings
+  int seed = 1;
+  bit free_enables = 1'b0;
+  realtime scan_en_lead = QUIET;
+  string expected_file;
+  string captured_file;
+
+  // clock and sequence
+  realtime last_edge = -1.0e9;
+  realtime quiet_until = -1.0e9;
+  int sequence_errors = 0;
+
+  // capture frame
+  bit in_frame = 1'b0;
+  realtime frame_start;
+  int edge_count [SCAN_FLOPS];
+  realtime edge_time [SCAN_FLOPS];
+  logic enable_at_pulse [GROUPS][GATES];
+  int pulse_index = 0;
+
+  task automatic tick(realtime period);
+    if (in_frame) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        enable_at_pulse[pulse_index][gate] = gate_enable[gate];
+      end
+      pulse_index++;
+    end
+    clk_core = 1'b1;
+    #(period / 2);
+    clk_core = 1'b0;
+    #(period / 2);
+  endtask
+
+  // The tester changes scan_en, and the inputs outside shift, only with the
+  // clock stopped for one group period before and after.
+  always @(posedge clk_core) begin
+    if ($realtime < quiet_until) begin
+      sequence_errors++;
+      $display("sequence error: clock edge at %0t, %0t ns after a scan_en or input change", $realtime,
+               $realtime - (quiet_until - QUIET));
+    end
+    last_edge = $realtime;
+  end
+
+  task automatic check_quiet(string what);
+    if ($realtime - last_edge < QUIET) begin
+      sequence_errors++;
+      $display("sequence error: %s changes at %0t, %0t ns after a clock edge", what, $realtime, $realtime - last_edge);
+    end
+    quiet_until = $realtime + QUIET;
+  endtask
+
+  always @(scan_en_tester) begin
+    check_quiet("scan_en");
+  end
+
+  always @(host_data or host_valid or scan_in) begin
+    if (!scan_en_tester) begin
+      check_quiet("a primary input");
+    end
+  end
+
+  function automatic void note_edge(int index);
+    if (in_frame) begin
+      edge_count[index]++;
+      edge_time[index] = $realtime - frame_start;
+    end
+  endfunction
+
+  function automatic bit load_bit(int chain, int shift);
+    int position;
+    position = MAX_LENGTH - 1 - shift;
+    return position < chain_length[chain] ? pattern[chain][position] : 1'b0;
+  endfunction
+
+  task automatic capture_frame;
+    frame_start = $realtime;
+    pulse_index = 0;
+    in_frame = 1'b1;
+    repeat (GROUPS) tick(CAPTURE_PERIOD);
+    in_frame = 1'b0;
+  endtask
+
+  task automatic wait_quiet;
+    if ($realtime < last_edge + QUIET) begin
+      #(last_edge + QUIET - $realtime);
+    end
+  endtask
+
+  task automatic apply_capture_inputs;
+    scan_in = capture_dq;
+    host_data = capture_host_data;
+    host_valid = capture_host_valid;
+  endtask
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    free_enables = $test$plusargs("free_enables");
+    void'($value$plusargs("scan_en_lead_ns=%f", scan_en_lead));
+    void'($value$plusargs("scan_en_delay_ns=%f", scan_en_delay));
+    void'($value$plusargs("expected=%s", expected_file));
+    void'($value$plusargs("captured=%s", captured_file));
+    void'($urandom(seed));
+    // A reset pulse after time 0, so that no flop model misses its edge.
+    #1 rst_n = 1'b0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < MAX_LENGTH; position++) begin
+        pattern[chain][position] = $urandom;
+      end
+    end
+    capture_dq = $urandom;
+    capture_host_data = $urandom;
+    capture_host_valid = $urandom;
+    if (!free_enables) begin
+      force_enables();
+    end
+    #49 rst_n = 1'b1;
+    #100;
+    run();
+  end
+
+`ifdef ZERO_DELAY
+
+  // Zero-delay reference: the flops are loaded directly, scan_en falls as in
+  // the tester's sequence, and the flops are read after the frame.
+  task automatic run;
+    int handle;
+    load_flops();
+    #(QUIET);
+    scan_en_tester = 1'b0;
+    apply_capture_inputs();
+    #(QUIET);
+    capture_frame();
+    #(QUIET);
+    read_flops();
+    handle = $fopen(captured_file, "w");
+    if (handle == 0) begin
+      $display("scan capture reference FAIL: cannot write %s", captured_file);
+      $fatal(1);
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < chain_length[chain]; position++) begin
+        $fwrite(handle, "%0d %0d %b\n", chain, position, captured[chain][position]);
+      end
+    end
+    $fclose(handle);
+    $display("scan capture reference: %0d flops captured, %s enables, written to %s", SCAN_FLOPS,
+             free_enables ? "functional" : "forced", captured_file);
+    $finish;
+  endtask
+
+`else
+
+  // Tester sequence: shift the pattern in, stop, scan_en low, one capture
+  // frame, stop, scan_en high, shift out.
+  task automatic run;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      scan_in[chain] = load_bit(chain, 0);
+    end
+    #(SHIFT_PERIOD);
+    for (int shift = 0; shift < MAX_LENGTH; shift++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        clk_core = 1'b1;
+        #(SCAN_IN_DELAY);
+        for (int chain = group * 4; chain < group * 4 + 4; chain++) begin
+          scan_in[chain] = load_bit(chain, shift + 1);
+        end
+        #(SHIFT_PERIOD / 2 - SCAN_IN_DELAY);
+        clk_core = 1'b0;
+        #(SHIFT_PERIOD / 2);
+      end
+    end
+
+    wait_quiet();
+    scan_en_tester = 1'b0;
+    apply_capture_inputs();
+    #(scan_en_lead);
+    capture_frame();
+    wait_quiet();
+    scan_en_tester = 1'b1;
+    scan_in = '0;
+    #(QUIET);
+
+    // Each chain shows its last flop before the first unload edge.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      captured[chain][chain_length[chain] - 1] = scan_out[chain];
+    end
+    for (int shift = 1; shift < MAX_LENGTH; shift++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        clk_core = 1'b1;
+        #(SHIFT_PERIOD / 2);
+        clk_core = 1'b0;
+        #(SHIFT_PERIOD / 4);
+        for (int chain = group * 4; chain < group * 4 + 4; chain++) begin
+          if (chain_length[chain] - 1 - shift >= 0) begin
+            captured[chain][chain_length[chain] - 1 - shift] = scan_out[chain];
+          end
+        end
+        #(SHIFT_PERIOD / 4);
+      end
+    end
+    finish_run();
+  endtask
+
+  task automatic read_expected;
+    int handle;
+    int chain;
+    int position;
+    logic value;
+    int lines;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int p = 0; p < MAX_LENGTH; p++) begin
+        expected[c][p] = 1'bz;
+      end
+    end
+    handle = $fopen(expected_file, "r");
+    if (handle == 0) begin
+      $display("scan capture FAIL: cannot read %s", expected_file);
+      $fatal(1);
+    end
+    lines = 0;
+    while ($fscanf(handle, "%d %d %b\n", chain, position, value) == 3) begin
+      expected[chain][position] = value;
+      lines++;
+    end
+    $fclose(handle);
+    if (lines != SCAN_FLOPS) begin
+      $display("scan capture FAIL: %s holds %0d bits, %0d expected", expected_file, lines, SCAN_FLOPS);
+      $fatal(1);
+    end
+  endtask
+
+  task automatic finish_run;
+    int compared;
+    int unknown;
+    int changed;
+    int data_errors;
+    int clock_errors;
+    int opened;
+    read_expected();
+
+    // captured bits against the zero-delay run
+    compared = 0;
+    unknown = 0;
+    changed = 0;
+    data_errors = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < chain_length[chain]; position++) begin
+        if (expected[chain][position] === 1'bx) begin
+          unknown++;
+        end else begin
+          compared++;
+          if (expected[chain][position] !== pattern[chain][position]) begin
+            changed++;
+          end
+          if (captured[chain][position] !== expected[chain][position]) begin
+            data_errors++;
+            if (data_errors <= REPORTED_ERRORS) begin
+              $display("data error: chain %0d position %0d captured %b, zero-delay run %b", chain, position,
+                       captured[chain][position], expected[chain][position]);
+            end
+          end
+        end
+      end
+    end
+
+    // One edge for every flop whose gate was enabled, in its own group's pulse
+    // (falling-edge flops half a test-clock period later), and none otherwise.
+    clock_errors = 0;
+    opened = 0;
+    for (int index = 0; index < SCAN_FLOPS; index++) begin
+      int group;
+      logic enabled;
+      realtime offset;
+      group = flop_slot[index] / 2;
+      enabled = free_enables ? enable_at_pulse[group][flop_gate[index]] : 1'b1;
+      offset = CAPTURE_PERIOD * group + (flop_slot[index] % 2) * CAPTURE_PERIOD / 2;
+      if (enabled === 1'b1) begin
+        opened++;
+      end
+      if ((enabled === 1'b1 && edge_count[index] != 1) || (enabled === 1'b0 && edge_count[index] != 0)
+          || edge_count[index] > 1
+          || (edge_count[index] == 1 && (edge_time[index] < offset - TOLERANCE || edge_time[index] > offset + TOLERANCE))) begin
+        clock_errors++;
+        if (clock_errors <= REPORTED_ERRORS) begin
+          $display("clock error: flop %0d of group %0d (chain %0d position %0d), enable %b, took %0d edges, the last at %0t in the frame",
+                   index, group, flop_chain[index], flop_position[index], enabled, edge_count[index], edge_time[index]);
+        end
+      end
+    end
+
+    $display("scan capture: %0d chains, %0d bits compared, %0d unknown in the zero-delay run, %0d changed by the capture, %0d data errors",
+             CHAINS, compared, unknown, changed, data_errors);
+    $display("scan capture: %0d scan flops, %0d behind an enabled gate (%s enables), %0d clock errors, %0d sequence errors",
+             SCAN_FLOPS, opened, free_enables ? "functional" : "forced", clock_errors, sequence_errors);
+    if (compared == 0 || changed == 0 || opened == 0 || data_errors != 0 || clock_errors != 0 || sequence_errors != 0) begin
+      $display("scan capture FAIL");
+      $fatal(1);
+    end
+    $display("scan capture PASS");
+    $finish;
+  endtask
+
+`endif
+
+  `include "capture_design.svh"
+
+endmodule
