@@ -305,6 +305,46 @@ check-scan: $(SCAN_ODB)
 # It judges the eco variant, the routed database after its last repairs.
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 FINAL_GDS = $(ECO_RESULTS)/6_final.gds
+
+
+# hand-off views and reports, from the final database and its sign-off runs
+# Each corner's Liberty model is written in a session of its own, with the
+# parasitics that the final stage wrote beside the database (the typical
+# corner takes the nominal extraction). The SDC of every mode in the sign-off
+# configuration is handed over, so a listed mode without its file fails.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SPEF_slow_1p08V_125C = $(ECO_RESULTS)/6_final_slow.spef
+HANDOFF_SPEF_typ_1p20V_25C = $(ECO_RESULTS)/6_final.spef
+HANDOFF_SPEF_fast_1p32V_m40C = $(ECO_RESULTS)/6_final_fast.spef
+HANDOFF_SDC = $(shell $(PYTHON) -c 'import tomllib; print(*(f for m in tomllib.load(open("signoff/fbd_chip.toml", "rb"))["mode"] for f in m["sdc"]))')
+SIGNOFF_OUTPUT = $(BUILD)/signoff/fbd_chip/report.json $(BUILD)/signoff/fbd_chip-shift/report.json
+.PHONY: handoff pinout
+
+# $(1) corner
+define handoff_model
+	cp $(HANDOFF_SPEF_$(1)) $(HANDOFF)/fbd_chip_$(1).spef
+	CORNER=$(1) DATABASE=$(FINAL_ODB) SDC=constraints/func.sdc SPEF=$(HANDOFF_SPEF_$(1)) MODEL=$(HANDOFF)/fbd_chip_$(1).lib \
+	  openroad -threads $(NUM_CORES) -exit flow/handoff/timing_model.tcl > $(HANDOFF)/logs/model_$(1).log 2>&1 \
+	  || { cat $(HANDOFF)/logs/model_$(1).log; exit 1; }
+
+endef
+
+handoff: $(FINAL_ODB) $(FINAL_GDS) $(SIGNOFF_OUTPUT)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/sdc $(HANDOFF)/reports
+	cp $(HANDOFF_SDC) $(HANDOFF)/sdc/
+	klayout -b -r flow/handoff/check_gds.py -rd gds=$(FINAL_GDS) > $(HANDOFF)/logs/check_gds.log 2>&1 \
+	  || { cat $(HANDOFF)/logs/check_gds.log; exit 1; }
+	cp $(FINAL_GDS) $(HANDOFF)/fbd_chip.gds
+	DATABASE=$(FINAL_ODB) HANDOFF=$(HANDOFF) openroad -exit flow/handoff/views.tcl > $(HANDOFF)/logs/views.log 2>&1 \
+	  || { cat $(HANDOFF)/logs/views.log; exit 1; }
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(corner)))
+	$(PYTHON) flow/handoff/reports.py --config signoff/fbd_chip.toml --signoff $(BUILD)/signoff \
+	  --odb $(FINAL_ODB) --gds $(FINAL_GDS) --out $(HANDOFF)/reports
+
+pinout: $(FINAL_ODB)
+	openroad -python -exit flow/handoff/pinout.py --odb $(FINAL_ODB) --out doc/pinout.rst
 SIGNOFF_STEPS = signoff-run signoff-shift-power check-final-floorplan check-hold-share check-final-scan check-reset \
   check-scan-enable
 .PHONY: signoff $(SIGNOFF_STEPS)

@@ -3,9 +3,14 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete
 cases through it, and every finding came with its failing case. A second review of the cache and
-reset design followed. The tables keep each finding, its fix and the run that covers it. Bench
-runs are named as ``fbd_tb +test=NAME``, and ``make model`` runs the two Murphi models of the
-cache protocol described in `Cache protocol <cache_protocol.rst>`_.
+reset design followed. After pass-9, the first run of the whole flow without a stop, the plan
+changed (a capture mode, no delay cells in front of clock gates, a rule for the DQ output
+enables, an 8 pF board load, and the core and die sized from the final database), and those
+changes were reviewed once more by reading, against the requirements. The tables keep each
+finding, its fix and the run that covers it, and the last section keeps what the closure work
+on pass-9 found. Bench runs are named as ``fbd_tb +test=NAME``, ``make model`` runs the two
+Murphi models of the cache protocol described in `Cache protocol <cache_protocol.rst>`_, and
+pass-10 is the next run of the whole flow.
 
 First review
 ------------
@@ -170,9 +175,11 @@ Second review
      - Scan capture was never timed. With ``scan_en`` low in test mode every domain clocks on one
        edge that no mode constrains.
      - medium
-     - Open. A capture mode with its own SDC is not built yet, and the item stays listed until it
-       is.
-     - none yet. A later stage adds the capture mode and its sign-off run.
+     - A ``capture`` mode is added. In test mode each clock gate opens only in its own group's
+       phase, the tester runs capture at 40 MHz, and capture has its own constraints (see DR-11,
+       DR-14 and DR-15).
+     - sign-off timing of the capture mode at every corner on pass-10, once its constraints are in
+       the flow
    * - SR-6
      - A core reset during an SDRAM transfer left the memory side waiting for the rest of it, so
        every later transfer was shifted by the missing words.
@@ -182,3 +189,121 @@ Second review
      - ``fbd_tb +test=resets`` (the core reset alone). An SDRAM transfer cut by a core reset cannot
        be driven from the pins, because the parser applies SOFT_RESET only once the cache is idle.
        It needs a testbench of the memory bridge, which does not exist yet.
+
+Review of the changes after pass-9
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - In the last shift frame group 3 clocks at T + 30 ns and group 0 captures at T + 40 ns, so
+       ``scan_en`` had 10 ns to cross its pad and a tree over the whole core while both mode
+       constraints hold it constant. Group 0 shifted instead of capturing, and inputs that
+       changed up to 10 ns after a group's edge reached the next group with no slack.
+     - high
+     - The tester changes ``scan_en`` and the primary inputs only while the clock is stopped, with
+       one group period of quiet before and after (40 ns in shift, 100 ns in capture), and
+       capture takes its inputs as static. The Specification states the sequence.
+     - capture simulation of the final netlist on pass-10 (load, one capture frame, unload), with
+       ``scan_en`` and the inputs driven as the sequence gives them
+   * - DR-12
+     - Lookup A stalled in stage 3 on a full set while B (tile (9,0), set 1) had its tag word
+       leaving the SRAM and C (tile (16,0), set 0) its address at the pins. Held in place, the SRAM
+       read set 0 at that edge, and B compared its tag (1,0) against (8,0) in way 0 of set 0 and
+       hit the wrong tile.
+     - high
+     - A stall never holds an SRAM read in place. The lookups behind a stalled stage are replayed
+       from held addresses or their read data is caught in a register, and the tag-pipeline model
+       includes that.
+     - tag-pipeline model (``make model``) with the SRAM's read path modelled cycle by cycle, and a
+       ``fbd_tb +test=same_set`` case with two lookups of different sets and equal tags behind a
+       full-set stall (not in the bench yet)
+   * - DR-13
+     - Drivers that parked on the DQ bus whenever no read data was due turned off no earlier than
+       3.5 ns after the edge at which the SDRAM starts driving (about 1 ns after it), and came on
+       again while the SDRAM could still drive, up to 5.4 ns after its last word. After a memory
+       reset in a read burst they came on at once while the SDRAM finished the burst.
+     - medium
+     - The enables are on only from the cycle before each write word through its own cycle. A
+       WRITE follows a READ by six cycles, a memory reset clears the enables at the next falling
+       edge, and no WRITE comes before initialisation ends. The enable path has two cycles for
+       setup, proved by a testbench assertion.
+     - sign-off timing of the DQ outputs in func at every corner on pass-10, the SDRAM model's
+       checks that the chip and the SDRAM never drive DQ together (every bench run, ``fbd_tb
+       +test=resets`` among them), and the testbench assertion behind the multicycle path
+   * - DR-14
+     - Capture at 100 MHz gave adjacent groups 10 ns less 1.2 ns of uncertainty (8.8 ns) against
+       9.7 ns for clk_mem, and falling-edge SDRAM output registers fed from the same group 3.8 ns
+       against 4.7 ns, so closing func did not close capture.
+     - medium
+     - Capture runs with the ``clk_core`` pad at 40 MHz (clk_test 25 ns, groups 100 ns), which
+       covers every functional budget. Capture is stuck-at only.
+     - sign-off timing of the capture mode at every corner on pass-10
+   * - DR-15
+     - With GATE driven by ``enable & (~test_mode | phase[g])``, a phase counter behind a gate of
+       group 0 stepped once, from 0001 to 0010, and never again. Group 1 then took every pulse
+       and the other groups none.
+     - low
+     - The phase counter is clocked through a gate enabled by ``test_mode`` alone, takes no phase
+       and no group, and counts every clk_test edge.
+     - ``make check-scan`` (one edge per flop every 40 ns in its own group), and the capture
+       simulation on pass-10 (one edge per flop per frame)
+
+Closure after pass-9
+--------------------
+
+These came from the tree, route and sign-off runs up to pass-9, and are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Finding
+     - Fix
+     - Covered by
+   * - Late clock-gate enables were made up with delay cells in front of the gates. The first tree
+       run had 78 gates missing their enable check (the tile cache's stage-2 gate at -2.92 ns), and
+       on pass-9 six delay cells still stood on the tile cache's stage gates. They put the gated
+       registers behind the rest of clk_core, and the skew called for hold cells on
+       setup-critical paths.
+     - No delay cell stands in front of a clock gate, and the balancing step only lists a gate
+       that misses. Every enable is registered, or its registers hold their data with a data
+       enable (the copy aligner's beat ring and head, the tile queue of ``xform_rows``).
+     - pass-10 (no gate missing its enable after the tree, hold share)
+   * - Placement estimates did not match the routed nets. The tree stage read -0.32 ns and the
+       routed database -3.59 ns, through fanout buffers of the placement's design repair that
+       were buf_1 and buf_2 on 0.3 to 0.4 pF (1.1 to 1.9 ns each).
+     - The eco stage sizes these buffers on extracted parasitics, which took pass-9 to -2.04 ns.
+       Keeping buf_1 and buf_2 out of the placement's design repair, as the eco stage does for
+       its own, is not yet in the flow.
+     - pass-10 (setup after the tree against the routed database)
+   * - The eco stage timed the nets that its repairs create with no wire (EST-0027), so a hold
+       cell on a net of 0.13 pF looked cheap to it and took 1.38 ns of the worst path at sign-off.
+     - Repairs on global-route parasitics (``ECO_PARASITICS = global_route``) gave -1.09 ns on
+       eco-1 but left hold at -0.15 ns, so the default stays on the extracted parasitics. Design
+       repair and sizing on global-route parasitics, then hold and sizing on the extracted
+       result, is the next step.
+     - eco-1, pass-10
+   * - The DQ outputs missed setup on the output enables' turn-on arc, -0.16, -0.23 and -0.18 ns
+       at the slow, typical and fast corners (11, 19 and 26 of 57 outputs), with the board's
+       10 pF beyond the pad's table.
+     - The enables turn on a cycle before the first write word, with a two-cycle multicycle path
+       and its testbench assertion (DR-13), and the board load is 8 pF.
+     - sign-off output setup and hold at every corner on pass-10
+   * - Shift hold missed by 0.044 ns at the fast corner at chain 9's first flop, fed from
+       ``sdram_dq[9]``. The shift-hold step read +0.347 ns there on placement parasitics.
+     - The shift-hold step treats a chain's first flop like a head latch and keeps 0.6 ns of
+       hold at the fast corner on every element fed from a scan-in pad.
+     - sign-off shift hold at every corner on pass-10
+   * - One net broke the antenna ratio after the eco stage's two rounds of diodes (Metal2 into
+       ``run_waiting[21]`` of ``sdram_ctrl``, 220.49 against 200). The diode joins the net above
+       the Metal2 island that the rule counts.
+     - Open. The net was not traced in the layout.
+     - sign-off antenna check on pass-10

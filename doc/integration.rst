@@ -1,81 +1,173 @@
 Integration notes
 =================
 
-``fbd_chip`` is a 92-pad die of about 2.93 mm a side in IHP SG13G2. It needs three free-running
-clocks, a reset, a USB 2.0 bridge with an 8-bit bus, a 16-bit SDR SDRAM and a display that
-takes RGB666 with a pixel clock. Every interface is timed at our pins against a clock that we
-forward on a pad of the same type as its data, so the board only has to keep each interface's
-traces matched. The pin functions and everything seen on them are in the Interface chapter.
+``fbd_chip`` is a 92-pad die of 3,507.84 um a side in IHP SG13G2. On the board it needs three
+free-running clocks and a reset, and it connects to a USB 2.0 bridge with an 8-bit bus, a 16-bit
+SDR SDRAM and a display that takes RGB666 with a pixel clock. Every interface is timed at our
+pins against a clock that we forward on a pad of the same type as its data, so the board mainly
+has to keep each interface's traces matched. What is seen on the pins is specified in the
+Interface chapter, and the pad order with the bond pad positions is in the Pinout.
 
-Pins
-----
+The design is not signed off. The figures below come from the sign-off run on pass-9, whose RTL
+predates the capture-mode clock gates and the DQ enable that turns on a cycle ahead (see Open
+items).
 
-Pads are listed in placement order, north and south from west to east, east and west from south
-to north. Signal pads are ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut30mA`` for outputs and
-``sg13g2_IOPadInOut30mA`` for ``sdram_dq`` and ``sdram_clk``.
+Hand-off views
+--------------
 
-=====  ==================================================================================================
-Side   Pads in order
-=====  ==================================================================================================
-North  IOVDD, ``host_data[0:3]``, VDD, ``host_data[4:7]``, IOVSS, ``host_valid``, ``host_ready``,
-       ``host_irq``, ``host_clk``, VSS, ``clk_core``, ``clk_mem``, ``clk_pix``, ``rst_n``, VDD, IOVDD
-East   ``video_clk``, ``video_hsync``, ``video_vsync``, ``video_de``, ``video_r[0:5]``, VDD,
-       ``video_g[0:5]``, VSS, ``video_b[0:5]``
-South  ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_dqm``,
-       ``sdram_ba[0:1]``, ``sdram_a[0:5]``, VDD, ``sdram_a[6:11]``, VSS, ``test_mode``, ``scan_en``
-West   ``sdram_clk``, IOVSS, ``sdram_dq[0:3]``, VSS, ``sdram_dq[4:7]``, VDD, ``sdram_dq[8:11]``, IOVDD,
-       ``sdram_dq[12:15]``, VSS
-=====  ==================================================================================================
+``make handoff`` writes these views of the final database into ``build/handoff``, together with
+the timing and IR drop reports of its sign-off runs. It stops when the sign-off runs judged
+another database, GDS or SDC than the ones it hands over.
 
-``test_mode`` and ``scan_en`` must be tied low on a functional board. ``scan_en`` is ignored
+==============================  ========================================================================
+View                            Contents
+==============================  ========================================================================
+``fbd_chip.gds``                layout with seal ring and fill, checked for both before it is copied
+``fbd_chip.lef``                abstract: outline, port pins on Metal5 over their bond pads, supply pins
+                                on TopMetal2 over the supply bond pads, every used layer blocked
+``fbd_chip.v``                  final netlist, without fill, pad spacers, bond pads and antenna diodes
+``fbd_chip_pg.v``               the same netlist with supply pins
+``fbd_chip_CORNER.lib``         Liberty model in functional mode, one for each sign-off corner
+``fbd_chip_CORNER.spef``        parasitics of the routed database at that corner
+``sdc/MODE.sdc``                constraints of each mode in the sign-off configuration
+``reports/timing_MODE.txt``     worst setup and hold by clock group and port budgets at every corner
+``reports/ir_drop.txt``         static IR drop per rail with the power of each mode's workload
+==============================  ========================================================================
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The slow
+and fast parasitics are the nominal extraction with every capacitance scaled by 1.12 and 0.88.
+
+The Liberty models hold no timing arcs for the host bus pins, ``sdram_dq``, ``sdram_clk``,
+``sdram_cke`` and ``sdram_cs_n``. Those interfaces are timed against clocks that we generate and
+forward on output pins, which a Liberty cell cannot express, so the board must be checked
+against the budgets in section Board timing, not against the models.
+
+Clocks
+------
+
+=============  =========  =========  ==============================================================
+Pin            Frequency  Duty       Notes
+=============  =========  =========  ==============================================================
+``clk_core``   120 MHz               core clock; the tester drives 100 MHz in shift and 40 MHz in
+                                     capture
+``clk_mem``    100 MHz    47 to 53%  SDRAM outputs launch on its falling edge
+``clk_pix``    74.25 MHz  47 to 53%  ``video_clk`` is its inverse
+=============  =========  =========  ==============================================================
+
+The three clocks are asynchronous to each other and need no fixed phase or ratio. Every signal
+that crosses between them goes through a synchroniser, a Gray-coded FIFO pointer or a held value
+behind a synchronised toggle. The setup uncertainty is 3% of each period. Each point of
+duty-cycle error on ``clk_mem`` moves the SDRAM output lag by 0.1 ns and on ``clk_pix`` the video
+lag by 0.13 ns, so the 47 to 53% range keeps at least 0.2 ns of the smallest output margins
+derived in the Specification, section Pads and I/O timing.
+
+We forward three clocks, each through a 30 mA output pad like its data:
+
+=============  ================  =========================================================
+Pin            Frequency         Source
+=============  ================  =========================================================
+``sdram_clk``  100 MHz           ``clk_mem`` at the SDRAM output registers' clock gate, through
+                                 a delay line of 1.5 to 2 ns at the slow corner; the pad's
+                                 input side returns it to capture read data
+``host_clk``   50 MHz            ``clk_mem`` divided by two, not inverted
+``video_clk``  74.25 MHz         ``clk_pix`` inverted, so the display samples mid-pixel
+=============  ================  =========================================================
+
+The bridge must run its bus on ``host_clk``. In test mode every forwarded clock is held low.
+
+Reset
+-----
+
+``rst_n`` resets every domain. It is asserted asynchronously, so it may go low at any time and
+without clocks, and it is released in each domain through a two-flop synchroniser on that
+domain's clock, so the three clocks must run when it rises. The testbench holds it low for at
+least 100 ns. After the release the memory controller spends 100 us initialising the SDRAM before
+the first tile transfer and the first scanout line, ``host_ready`` stays low until the command
+queue and parser are out of reset, and the video pins show black until the first frame after
+the SDRAM is ready. Configuration writes can also reset the core, memory and pixel domains one at
+a time. The Interface chapter, section Resets, gives what each reset does to traffic and tiles.
+
+``test_mode`` and ``scan_en`` must be tied low on a functional board. ``scan_en`` has no effect
 while ``test_mode`` is low.
-
-Clocks and reset
-----------------
-
-============  =========  ======================================================================
-Pin           Frequency  Notes
-============  =========  ======================================================================
-``clk_core``  120 MHz    100 MHz from the tester in test mode
-``clk_mem``   100 MHz    duty cycle 47 to 53%, because SDRAM outputs launch on its falling edge
-``clk_pix``   74.25 MHz  duty cycle 47 to 53%, because ``video_clk`` is its inverse
-============  =========  ======================================================================
-
-The three clocks are asynchronous to each other and need no fixed phase or ratio.
-``host_clk`` (50 MHz) is ``clk_mem`` divided by two inside the chip, and the bridge must run its
-bus on it. Each point of duty-cycle error on ``clk_mem`` moves the SDRAM output lag by 0.1 ns,
-so the 47 to 53% range keeps at least 0.2 ns of the margin derived in the Specification,
-section Pads and I/O timing.
-
-``rst_n`` may be asserted at any time, without clocks. It must stay low for at least 1 us with all
-three clocks running, so that every domain's synchroniser sees it. After the release the memory
-controller spends 100 us initialising the SDRAM before the first tile transfer and the first
-scanout line, and the video pins show black until the first frame after that.
 
 Board timing
 ------------
 
-All delays are at our pins, measured from the rising edge of the forwarded clock at its pin, with
-10 pF of load on every output.
+The board load is 8 pF on every signal pin: one device pin with a short trace. The output pads
+are characterised up to 10 pF on their pad pin, which carries 0.37 pF of its own, so a heavier
+load takes an output outside its tables. All delays are at our pins, from the rising edge of the
+forwarded clock at its own pin.
 
-=========  =====================================================================  ===============================================================
-Interface  Our requirement                                                        What the board must provide
-=========  =====================================================================  ===============================================================
-SDRAM out  data changes 0.85 to 5.2 ns after ``sdram_clk``                        clock, command, address and data traces of equal length, so the
-                                                                                  device sees the lag we drive
-SDRAM in   read data valid 2.5 to 5.5 ns after ``sdram_clk``                      device tOH of 2.5 ns and tAC of at most 5.5 ns, counted with
-                                                                                  the round trip of clock and data traces
-video      data stable from 5.0 ns before ``video_clk``                           display setup at most 5.0 ns and hold at most 0 ns, on matched
-                                                                                  traces
-host in    ``host_data`` and ``host_valid`` 0 to 9 ns after ``host_clk``          bridge outputs valid within 9 ns of ``host_clk`` at our pin,
-                                                                                  traces included
-host out   ``host_ready`` and ``host_irq`` change 10 to 11 ns after ``host_clk``  bridge setup at most 8 ns and hold at most 0 ns
-=========  =====================================================================  ===============================================================
+=========  =================================================  =============  ==============  ==============
+Interface  Pins                                               Reference      Input delay     Output delay
+                                                              at the pin     min / max (ns)  min / max (ns)
+=========  =================================================  =============  ==============  ==============
+SDRAM      ``sdram_a``, ``sdram_ba``, ``sdram_cs_n``,         ``sdram_clk``  2.5 / 5.5       -0.8 / 4.5
+           ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``,
+           ``sdram_cke``, ``sdram_dqm``, ``sdram_dq``
+video      ``video_r``, ``video_g``, ``video_b``,             ``video_clk``                  0.0 / 5.0
+           ``video_hsync``, ``video_vsync``, ``video_de``
+host bus   ``host_data`` and ``host_valid`` in,               ``host_clk``   0.0 / 9.0       0.0 / 8.0
+           ``host_ready`` and ``host_irq`` out
+=========  =================================================  =============  ==============  ==============
 
-The SDRAM read window is taken at our pins, while ``sdram_clk`` returns to the capture registers
-through its own pad. Any delay of the clock trace to the device and of the data trace back
-therefore moves the read window later, and it comes out of the capture setup margin (4.2 ns
-before cell delays), so the SDRAM should sit next to the chip.
+The SDRAM input delays apply to ``sdram_dq``. With t_clock and t_data the board delays of a
+clock trace and of a data trace to or from the device, the board must meet these:
+
+- SDRAM and video outputs: the device's setup plus (t_data - t_clock) at most 4.5 ns (SDRAM) or
+  5.0 ns (display), and its hold less (t_data - t_clock) at most 0.8 ns (SDRAM) or 0 ns
+  (display). Matched traces leave the device's own figures.
+- SDRAM read data: t_clock + tAC + t_data at most 5.5 ns, and t_clock + tOH + t_data at least
+  2.5 ns. The clock to the device and the data coming back both count, so the SDRAM should sit
+  next to the chip. The capture registers then keep about 4.2 ns of setup margin before cell
+  delays.
+- Host bus inputs: the bridge's clock-to-output plus t_clock + t_data between 0 and 9 ns.
+- Host bus outputs: the bridge's setup plus (t_data - t_clock) at most 8 ns, and its hold less
+  (t_data - t_clock) at most 0 ns.
+
+The Specification, section Pads and I/O timing, derives how far each interface's data lags its
+forwarded clock at both corners. Outputs that are not scan outputs are held at a constant in test
+mode, as section Test mode and scan lists.
+
+Supplies and IR drop
+--------------------
+
+============  ====  =============================================
+Supply        Pads  Use
+============  ====  =============================================
+VDD, 1.2 V    5     core, two north and one on each other side
+VSS           5     core, two west and one on each other side
+IOVDD, 3.3 V  3     pad ring, two north and one west
+IOVSS         2     pad ring, one north and one west
+============  ====  =============================================
+
+A core ring on TopMetal1 and TopMetal2 joins the core supply pads, and TopMetal1 and TopMetal2
+straps cross the whole core. The static drop limit is 2% per rail at 1.25 times each mode's peak
+power, which is 1.6% (19 mV) at the workload's own power. ``fbd_chip`` is the top level, so the
+whole limit is the chip's share, counted from the core pads inward. The sign-off analysis takes
+the supplies as ideal at the ten core pads, so the drop in the package, bond wires and board
+comes on top of it and must be budgeted at integration. The pads' own current and the IOVDD and
+IOVSS rails are not analysed.
+
+==========  ========  ===========  ===========
+Mode        Power     VDD drop     VSS drop
+==========  ========  ===========  ===========
+functional  191.8 mW  0.44%        0.52%
+shift       171.6 mW  0.28%        0.31%
+==========  ========  ===========  ===========
+
+These are pass-9's sign-off figures at the typical corner, from the full-screen transform-coded
+workload and from random shift data.
+
+Process monitor keep-out
+------------------------
+
+A 250 um square at the core's northeast corner, from (2,864.72, 2,864.72) to (3,114.72,
+3,114.72) um in die coordinates, holds no cell or macro of ours, fill included. It is kept for the
+family's ring-oscillator process monitor, which is placed there at integration. Our power grid
+runs over the whole core, this square included, with TopMetal1 and TopMetal2 straps at a 60 um
+pitch, so the monitor can take VDD and VSS from the straps above it. Its current is not part of
+the IR drop figures above.
 
 Test mode and scan
 ------------------
@@ -85,41 +177,65 @@ Test mode and scan
 constant. The forwarded clocks, ``host_ready``, ``host_irq``, ``sdram_a``, ``sdram_ba``,
 ``sdram_cke``, ``video_b[5:4]``, ``video_hsync``, ``video_vsync`` and ``video_de`` are held low,
 and ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n`` and ``sdram_dqm`` are held
-high.
+high. The SRAMs are inert in test mode, and pattern generation treats their read registers as
+unknown.
 
-There are 16 scan chains. Chain i shifts in from ``sdram_dq[i]`` and out on the i-th of
-``video_r[0:5]``, ``video_g[0:5]``, ``video_b[0:3]``.
+There are 16 scan chains in four groups of four. Chain i shifts in from ``sdram_dq[i]``, out on
+the i-th of ``video_r[0:5]``, ``video_g[0:5]``, ``video_b[0:3]``, and belongs to group i / 4
+(rounded down). On pass-9 the chains hold 1,210 or 1,211 flops each. A one-hot phase counter,
+kept out of the chains, gives each test-clock pulse to one group in turn, so every group sees one
+edge in four. Four pulses make a frame, in which groups 0 to 3 each clock once, in that order.
 
-==========  ===================================================================================
-Setting     Value
-==========  ===================================================================================
-pins        ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1 throughout the shift
-test clock  100 MHz on ``clk_core``, while ``clk_mem`` and ``clk_pix`` may stop
-shift       four groups of four chains, each group one edge every 40 ns, the groups 10 ns apart
-scan in     0 to 10 ns input delay against the group's shift clock at the ``clk_core`` pin
-scan out    0 to 10 ns output delay against the same clock
-==========  ===================================================================================
+The tester holds ``test_mode`` and ``rst_n`` high through shift and capture. A pattern set starts
+with ``rst_n`` low in test mode, which resets every domain and sets the phase counter to group 0,
+and every burst of pulses is a whole number of frames, so that every frame starts with group 0.
+Each pattern then runs in this order:
 
-A one-hot phase counter, kept out of the chains, picks the group for each test-clock edge, and
-``rst_n`` sets it to group 0. Which chains belong to each group and how long they are is decided
-when the chains are stitched after placement (balanced within 5%), and is to be measured by the
-placement run. Only shift is timed. A capture cycle (``scan_en`` low in test mode) clocks every
-domain on one edge that no mode constrains, so capture results are not to be trusted until a
-capture mode is added.
+1. Shift with ``scan_en`` high and the ``clk_core`` pad at 100 MHz. Each group shifts once every
+   40 ns, 10 ns after the group before it, and each frame moves one bit into and out of every
+   chain. Scan inputs are sampled and scan outputs launched against the group's clock at the
+   ``clk_core`` pin, with 0 to 10 ns of input and output delay.
+2. Stop the clock for at least 40 ns after the last shift pulse, lower ``scan_en`` and apply the
+   primary inputs, and keep the clock stopped for at least 100 ns more.
+3. Capture one frame at 40 MHz: four pulses 25 ns apart, in which groups 0 to 3 each capture
+   once.
+4. Stop the clock for at least 100 ns, raise ``scan_en``, and keep it stopped for at least 40 ns
+   before the next shift, which unloads this pattern and loads the next.
 
-Supplies
---------
+``scan_en`` and the inputs therefore change only while the clock is stopped, with one group
+period of quiet before and after, so the constraints of both modes may hold ``scan_en`` constant
+and capture takes its inputs as static. Capture is stuck-at only. At 40 MHz adjacent groups are
+25 ns apart, which covers every functional path, so no path is tested at speed.
 
-============  ====  ==========================================
-Supply        Pads  Notes
-============  ====  ==========================================
-VDD, 1.2 V    5     core, two north and one on each other side
-VSS           5     core, two west and one on each other side
-IOVDD, 3.3 V  3     pad ring, two north and one west
-IOVSS         2     pad ring, one north and one west
-============  ====  ==========================================
+Open items
+----------
 
-A core ring on TopMetal1 and TopMetal2 joins the core pads, and the grid keeps the static drop
-within 2% per rail at 1.25 times each mode's peak power (functional and shift). A 250 um square at
-the core's northeast corner is kept free of cells and macros for the family's ring-oscillator
-process monitor, which is placed there at integration. The power grid crosses it.
+These are open on pass-9 and stand as rows of the sign-off's list of open items:
+
+- Functional setup misses by 2.04 ns at the slow corner (392 endpoints, TNS -81.0 ns), in the
+  tile cache's bank read path. It is met at the typical and fast corners.
+- The DQ outputs miss setup by up to 0.23 ns at every corner on the output enables' turn-on arc.
+  The RTL now turns the enables on a cycle ahead of the first write word, and the constraints give
+  that arc two cycles, but no database has been built with either.
+- Shift hold misses by 0.044 ns at the fast corner at one endpoint, from ``sdram_dq[9]`` to chain
+  9's first flop.
+- One net breaks the antenna ratio on Metal2 (220.49 against 200).
+- 458 pins are over the slew limit at the slow corner, and every DQ pad pin carries 10.39 pF
+  against the pad's 10 pF. Pass-9 was timed with the earlier 10 pF board load, and the 8 pF load
+  above has not yet been through sign-off.
+- The sign-off's clock, constraint and exception checks did not run, because OpenSTA stops with
+  signal 11 in its audit session on this database. Clock slew, port skew and the coverage of the
+  constraints are therefore unchecked on pass-9. The last database where that session ran
+  (pass-7) had clk_mem port skew of 2.14 ns, a chain head latch's shift skew of 2.45 ns and 72
+  clock pins over the typical-corner clock slew limit.
+- The ``sdram_clk`` clock stands on its pad pin rather than its port, because OpenSTA gives a
+  generated clock on a bidirectional port no latency, so the constraint checks on that port stay
+  open.
+- The capture mode is not built on pass-9. Its clock gates (capture-mode GATE, SRAMs held inert
+  in test mode) are in the RTL now, and its constraints are being written, but on a pass-9 die a
+  capture clocks every domain on one untimed edge, so no capture pattern may be used on it.
+- The transform decoder runs at 4 lanes, 48 core cycles a tile, which the sizing rule sets.
+- The testbench's check that ``host_ready`` stays low through a chip reset can never fire,
+  because ``host_clk`` is stopped during the reset.
+- The Liberty models have no arcs on the host bus, ``sdram_dq``, ``sdram_clk``, ``sdram_cke``
+  and ``sdram_cs_n`` (section Hand-off views).

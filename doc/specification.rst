@@ -85,6 +85,20 @@ alone, so a hit that only a miss would wait for (all four ways of its set have e
 refill or write-back queue that the miss would need is full) is decided at once and leaves stage
 3 one cycle later.
 
+A stall never holds an SRAM read in place. The tag store reads the address at its pins at every
+enabled edge, so a pipeline that only held its stages behind a stalled stage 3 would replace the
+tag word of the lookup in stage 2 with that of the lookup behind it. For example, lookup A stalls
+in stage 3 while B (tile (24,16), set (0,0)) has its word leaving the SRAM and C (tile (24,17),
+set (0,1)) has its address at the pins. Both have tag (3,2). If the SRAM read set (0,1) at that
+edge, B would compare its tag against C's set, where (24,17) is cached, and hit the wrong tile.
+We therefore guarantee that every lookup is compared against the word read for its own set, so a
+stall can delay a decision but never change it. In ``cache_lookup`` the tag store is enabled only
+at the edge that takes a lookup into the pipeline, and a lookup is taken only when stage 2 is free
+or moving, so nothing is read while stage 3 is stalled. The read data register at the SRAM's
+output keeps B's word, stage 3 keeps A's in its held word, and C is read at the edge where A
+leaves. The tag-pipeline model includes this read path, and the bench case ``stall_replay``
+stalls a lookup behind a refill with exactly such a pair behind it.
+
 The beat data follows its item through the stages a cycle behind, so every wide data register is
 clocked from a registered enable. An item spends at least one cycle in stage 3, so in its first
 cycle in the bank stage its data is already in the stage-3 register, and the banks take it from
@@ -116,20 +130,39 @@ tile is 64 consecutive words, four tiles share a row, and neighbouring groups of
 alternate banks. A write-back or refill is then one activation and 64 data cycles, and a scanout
 line reads 40 rows in 32-word runs whose activations hide behind the other banks' data.
 
-The SDRAM budget sets how fast tiles can leave the cache.
+The SDRAM budget sets how fast tiles can leave the cache. Every word takes a READ or WRITE
+command of its own (burst length 1), so every ACTIVE, PRECHARGE or idle command cycle costs one
+word.
 
 ==============================================================  ================  =====
-Use                                                             Words a second    Share
+Use                                                             Cycles a second   Share
 ==============================================================  ================  =====
-scanout, 1280 x 720 x 60                                        55.3 M            55.3%
-refresh, 4096 rows in 64 ms at about 9 clocks each              0.6 M             0.6%
-activation and turnaround, about 6% of the cache transfers      2.7 M             2.7%
-write-backs and refills                                         41 M              41%
+scanout words, 1280 x 720 x 60                                  55.3 M            55.3%
+scanout ACTIVE and PRECHARGE, two for each 32-word run          3.5 M             3.5%
+refresh, one every 6.4 to 7.5 us at about 10 cycles each        1.5 M             1.5%
+write-back and refill words                                     36.3 M            36.3%
+write-back and refill ACTIVE and PRECHARGE                      1.1 M             1.1%
+read-to-write turnaround, 4 cycles for each write-back          2.3 M             2.3%
 ==============================================================  ================  =====
 
-41 M words a second is about 640,000 tile transfers, one every 1.6 us. A full-screen update
-(14,400 tiles) is therefore SDRAM-bound at about 22 ms, and the engine rates below are burst
-rates into the cache.
+A WRITE comes at least six cycles after a READ (``READ_TO_WRITE``), for the reasons given in
+section DQ output enable. The five command cycles after the last READ carry no data. One of them
+takes the PRECHARGE that ends the read transfer, which any transfer needs, so a switch from
+reading to writing costs four cycles more than any other boundary between transfers. A READ may
+follow a WRITE in the next cycle, so the switch back costs nothing. Scanout runs and refills are
+reads and write-backs are the only writes, so there is at most one switch for each write-back,
+and one more each time a parked write-back resumes. The table takes the worst case, a
+full-screen update with every bridge transfer a write-back that follows a read. Then 568,000
+write-backs a second lose 2.3 M cycles, 2.3% of the SDRAM's bandwidth. With refills only, the
+turnaround row is zero and the bridge moves about 600,000 tiles a second. Five cycles is the
+least turnaround at which our drivers turn on after the device lets go of DQ at both corners, so
+the sixth cycle, which keeps a whole cycle free between the two, costs 0.6%. The refresh row is
+an estimate from the controller's timing (the drain before each refresh and tRFC), not a
+measurement.
+
+36.3 M words a second is about 568,000 tile transfers, one every 1.8 us. A full-screen update
+(14,400 tiles written back) is therefore SDRAM-bound at about 25 ms, and the engine rates below
+are burst rates into the cache.
 
 Throughput
 ----------
@@ -176,6 +209,8 @@ video_clk                 clk_pix inverted, at its pad        13.468       0.404
 clk_mem_fb                ``sdram_clk`` back through its pad  10.0         0.30 / 0.05                     func
 clk_test                  pad ``clk_core``                    10.0         0.30 / 0.05                     shift
 clk_shift0 to clk_shift3  clk_test, one pulse in four         40.0         1.20 / 0.05                     shift
+clk_test                  pad ``clk_core``                    25.0         0.75 / 0.05                     capture
+clk_shift0 to clk_shift3  clk_test, one pulse in four         100.0        3.0 / 0.05                      capture
 ========================  ==================================  ===========  ==============================  =====
 
 clk_core, clk_mem and clk_pix are mutually asynchronous, and every multi-bit value that crosses
@@ -186,16 +221,48 @@ In ``mem_bridge`` the refill room flags are registers. Each is loaded with one w
 because one READ can be reserved in the cycle it is loaded, so the refill FIFO offers 31 of its 32
 words.
 
-The two modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1). In test
-mode every domain's root mux selects the ``clk_core`` pad, which the tester drives at 100 MHz.
-Every register sits behind a ``clock_gate`` (sg13g2_slgcp_1), whose wrapper drives GATE with
-``enable & ~scan_en`` and SCE with ``scan_en & phase[g]``. The phase is a one-hot count of
-clk_test, kept out of the chains. In shift, the registers of group g therefore see one edge every
-40 ns, 10 ns after group g - 1, whatever their functional enables hold. We stagger the groups
-because the tester supply and our ground pads cannot take every flop switching on one edge. It
-costs us hold paths between groups, which makes shift a full timing and IR mode. The shift SDC
-defines clk_shift0 to clk_shift3 on the gate outputs with edges {1 2 9}, {3 4 11}, {5 6 13} and
-{7 8 15} of clk_test. Every SRAM's MEN is held low while ``scan_en`` is high.
+There are three modes: ``func`` (``test_mode`` and ``scan_en`` at 0), ``shift`` (both at 1) and
+``capture`` (``test_mode`` at 1, ``scan_en`` at 0). In test mode every domain's root mux selects
+the ``clk_core`` pad, which the tester drives at 100 MHz in shift and 40 MHz in capture. Every
+register sits behind a ``clock_gate`` (sg13g2_slgcp_1), with its functional enable or an enable
+of 1. The cell latches GATE or SCE, and the wrapper drives GATE with
+``enable & ~scan_en & (~test_mode | phase[g])`` and SCE with ``scan_en & phase[g]``, where phase
+is a one-hot count of clk_test and g is the gate's group:
+
+=======  ==================  ==========  ===================================================
+Mode     GATE                SCE         Registers behind the gate see
+=======  ==================  ==========  ===================================================
+func     ``enable``          0           every edge with the enable set
+shift    0                   phase[g]    one edge in four, in their group's slot
+capture  enable & phase[g]   0           one edge in four, in their group's slot, if enabled
+=======  ==================  ==========  ===================================================
+
+GATE comes from a kept AND cell in the wrapper, because the scan stitching rewires that cell's
+phase input and the SCE pin to the gate's group after placement. The phase counter
+(``shift_phase``) is the exception. It is clocked from clk_test through a gate enabled by
+``test_mode`` alone, takes no phase and no group, is kept out of the chains and counts every
+clk_test edge in shift and capture. ``rst_n`` sets it to group 0. Every SRAM's MEN is held low
+in test mode, so the SRAMs stay inert in shift and capture.
+
+In shift, the registers of group g see one edge every 40 ns, 10 ns after group g - 1, whatever
+their functional enables hold. We stagger the groups because the tester supply and our ground
+pads cannot take every flop switching on one edge. It costs us hold paths between groups, which
+makes shift a full timing and IR mode. The shift constraints define clk_shift0 to clk_shift3 on
+the gate outputs with edges {1 2 9}, {3 4 11}, {5 6 13} and {7 8 15} of clk_test, and the capture
+constraints define the same clocks on a 25 ns clk_test.
+
+No delay cell stands in front of a clock gate. A gate drives a subtree of its own, so it is
+clocked a few levels ahead of the registers that launch its enable. Delaying the gate's clock to
+meet a late enable moves every register below it behind the rest of its domain, and the paths
+into those registers then need hold cells, often on setup-critical paths. Every enable therefore
+comes from a register, or from logic short enough to meet the gate's own clock arrival, and the
+gated and free-running registers of a domain share one insertion delay. An enable that is
+decided late in the cycle (a stall from the tag compare, or a ready from the cache) is either
+computed a cycle earlier and registered, or the registers behind it keep a gate with a
+registered or constant enable and hold their data with a data enable. For example, the copy
+aligner's beat ring and head register and the tile queue of ``xform_rows`` take their push and
+pop from handshakes that arrive too late for a gate, so they use data enables. The balancing
+step after the clock tree only lists a gate that still misses its enable check.
 
 There are 16 chains, four in each group, balanced within 5%. A chain never leaves its group, and
 it gets a lockup latch (sg13g2_dllrq_1, RESET_B tied high) where it passes from one clock tree to
@@ -206,12 +273,42 @@ edge as every other chain, and not inside the tester's 0 to 10 ns window. The sc
 script sets group membership after placement, balances flops per group within 1% and spreads
 every group over the whole die.
 
+Scan shift and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tester holds ``test_mode`` and ``rst_n`` high through shift and capture. A pattern set begins
+with ``rst_n`` low in test mode, which resets every domain and puts the phase counter at group 0,
+and every burst of clock pulses is a whole number of four-pulse frames, so every frame begins
+with group 0. Each pattern runs in this order:
+
+1. Shift with ``scan_en`` high and the ``clk_core`` pad at 100 MHz, one bit into and out of every
+   chain each frame. The scan pins are timed against the group clocks at the ``clk_core`` pin
+   with 0 to 10 ns of input and output delay (section Pads and I/O timing).
+2. Stop the clock for at least 40 ns after the last shift pulse, lower ``scan_en`` and apply the
+   primary inputs, and keep the clock stopped for at least 100 ns more.
+3. Capture one frame at 40 MHz, four clk_test pulses 25 ns apart, in which groups 0 to 3 each
+   capture once, in that order.
+4. Stop the clock for at least 100 ns, raise ``scan_en``, and keep it stopped for at least 40 ns
+   before the next shift, which unloads this pattern and loads the next.
+
+Because ``scan_en`` and the inputs change only while the clock is stopped, both the shift and the
+capture constraints hold ``scan_en`` constant, and capture takes its inputs as static. Pattern
+generation models the frame as four capture clocks in group order, so a group captures from
+registers of earlier groups that have already captured. Capture is stuck-at only. At 40 MHz
+adjacent groups are 25 ns apart, less 0.75 ns of uncertainty, which covers every functional
+budget, and no path is tested at speed. Capture is timed on clk_test and clk_shift0 to
+clk_shift3 with its own constraints (``test_mode`` 1, ``scan_en`` 0), and paths that cross
+functional domains are timed like any other. The SRAMs take no part, and pattern generation
+treats their read registers as unknown.
+
+Resets
+~~~~~~
+
 ``rst_n`` resets all domains, asserted asynchronously and released through a synchroniser in each
 domain. CONFIG can also reset the core, memory and pixel domains one at a time, and the
 Interface chapter, section Resets, gives what each reset does to traffic and tiles. In test mode
 every domain's reset comes straight from ``rst_n`` through a mux placed after the synchronisers
 and soft-reset logic, because those are scanned and would otherwise reset a domain in mid-shift.
-The tester holds ``rst_n`` high during shift.
 
 Pads and I/O timing
 -------------------
@@ -236,16 +333,20 @@ pin (clk_mem_fb), which captures read data.
 ================  =======================================  =====================  ======================  ==========
 Interface         Reference at the pin                     Input delay min / max  Output delay min / max  Board load
 ================  =======================================  =====================  ======================  ==========
-SDRAM             ``sdram_clk``                            2.5 / 5.5 ns           -0.8 / 4.5 ns           10 pF
-video             ``video_clk``                                                   0.0 / 5.0 ns            10 pF
-host bus          ``host_clk``                             0.0 / 9.0 ns           0.0 / 8.0 ns            10 pF
-scan, shift mode  clk_shift0 to 3 at the ``clk_core`` pin  0.0 / 10.0 ns          0.0 / 10.0 ns           10 pF
+SDRAM             ``sdram_clk``                            2.5 / 5.5 ns           -0.8 / 4.5 ns            8 pF
+video             ``video_clk``                                                   0.0 / 5.0 ns             8 pF
+host bus          ``host_clk``                             0.0 / 9.0 ns           0.0 / 8.0 ns             8 pF
+scan, shift mode  clk_shift0 to 3 at the ``clk_core`` pin  0.0 / 10.0 ns          0.0 / 10.0 ns            8 pF
 ================  =======================================  =====================  ======================  ==========
 
-The SDRAM minimum input delay is the device's output hold (2.5 ns) and the minimum output delay
-its 0.8 ns input hold. Output pads take 4.2 to 4.3 ns into 10 pF at the slow corner and 1.5 to
-1.9 ns at the fast corner, so every forwarded clock goes through the same pad type as its data,
-and only the logic ahead of the pads decides how far the data lags its clock at the pin.
+The board load is 8 pF on every signal pin, one device pin (up to about 6.5 pF on an SDRAM DQ)
+and a short trace. The pad's delay tables end at 10 pF on its pad pin, which carries 0.37 pF of
+its own, so 8 pF keeps every output inside the characterised range. At 8.37 pF and input slews
+of 0.1 to 0.3 ns, the kit's tables give 3.8 to 4.1 ns through a 30 mA output pad at the slow
+corner and 1.4 to 1.8 ns at the fast corner, about 0.2 ns and 0.1 ns less than at 10 pF. Every
+forwarded clock goes through a 30 mA pad like its data, so only the logic ahead of the pads
+decides how far the data lags its clock at the pin. The SDRAM minimum input delay is the
+device's output hold (2.5 ns) and the minimum output delay its 0.8 ns input hold.
 
 For each output interface we need the lag from a clock edge at the pin to the data change that
 follows it. It must be at least the hold requirement plus 0.05 ns, and at most the period less
@@ -263,41 +364,92 @@ interface launches its data half a period away from the edge that it forwards:
 - ``host_ready`` and ``host_irq`` come from falling-edge ``clk_host`` registers, and ``host_clk`` is
   ``clk_host`` itself, so the lag is 10 ns + t_cq plus the pad difference.
 
-Taking t_cq as 0.4 ns at the slow corner and 0.2 ns at the fast corner, the delay line as 1.5 to
-2.0 ns and 0.8 to 1.1 ns, t_invert as 0.3 and 0.15 ns, and 5% derate on each pad, we expect
-these lags:
+We take t_cq as 0.4 ns at the slow corner and 0.2 ns at the fast corner, the delay line as 1.5
+to 2.0 ns and 0.8 to 1.1 ns, t_invert as 0.3 and 0.15 ns, and 5% derate on each pad. For the pads
+we take the tables at 8.37 pF. At the slow corner a data pad takes 3.76 to 4.06 ns, ``sdram_clk``
+rises in 4.01 to 4.06 ns and the video and host clocks in 3.94 to 4.02 ns. At the fast corner a
+data pad takes 1.39 to 1.83 ns, ``sdram_clk`` rises in 1.78 to 1.80 ns and the other clocks in
+1.75 to 1.83 ns. The lags are then:
 
-=========  ===============  ==============  ==============  ====================
-Interface  Allowed lag      Slow corner     Fast corner     Smallest margin
-=========  ===============  ==============  ==============  ====================
-SDRAM      0.85 to 5.2 ns   2.9 to 4.4 ns   3.7 to 4.7 ns   0.5 ns (setup, fast)
-video      0.05 to 8.06 ns  6.3 to 7.4 ns   6.4 to 7.1 ns   0.7 ns (setup, slow)
-host       0.05 to 11.4 ns  9.9 to 10.9 ns  9.9 to 10.6 ns  0.5 ns (setup, slow)
-=========  ===============  ==============  ==============  ====================
+=========  ===============  ===============  ===============  =====================
+Interface  Allowed lag      Slow corner      Fast corner      Smallest margin
+=========  ===============  ===============  ===============  =====================
+SDRAM      0.85 to 5.2 ns   2.7 to 4.35 ns   3.5 to 4.6 ns    0.57 ns (setup, fast)
+video      0.05 to 8.06 ns  6.2 to 7.3 ns    6.2 to 7.0 ns    0.75 ns (setup, slow)
+host       0.05 to 11.4 ns  9.75 to 10.9 ns  9.6 to 10.5 ns   0.52 ns (setup, slow)
+=========  ===============  ===============  ===============  =====================
 
-These figures are estimates from the pad data and typical cell delays. The sign-off run checks
-every output pin at both corners against the delays in the table above. Note that a DQ pin's
-output enable turns the pad off about 2 ns faster than a driven edge at the slow corner (the
-pad's disable arc), so the DQ pins have the smallest hold margin of the SDRAM interface. On the
-tree of pass-7 with the clock taken behind the gate (placement parasitics), the worst SDRAM
-output misses setup by 0.05 ns at the fast corner and meets hold by 0.41 ns at the slow one,
-where the clock taken in front of the gate left hold 2.77 ns short.
+These figures are estimates. The pad delays are read from the kit's tables, but t_cq, the delay
+line and the inverter are typical cell delays. The sign-off run checks every output pin at both
+corners against the delays in the table above. On pass-9, still at 10 pF, every SDRAM, video and
+host output met hold, and the worst DQ output setup (-0.16 ns at the slow corner) was on the
+enables' turn-on arc, which the next section takes off the critical path.
 
-On the inputs, host data arrives at most 9 ns after ``host_clk`` leaves its pad, which is about
-5 ns after the internal ``clk_host`` edge at the slow corner. With 0.5 ns through the input pad,
-about 4.8 ns of the 20 ns period is left after uncertainty and setup. SDRAM read data is
-captured on clk_mem_fb, 10 ns after the forwarded edge less the 5.5 ns of device delay, which
-leaves 4.2 ns after the setup uncertainty. Its hold side leaves 2.45 ns, so the clk_mem_fb tree
-from the pad to the capture registers may be at most about 2 ns longer than the data path. The
-captured data then moves into clk_mem on a later edge. That path is timed, because clk_mem_fb is
-generated from clk_mem, and its skew is the round trip through the delay line and both sides of
-the pad. At the slow corner that round trip is longer than a period (the capture clock arrives
-about 18 ns after the clk_mem edge once the trees are built), while at the fast corner it is
-about 9 ns, so without care the edge that takes the data would differ between corners. After the
-clock tree, ``flow/read_return.tcl`` therefore shortens the capture clock where it can and puts
-delay cells on ``read_data``'s clock until the transfer meets setup on the next clk_mem edge at
-the slow corner, keeping hold at the fast corner. The same edge then takes every word at both
-corners, and the controller's read latency stays fixed.
+DQ output enable
+~~~~~~~~~~~~~~~~
+
+The DQ pads drive only around writes. Commands and write data pass one rising-edge stage in
+``sdram_phy`` before the falling-edge pad registers. Each DQ pad has its own falling-edge enable
+register, which takes the controller's write enable from ahead of that stage as well as from the
+stage, so the enable is on from the cycle before each write word through that word's own cycle,
+and off otherwise. For a WRITE that the controller decides in cycle w:
+
+==========================  =====================================================================
+``clk_mem`` edge            Event
+==========================  =====================================================================
+rising w + 1                the controller's command register takes the WRITE and its enable
+falling w + 1.5             the DQ enables turn on
+rising w + 2                the rising-edge stage takes the command and the word
+falling w + 2.5             the WRITE and its word leave the pad registers
+rising w + 3                the SDRAM samples both (at the forwarded edge)
+falling w + 3.5             the DQ enables turn off, unless another write word follows
+==========================  =====================================================================
+
+A READ decided in cycle r is sampled at the forwarded edge r + 3, and with CAS latency 2 its
+word is valid at r + 5, where clk_mem_fb catches it. ``read_data`` holds it in cycle r + 6
+(``READ_STAGES`` = 6). The device may drive DQ until about 5.4 ns after the forwarded edge r +
+5. A WRITE follows a READ by at least six cycles (``READ_TO_WRITE`` = 6), so the enables turn on
+no earlier than the falling edge r + 7.5, which reaches the pins 2.8 to 4.4 ns after the
+forwarded edge r + 7 at both corners. The whole cycle after the device lets go of DQ is then
+left undriven. With five cycles the bus would still be free for about 7 ns between the two, and
+with four our drivers would overlap the device's. Section Memory gives what the turnaround
+costs. A READ may follow a WRITE at once, because the enables are off about 17 ns before the
+device starts to drive.
+
+A memory reset turns the staged command into a NOP and clears the staged enable and the
+controller's at once, so the drivers are off from the next falling edge, away from any device
+clock edge. No WRITE comes before initialisation (precharge of all banks, two refreshes and the
+mode register) has ended, so a read burst cut by the reset is over and its CAS latency has passed
+before our drivers can turn on. In test mode the DQ pads are inputs whatever the enables hold.
+
+The enable's turn-on arc through the pad is as slow as a data edge (3.5 to 4.0 ns at the slow
+corner at 8.37 pF). The functional constraints therefore give the path from each enable to its
+pin two cycles for setup, and keep its hold check at the edge that samples the last write word.
+Its proof is a testbench assertion that the enable has been on for the whole cycle before every
+write word that the SDRAM samples. With the figures above the turn-on then has 10.6 to 10.9 ns
+of slack at the two corners (estimate). The disable arc (2.3 to 3.5 ns at the slow corner, 1.0 to
+1.35 ns at the fast corner) is faster than a driven edge, so the DQ pins have the smallest hold
+margin of the SDRAM interface. After the edge that samples the last word the pins change 1.3 ns
+later at the slow corner and 3.1 ns later at the fast corner, against the 0.85 ns required.
+
+Input timing
+~~~~~~~~~~~~
+
+Host data arrives at most 9 ns after ``host_clk`` leaves its pad, which is about 4.8 ns after
+the internal ``clk_host`` edge at the slow corner. With 0.5 ns through the input pad, about 5.0
+ns of the 20 ns period is left after uncertainty and setup. SDRAM read data is captured on
+clk_mem_fb, 10 ns after the forwarded edge less the 5.5 ns of device delay, which leaves 4.2 ns
+after the setup uncertainty. Its hold side leaves 2.45 ns, so the clk_mem_fb tree from the pad
+to the capture registers may be at most about 2 ns longer than the data path. The captured data
+then moves into clk_mem on a later edge. That path is timed, because clk_mem_fb is generated
+from clk_mem, and its skew is the round trip through the delay line and both sides of the pad.
+At the slow corner that round trip is longer than a period (the capture clock arrives about 18
+ns after the clk_mem edge once the trees are built), while at the fast corner it is about 9 ns,
+so without care the edge that takes the data would differ between corners. After the clock tree,
+``flow/read_return.tcl`` therefore shortens the capture clock where it can and puts delay cells
+on ``read_data``'s clock until the transfer meets setup on the next clk_mem edge at the slow
+corner, keeping hold at the fast corner. The same edge then takes every word at both corners,
+and the controller's read latency stays fixed.
 
 Floorplan
 ---------
@@ -318,26 +470,39 @@ scanout FIFO, 2P 256x32   702.8 x 137    1      0.0963      east side below the 
 total                                    12     1.5012
 ========================  =============  =====  ==========  ============================================================
 
-With about 1.0 mm2 of cells, 2.50 mm2 at 53% needs a core of 4.72 mm2, a side of 2.172 mm, and
-the pad ring brings the die to about 2.93 mm. Every 0.1 mm2 of cells moves the core side by
-0.1 / (0.53 x 2 x 2.172) mm, about 43 um. The floorplan script derives every position from the
-core size and finds macros by master name. Macros never rotate, and have a halo of at least
-20 um wherever no channel is planned.
+The size comes from the final database of pass-9, the first run of the whole flow without a
+stop, which holds 72,209 logic cells in 2.41 mm2 (2,410,723 um2, with the clock trees, the hold
+cells and the eco stage's repairs). With the 1.50 mm2 of macros that is 3.91 mm2, which needs
+7.38 mm2 of core at 53%, a side of 2,717 um. The side is rounded to the nearest multiple of
+30.24 um, the least common multiple of the 3.78 um row and the 0.48 um site, so that rows and
+sites fill the square core exactly. That gives 90 x 30.24 = 2,721.6 um, a core of 7.407 mm2 and
+a utilisation of 52.82% (the macros' LEF gives 1,501,362 um2). A step of 30.24 um in the side is
+about 0.09 mm2 of cells, and any cell area from 2.38 to 2.47 mm2 rounds to the same side.
+
+Outside the core, each side takes a 60 um gap for the core ring, the 180 um pad cells and 140 um
+for the bond pads and seal ring. These 380 um are rounded up to the same grid, 13 x 30.24 =
+393.12 um, so the die is 2 x 393.12 + 2,721.6 = 3,507.84 um square, 12.30 mm2, which the
+specification's limits hold as the goal on die area. The first plan's 1.0 mm2 of cells would
+have given a 2.17 mm core, and the 2.4 times larger design is explained in section Sizes.
+
+The floorplan script derives every position from the core size and finds macros by master name.
+Macros never rotate, and have a halo of at least 20 um wherever no channel is planned.
 
 The bank column sets a lower bound on the core side. Eight banks are 1,530 um tall, four
 channels of at least 115 um add 460 um and the three 20 um halos between pairs add 60 um, so the
-column needs 2,050 um. On a 2,172 um core that leaves 122 um, and the channels can grow to about
-145 um each. Each channel holds its two banks' read registers, tie cells and pixel-mask fan-out,
-and carries about 290 signals east on Metal3 and Metal5 at 0.42 um pitch. Over the banks only
-Metal5 is free. A 115 um channel has 2 x 273 horizontal tracks, and if the grid's via stacks take
-a quarter of them, 290 signals use 71% of the rest. We size channels for at most 70%, so they
-are 115 to 130 um. The share of tracks that the via stacks take is to be measured by the
-placement run.
+column needs 2,050 um. On the 2,721.6 um core the script gives each channel its largest size,
+130 um (129.9 um), so the column takes 2,110 um from the north edge and leaves about 610 um below
+it. Each channel holds its two banks' read registers, tie cells and pixel-mask fan-out, and
+carries about 290 signals east on Metal3 and Metal5 at 0.42 um pitch. Over the banks only Metal5
+is free. A 115 um channel has 2 x 273 horizontal tracks, and if the grid's via stacks take a
+quarter of them, 290 signals use 71% of the rest. We size channels for at most 70%, so they are
+115 to 130 um, and at 130 um the same signals use about 63%. The share of tracks that the via
+stacks take is to be measured by the placement run.
 
-Across the north edge, the 120 um street, a bank (784.5 um), a halo, the command queue
-(702.8 um), another halo and the 250 um process-monitor keep-out need 1,897 um of the 2,172 um,
-which leaves 275 um. The keep-out is a 250 um square at the core's northeast corner with no cells
-or macros, and the power grid may cross it.
+Across the north edge, the 120 um street, a bank (784.5 um), the two halos between bank and
+queue, the command queue (702.8 um), its east halo and the 250 um process-monitor keep-out need
+1,917 um of the 2,721.6 um, which leaves about 800 um. The keep-out is a 250 um square at the
+core's northeast corner with no cells or macros, and the power grid may cross it.
 
 The aligner and copy engine sit just east of the column at mid-height, so every channel is
 within about 1.5 mm of them, which a registered path covers in one cycle. The cache controller
@@ -389,10 +554,14 @@ Cells are counted at the first synthesis, and ``XFORM_LANES`` is then set to the
 16 that brings the total nearest 30,000. Every width leaves the total far above the estimate, so
 the rule takes 4 lanes (about 55,800 cells), which gives 48 core cycles a transform-coded tile
 instead of 24. Note that a full-screen update stays SDRAM-bound at either width: 48 cycles at
-120 MHz is 2.5 million tiles a second against about 600,000 that the SDRAM can write back. The
+120 MHz is 2.5 million tiles a second against about 570,000 that the SDRAM can write back. The
 overrun comes mainly from the copy engine and the tile cache, whose 512-bit datapaths (aligner
 stages, engine write ports, bank read registers and write-back buffer) are several times the
 plan's allowance. The palette decoder was reworked to one tile buffer after the first count.
+
+The final database of pass-9 holds 72,209 logic cells in 2.41 mm2, with the clock trees, the
+hold cells (3.48% of the cell area) and the eco stage's repairs. That area, not the synthesis
+count, sets the core (see section Floorplan).
 
 The 12 SRAMs are eight cache banks (256 Kbit, exactly 256 tiles), the tag store, the command
 queue and the scanout FIFO (256 words each), and the palette (256 RGB565 entries).
