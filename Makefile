@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
        WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(NUM_CORES)
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SETTINGS = flow/config.mk constraints/func.sdc
+FLOW_SETTINGS = flow/config.mk constraints/func.sdc flow/set_rc.tcl
 
 .PHONY: all synth floorplan global-place detail-place place timing-place views-place clean-flow FORCE \
         cts grt route final gds eco timing-cts timing-grt timing-final timing-eco \

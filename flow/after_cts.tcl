@@ -213,7 +213,7 @@ foreach entry $forwarded_taps {
 sta::clear_sta
 set ::clock_tree_built 1
 source $::env(FBD_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] connect_supplies.tcl]
 estimate_parasitics -placement
 
@@ -240,6 +240,11 @@ set_false_path -from [get_clocks {sdram_clk host_clk video_clk}]
 # hold stays in, and shift mode times both.
 set_false_path -setup -to [get_pins -hierarchical */SCD]
 
+# Weak buffers and delay cells are kept out of the setup repair, and the
+# delay cells come back for the hold repair below.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat sg13g2_buf_1 sg13g2_buf_2 $delay_cells]
+
 # Setup repair gives each endpoint a bounded number of passes, because paths
 # that the constraints make impossible (scan-in pins into the core domain)
 # stay among the failing endpoints. Hold is repaired in full.
@@ -251,6 +256,7 @@ repair_timing_helper -setup -max_passes $::env(CTS_SETUP_REPAIR_PASSES) \
 # the worst setup slack from -1.35 to -1.01 ns.
 source [file join [file dirname [info script]] remove_rebuffer_chains.tcl]
 estimate_parasitics -placement
+unset_dont_use $delay_cells
 repair_timing_helper -hold
 source [file join [file dirname [info script]] legalise.tcl]
 legalise
@@ -259,7 +265,7 @@ source [file join [file dirname [info script]] connect_supplies.tcl]
 
 sta::clear_sta
 source $::env(FBD_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 report_tns
 report_wns

@@ -9,13 +9,14 @@ set constraints [file dirname $::env(FBD_SDC_FILE)]
 sta::clear_sta
 set ::clock_tree_built 1
 source [file join $constraints shift.sdc]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2 \
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1]
 repair_design -verbose
 sta::clear_sta
 source $::env(FBD_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # routing resources
 # The floorplan's adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 above)

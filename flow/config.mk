@@ -65,6 +65,11 @@ export MACRO_PLACE_HALO = 20 20
 # signals route on Metal2 to Metal5, over Metal1 pins and rails
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Every estimate uses the wire values fitted to pass-9's extracted routed
+# nets, in place of the platform's, whose Metal5 capacitance is half the
+# extracted value and whose resistances are two to six times too high.
+export LAYER_PARASITICS_FILE = $(FBD_ROOT)/flow/set_rc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
 
 # placement
@@ -78,6 +83,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
 export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# With buf_1 and buf_2 kept out of the design repair, the larger buffers
+# found no free site within the default search beside the keep-out
+# (DPL-0036 in the trial of runs/corr-1.rst), so the search reaches 600 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
 # Timing-driven placement is off because its rebuffering stops with RSZ-2008
 # on a long-wire buffer, whether or not its changes are kept. Timing is
 # repaired after placement instead.

@@ -17,7 +17,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(READ_RETURN_DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(FBD_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

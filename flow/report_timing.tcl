@@ -22,7 +22,7 @@ foreach macro $macros {
 read_db $::env(DATABASE)
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 
 # parasitics: placement estimate, global routes, or the corner's SPEF that
 # the final stage writes beside its database

@@ -22,7 +22,7 @@ set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter 
 # SRAMs cost the tile cache's lookup paths 1 ns of functional setup at the
 # slow corner on the cts-1 database.
 set_false_path -hold -to [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
