@@ -86,11 +86,13 @@ set static_inputs [get_ports {host_data[*] host_valid sdram_dq[*]}]
 set_max_delay 100.0 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
 
-# scan outputs
+# outputs
 # The tester strobes the scan outputs only while the clock is stopped, at
 # least one group period after the last capture edge, so their paths get one
-# group period from the clk_core pin, and no hold check. Every other output
-# is held constant in test mode, and the DQ pads are inputs.
-set scan_outputs [get_ports {video_r[*] video_g[*] video_b[0] video_b[1] video_b[2] video_b[3]}]
-set_max_delay 100.0 -to $scan_outputs
-set_false_path -hold -to $scan_outputs
+# group period from the clk_core pin, and no hold check. The DQ pads are
+# inputs in test mode, with their drivers held off, so only the pads' own
+# pins reach the DQ ports, which get the same bound to leave no output
+# unconstrained. Every other output is held constant in test mode.
+set strobed_outputs [get_ports {video_r[*] video_g[*] video_b[0] video_b[1] video_b[2] video_b[3] sdram_dq[*]}]
+set_max_delay 100.0 -to $strobed_outputs
+set_false_path -hold -to $strobed_outputs

@@ -116,3 +116,23 @@ foreach port {sdram_clk video_clk host_clk} {
   reconnect $tap NULL
 }
 puts "before_cts: forwarded clock paths held off the tree: [lmap entry $forwarded_taps {lindex $entry 1}]"
+
+# legalisation of the tree step
+# The tree step legalises the builder's buffers with the default search. On
+# pass-10 it found no site for 53 cells in the channels between bank pairs,
+# where the banks' read data registers and their wire buffers fill the rows
+# (DPL-0036). As legalise.tcl does for the later repairs, a failed call
+# without arguments is run again within 600 um, which leaves the cells that
+# are already legal in place.
+if {[info procs ::tree_step_detailed_placement] eq ""} {
+  rename ::detailed_placement ::tree_step_detailed_placement
+  proc ::detailed_placement {args} {
+    if {[llength $args]} {
+      return [::tree_step_detailed_placement {*}$args]
+    }
+    if {[catch {::tree_step_detailed_placement} message]} {
+      puts "before_cts: $message; placing again within 600 um"
+      ::tree_step_detailed_placement -max_displacement {600 600}
+    }
+  }
+}
