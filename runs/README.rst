@@ -245,3 +245,13 @@ The record of each run is the ``.rst`` file of the same name.
      - 
      - 
      - checks-1.rst
+   * - pass-10
+     - d6ac9c1, then 9928a6b
+     - tree step stopped with DPL-0036, then detailed routing when the session ended
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - pass-10.rst

@@ -11,7 +11,9 @@ has full scan with clock gating, shifted in four staggered groups.
 
 *Cells and macros of pass-9 after its eco stage (see `runs/`).*
 
-The design is **not signed off**. Pass-9 (e2ce5cb, `runs/pass-9.rst`) is one uninterrupted
+The design is **not signed off**. Pass-10 (`runs/pass-10.rst`) did not finish: the tree step's
+legalisation stopped at d6ac9c1, and the run at 9928a6b was cut off in detailed routing, so the
+figures below are still pass-9's. Pass-9 (e2ce5cb, `runs/pass-9.rst`) is one uninterrupted
 `make signoff` from a clean checkout and an empty build, 2 hours 42 minutes on 8 threads. It
 routes clean, finishes its eco stage and GDS, and its sign-off run on the eco variant ended with
 **SIGNOFF FAIL**: lock, design, size, bench, structure, crossings, equiv, coverage, placement,
