@@ -126,7 +126,7 @@ module fbd_capture_tb;
   always @(posedge clk_core) begin
     if ($realtime < quiet_until) begin
       sequence_errors++;
-      $display("sequence error: clock edge at %0t, %0t ns after a scan_en or input change", $realtime,
+      $display("sequence error: clock edge at %0.1f ns, %0.1f ns after a scan_en or input change", $realtime,
                $realtime - (quiet_until - QUIET));
     end
     last_edge = $realtime;
@@ -135,7 +135,7 @@ module fbd_capture_tb;
   task automatic check_quiet(string what);
     if ($realtime - last_edge < QUIET) begin
       sequence_errors++;
-      $display("sequence error: %s changes at %0t, %0t ns after a clock edge", what, $realtime, $realtime - last_edge);
+      $display("sequence error: %0s changes at %0.1f ns, %0.1f ns after a clock edge", what, $realtime, $realtime - last_edge);
     end
     quiet_until = $realtime + QUIET;
   endtask
@@ -155,6 +155,10 @@ module fbd_capture_tb;
       edge_count[index]++;
       edge_time[index] = $realtime - frame_start;
     end
+  endfunction
+
+  function automatic string enables_kind;
+    return free_enables ? "functional" : "forced";
   endfunction
 
   function automatic bit load_bit(int chain, int shift);
@@ -234,8 +238,8 @@ module fbd_capture_tb;
       end
     end
     $fclose(handle);
-    $display("scan capture reference: %0d flops captured, %s enables, written to %s", SCAN_FLOPS,
-             free_enables ? "functional" : "forced", captured_file);
+    $display("scan capture reference: %0d flops captured, %0s enables, written to %0s", SCAN_FLOPS,
+             enables_kind(), captured_file);
     $finish;
   endtask
 
@@ -373,7 +377,7 @@ module fbd_capture_tb;
           || (edge_count[index] == 1 && (edge_time[index] < offset - TOLERANCE || edge_time[index] > offset + TOLERANCE))) begin
         clock_errors++;
         if (clock_errors <= REPORTED_ERRORS) begin
-          $display("clock error: flop %0d of group %0d (chain %0d position %0d), enable %b, took %0d edges, the last at %0t in the frame",
+          $display("clock error: flop %0d of group %0d (chain %0d position %0d), enable %b, took %0d edges, the last %0.1f ns into the frame",
                    index, group, flop_chain[index], flop_position[index], enabled, edge_count[index], edge_time[index]);
         end
       end
@@ -381,8 +385,8 @@ module fbd_capture_tb;
 
     $display("scan capture: %0d chains, %0d bits compared, %0d unknown in the zero-delay run, %0d changed by the capture, %0d data errors",
              CHAINS, compared, unknown, changed, data_errors);
-    $display("scan capture: %0d scan flops, %0d behind an enabled gate (%s enables), %0d clock errors, %0d sequence errors",
-             SCAN_FLOPS, opened, free_enables ? "functional" : "forced", clock_errors, sequence_errors);
+    $display("scan capture: %0d scan flops, %0d behind an enabled gate (%0s enables), %0d clock errors, %0d sequence errors",
+             SCAN_FLOPS, opened, enables_kind(), clock_errors, sequence_errors);
     if (compared == 0 || changed == 0 || opened == 0 || data_errors != 0 || clock_errors != 0 || sequence_errors != 0) begin
       $display("scan capture FAIL");
       $fatal(1);
