@@ -62,7 +62,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # placement
 PLACE_INPUTS = $(FLOW_SETTINGS) flow/connect_supplies.tcl flow/after_global_place.tcl flow/pad_cells.tcl \
   flow/scan_stitch.tcl flow/scan_stitch.py flow/place_groups.tcl flow/ties.tcl flow/buffer_trees.tcl \
-  flow/place_resize.tcl flow/place_repair.tcl flow/after_place_repair.tcl flow/remove_rebuffer_chains.tcl
+  flow/place_resize.tcl flow/after_resize.tcl flow/place_repair.tcl flow/after_place_repair.tcl flow/remove_rebuffer_chains.tcl
 
 $(STAMPS)/place.sum: FORCE
 	$(call content_stamp,$(PLACE_INPUTS))

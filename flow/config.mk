@@ -107,7 +107,7 @@ export PRE_RESIZE_TCL = $(FBD_ROOT)/flow/place_resize.tcl
 
 # Repair steps add cells with their supply pins open, so each is followed
 # by a global_connect, here and after the tree and global routing.
-export POST_RESIZE_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FBD_ROOT)/flow/after_resize.tcl
 # The timing repair reads the functional constraints again, for the
 # exceptions that name scan pins.
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FBD_ROOT)/flow/place_repair.tcl
