@@ -89,10 +89,14 @@ set_false_path -hold -from $static_inputs
 # outputs
 # The tester strobes the scan outputs only while the clock is stopped, at
 # least one group period after the last capture edge, so their paths get one
-# group period from the clk_core pin, and no hold check. The DQ pads are
-# inputs in test mode, with their drivers held off, so only the pads' own
-# pins reach the DQ ports, which get the same bound to leave no output
-# unconstrained. Every other output is held constant in test mode.
-set strobed_outputs [get_ports {video_r[*] video_g[*] video_b[0] video_b[1] video_b[2] video_b[3] sdram_dq[*]}]
-set_max_delay 100.0 -to $strobed_outputs
-set_false_path -hold -to $strobed_outputs
+# group period from the clk_core pin, and no hold check. Every other output
+# is held constant in test mode.
+set scan_outputs [get_ports {video_r[*] video_g[*] video_b[0] video_b[1] video_b[2] video_b[3]}]
+set_max_delay 100.0 -to $scan_outputs
+set_false_path -hold -to $scan_outputs
+
+# The DQ drivers are held off in test mode, so their pads are inputs and no
+# path reaches the ports. Sign-off's constraint check still counts them as
+# outputs, and a path bound alone did not satisfy it, so they get an output
+# delay on the test clock.
+set_output_delay 0.0 -clock clk_test [get_ports sdram_dq[*]]

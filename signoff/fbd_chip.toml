@@ -77,6 +77,22 @@ name = [
 ]
 reason = "the 8 pF board load exceeds the pad's Liberty capacitance and transition limits, but not its delay tables"
 
+# tester load in capture
+# The specification's limits give capture no port entry. The pins carry the
+# board's load there as in the other modes. The DQ drivers are off in test
+# mode, and the SDC's output delay of 0 on the test clock only bounds ports
+# that no path reaches.
+[[timing.port]]
+name = ["sdram_dq*"]
+modes = ["capture"]
+output_ns = [0.0, 0.0]
+load_ff = 8000
+
+[[timing.port]]
+name = ["video_*"]
+modes = ["capture"]
+load_ff = 8000
+
 # scan
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0 }
