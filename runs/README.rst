@@ -215,6 +215,16 @@ The record of each run is the ``.rst`` file of the same name.
      - 0 router markers
      - 
      - eco-1.rst
+   * - place-6
+     - 51cacf6 (pass-11), f21762e (pass-12), b2cdd57 (pass-12b)
+     - placement with timing repair, placed again after design repair
+     - -0.07 (pass-12b)
+     - -0.20
+     - 
+     - 
+     - 
+     - 
+     - place-6.rst
    * - scan-1
      - between 4e8b3e5 and f401dd4
      - global placement, chains stitched, shift simulation
@@ -235,6 +245,16 @@ The record of each run is the ``.rst`` file of the same name.
      - 
      - 
      - bench-1.rst
+   * - bench-2
+     - 51cacf6 and working tree
+     - RTL bench and mutants, bench measures the clk_core period it applies
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-2.rst
    * - checks-1
      - 50e17d2 and the self-test of the next commit
      - the project's own checks on 23 broken copies of pass-7's inputs

@@ -526,6 +526,19 @@ module fbd_tb;
   endtask
 
   // throughput, each burst timed between the host_irq pulses around it
+  // The figures count clk_core periods as this bench applies them. A half period is rounded to
+  // the 1 ps time step (8.333 ns runs as 8.334 ns), so the period is measured, not taken as set.
+  real core_first_ns = 0.0;
+  real core_last_ns = 0.0;
+  longint core_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (core_edges == 0)
+      core_first_ns = $realtime;
+    core_last_ns = $realtime;
+    core_edges++;
+  end
+
   function automatic real burst_time_ns(int burst);
     int first = burst_first_irq[burst];
     return host.irq_ns[first + 1] - host.irq_ns[first];
@@ -558,6 +571,12 @@ module fbd_tb;
 
   task automatic report_throughput();
     string kinds [4] = '{"fill", "copy", "palette", "transform"};
+    real period_ns;
+
+    if (core_edges < 2)
+      fail("clk_core has not run");
+    period_ns = (core_last_ns - core_first_ns) / real'(core_edges - 1);
+    $display("clk_core period as applied %0.4f ns", period_ns);
 
     foreach (kinds[kind]) begin
       int shortest = -1;
@@ -591,8 +610,8 @@ module fbd_tb;
 
       // Each time has two host_irq pulses, each placed to within one host_clk period.
       extra_tiles = burst_tiles[longest] - burst_tiles[shortest];
-      figure = (long_ns - short_ns) / real'(extra_tiles) / core_period_ns;
-      resolution = 4.0 * 20.0 / real'(extra_tiles) / core_period_ns;
+      figure = (long_ns - short_ns) / real'(extra_tiles) / period_ns;
+      resolution = 4.0 * 20.0 / real'(extra_tiles) / period_ns;
       allowed = real'(burst_cycles[longest] - burst_cycles[shortest]) / real'(extra_tiles);
       $display("FIGURE %s_cycles_per_tile %0.3f", kinds[kind], figure);
       $display("%s figure resolution %0.3f cycles a tile", kinds[kind], resolution);

@@ -26,6 +26,7 @@ module host_driver (
   int burst_left = 0;
   bit irq_before = 0;
   bit reset_seen = 0;
+  int release_edges = 0;
 
   longint bytes_sent = 0;
   int irq_count = 0;
@@ -87,10 +88,14 @@ module host_driver (
 
   // The bus pins hold their power-up state until the chip's first reset, so
   // host_clk edges before it neither move bytes nor count host_irq.
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     reset_seen = 1;
+    release_edges = 0;
+  end
 
-  // host_clk stops while the chip is in reset, so host_ready is watched on a bench clock there
+  // host_clk stops while the chip is in reset, so host_ready is watched on a bench clock there.
+  // The host domain leaves reset through a two-flop synchroniser on clk_host, so host_ready must
+  // also stay low at the first two rising host_clk edges after rst_n rises.
   always @(posedge sample_clk)
     if (reset_seen && !rst_n && host_ready)
       fail("host_ready high during chip reset");
@@ -99,6 +104,12 @@ module host_driver (
     @(posedge host_clk);
     if (!reset_seen)
       continue;
+
+    if (rst_n && release_edges < 2) begin
+      if (host_ready)
+        fail($sformatf("host_ready high at rising host_clk edge %0d after chip reset", release_edges + 1));
+      release_edges++;
+    end
 
     ready_low_edges = host_ready ? 0 : ready_low_edges + 1;
 
