@@ -286,7 +286,7 @@ ci-flow:
 	$(MAKE) --no-print-directory early check-floorplan check-reset
 
 # scan chains, stitched by flow/scan_stitch.tcl after global placement
-.PHONY: stitch check-scan
+.PHONY: stitch check-scan check-capture
 REPORTS = $(BUILD)/flow/reports/ihp-sg13g2/fbd_chip/base
 SCAN_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
@@ -296,6 +296,10 @@ stitch: $(RESULTS)/3_3_place_gp.odb
 # shift through every chain on the netlist of SCAN_ODB (for example 6_final.odb)
 check-scan: $(SCAN_ODB)
 	scripts/check_scan_shift.sh $(SCAN_ODB) $(REPORTS)/scan_chains.rpt $(BUILD)/scan_shift
+
+# load, one capture frame and unload on the same netlist, against a zero-delay capture
+check-capture: $(SCAN_ODB)
+	scripts/check_scan_capture.sh $(SCAN_ODB) $(REPORTS)/scan_chains.rpt $(BUILD)/scan_capture
 
 # sign-off of the final database
 # The whole run takes power and IR drop from the functional workload, and a
@@ -346,7 +350,7 @@ handoff: $(FINAL_ODB) $(FINAL_GDS) $(SIGNOFF_OUTPUT)
 pinout: $(FINAL_ODB)
 	openroad -python -exit flow/handoff/pinout.py --odb $(FINAL_ODB) --out doc/pinout.rst
 SIGNOFF_STEPS = signoff-run signoff-shift-power check-final-floorplan check-hold-share check-final-scan check-reset \
-  check-scan-enable
+  check-scan-enable check-final-capture
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff: $(FINAL_ODB) $(FINAL_GDS)
@@ -372,3 +376,6 @@ check-scan-enable: $(FINAL_ODB)
 
 check-final-scan: $(FINAL_ODB)
 	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL_ODB)
+
+check-final-capture: $(FINAL_ODB)
+	$(MAKE) --no-print-directory check-capture SCAN_ODB=$(FINAL_ODB)

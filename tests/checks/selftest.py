@@ -77,6 +77,50 @@ def without_lines(source, pattern, out):
     Path(out).write_text("".join(kept))
 
 
+def written_netlist(odb, work):
+    """The netlist of a database, as the capture check writes it."""
+    need(odb)
+    script = work / "write_netlist.tcl"
+    out = work / "capture_netlist.v"
+    script.write_text("read_db %s\nwrite_verilog -remove_cells {bondpad_70x70} %s\n" % (odb, out))
+    code, text = run(["openroad", "-no_init", "-exit", script], work / "write_netlist.log", 900)
+    if code != 0 or not out.is_file():
+        raise CannotRun("write_verilog exited %d" % code)
+    return out
+
+
+def gate_phase_moved(source, out):
+    """Copy of a netlist with one clock gate's capture phase taken from the next group.
+
+    The gate's SCE pin keeps its own group, so shift is unchanged and only
+    capture clocks that gate's registers in the wrong slot."""
+    text = Path(source).read_text()
+    instance = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+    buffered = {}
+    phase_ands = []
+    for match in instance.finditer(text):
+        pins = {name: net.strip() for name, net in pin.findall(match.group(3))}
+        if match.group(1).startswith("sg13g2_buf_") and "X" in pins:
+            buffered[pins["X"]] = pins["A"]
+        elif match.group(2).strip().endswith(".u_phase_and") and "B" in pins:
+            phase_ands.append((match, pins["B"]))
+    for match, net in phase_ands:
+        root = net
+        while root in buffered:
+            root = buffered[root]
+        group = re.fullmatch(r"capture_open\[(\d)\]", root)
+        if group is None:
+            continue
+        moved = "capture_open[%d]" % ((int(group.group(1)) + 1) % 4)
+        ports = re.sub(r"\.B\(\s*%s\s*\)" % re.escape(net), ".B(%s)" % moved, match.group(3), count=1)
+        if ports == match.group(3):
+            raise CannotRun("cannot rewire %s" % match.group(2).strip())
+        Path(out).write_text(text[:match.start(3)] + ports + text[match.end(3):])
+        return "%s takes %s instead of %s" % (match.group(2).strip(), moved, root)
+    raise CannotRun("no u_phase_and in %s reaches a capture_open net" % source)
+
+
 def reset_tied_off(source, flop, out):
     """Copy of a netlist with one flop's RESET_B tied inactive."""
     need(source)
@@ -201,6 +245,29 @@ def scan_shift(args, work):
     return broken, code, text, [odb, work / "scan_shift" / "scan.vvp", work / "scan_shift" / "netlist.v"]
 
 
+def capture_check(args, work, name, env):
+    need(args.scan_report)
+    return run([ROOT / "scripts/check_scan_capture.sh", args.odb, args.scan_report, work / name],
+               work / (name + ".check.log"), 1800, dict(env, CAPTURE_RUNS="forced"))
+
+
+def capture_wrong_phase(args, work):
+    netlist = work / "gate_phase_moved.v"
+    broken = gate_phase_moved(written_netlist(args.odb, work), netlist)
+    code, text = capture_check(args, work, "capture_wrong_phase", {"CAPTURE_NETLIST": str(netlist)})
+    folder = work / "capture_wrong_phase"
+    return (broken, code, text, [netlist, work / "capture_netlist.v", folder / "capture.vvp",
+                                 folder / "reference.vvp", folder / "netlist.v"])
+
+
+def capture_early_scan_en(args, work):
+    code, text = capture_check(args, work, "capture_early_scan_en",
+                               {"CAPTURE_PLUSARGS": "+scan_en_lead_ns=5", "SCAN_EN_DELAY_NS": "8"})
+    folder = work / "capture_early_scan_en"
+    return ("scan_en lowered 5 ns before the capture frame, 8 ns from pin to flops", code, text,
+            [folder / "capture.vvp", folder / "reference.vvp", folder / "netlist.v"])
+
+
 def reset_judge(text):
     return (re.search(r"^RESET CHECK FAIL", text, re.M) is not None
             and re.search(r"^unknown output after reset", text, re.M) is not None)
@@ -211,8 +278,23 @@ def shift_judge(text):
             and re.search(r"^data error: chain 15 ", text, re.M) is not None)
 
 
+def wrong_phase_judge(text):
+    return (re.search(r"^scan capture FAIL", text, re.M) is not None
+            and re.search(r"^clock error: gate \d+ of group \d+, enable 1, pulsed 1 times", text, re.M) is not None)
+
+
+# Group 0 still shifts at its capture pulse, so the data differs as well.
+def early_scan_en_judge(text):
+    return (re.search(r"^scan capture FAIL", text, re.M) is not None
+            and re.search(r"^sequence error: clock edge at ", text, re.M) is not None
+            and re.search(r"^data error: chain [0-3] ", text, re.M) is not None)
+
+
 CASES = {
     "scan_shift": ("check_scan_shift", "chain 15 data", scan_shift, shift_judge),
+    "capture_wrong_phase": ("check_scan_capture", "capture clock slot", capture_wrong_phase, wrong_phase_judge),
+    "capture_early_scan_en": ("check_scan_capture", "scan_en quiet time", capture_early_scan_en,
+                              early_scan_en_judge),
     "bank_rotated": floorplan_case("bank_rotated", "macro_rotation"),
     "bank_flipped": floorplan_case("bank_flipped", "bank_column"),
     "tag_flipped": floorplan_case("tag_flipped", "macro_orientation"),
@@ -282,7 +364,7 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
 
-    # The shift simulation starts first because it takes longest.
+    # The shift and capture simulations start first because they take longest.
     names = args.only or list(CASES)
     lock = threading.Lock()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

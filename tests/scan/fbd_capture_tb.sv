@@ -9,9 +9,10 @@ module fbd_capture_tb;
   localparam int GROUPS = 4;
   localparam realtime SHIFT_PERIOD = 10.0;
   localparam realtime CAPTURE_PERIOD = 25.0;
-  // The tester's quiet time around every scan_en or input change, one
-  // capture group period.
-  localparam realtime QUIET = 100.0;
+  // The clock stays stopped for one group period of the mode on each side
+  // of a scan_en or input change.
+  localparam realtime SHIFT_QUIET = 40.0;
+  localparam realtime CAPTURE_QUIET = 100.0;
   localparam realtime SCAN_IN_DELAY = 1.0;
   localparam realtime TOLERANCE = 0.5;
   localparam int REPORTED_ERRORS = 10;
@@ -80,6 +81,8 @@ module fbd_capture_tb;
   int flop_gate [SCAN_FLOPS];
   int gate_group [GATES];
   logic [GATES-1:0] gate_enable;
+  int gate_edge_count [GATES];
+  realtime gate_edge_time [GATES];
 
   bit pattern [CHAINS][MAX_LENGTH];
   logic captured [CHAINS][MAX_LENGTH];
@@ -91,16 +94,20 @@ module fbd_capture_tb;
   // run settings
   int seed = 1;
   bit free_enables = 1'b0;
-  realtime scan_en_lead = QUIET;
+  realtime scan_en_lead = CAPTURE_QUIET;
   string expected_file;
   string captured_file;
 
   // clock and sequence
   realtime last_edge = -1.0e9;
-  realtime quiet_until = -1.0e9;
+  realtime last_edge_quiet = 0.0;
+  realtime last_change = -1.0e9;
   int sequence_errors = 0;
 
   // capture frame
+  // Edges are counted from the last load pulse to the first unload pulse,
+  // so that a pulse in the quiet time on either side is caught as well.
+  bit counting = 1'b0;
   bit in_frame = 1'b0;
   realtime frame_start;
   int edge_count [SCAN_FLOPS];
@@ -122,38 +129,49 @@ module fbd_capture_tb;
   endtask
 
   // The tester changes scan_en, and the inputs outside shift, only with the
-  // clock stopped for one group period before and after.
+  // clock stopped: 40 ns on the shift side and 100 ns on the capture side.
   always @(posedge clk_core) begin
-    if ($realtime < quiet_until) begin
+    realtime quiet;
+    quiet = scan_en_tester ? SHIFT_QUIET : CAPTURE_QUIET;
+    if ($realtime - last_change < quiet) begin
       sequence_errors++;
-      $display("sequence error: clock edge at %0.1f ns, %0.1f ns after a scan_en or input change", $realtime,
-               $realtime - (quiet_until - QUIET));
+      $display("sequence error: clock edge at %0.1f ns, %0.1f ns after a scan_en or input change, %0.1f ns required",
+               $realtime, $realtime - last_change, quiet);
     end
     last_edge = $realtime;
+    last_edge_quiet = quiet;
   end
 
-  task automatic check_quiet(string what);
-    if ($realtime - last_edge < QUIET) begin
+  task automatic note_change(string what);
+    if ($realtime - last_edge < last_edge_quiet) begin
       sequence_errors++;
-      $display("sequence error: %0s changes at %0.1f ns, %0.1f ns after a clock edge", what, $realtime, $realtime - last_edge);
+      $display("sequence error: %0s changes at %0.1f ns, %0.1f ns after a clock edge, %0.1f ns required", what,
+               $realtime, $realtime - last_edge, last_edge_quiet);
     end
-    quiet_until = $realtime + QUIET;
+    last_change = $realtime;
   endtask
 
   always @(scan_en_tester) begin
-    check_quiet("scan_en");
+    note_change("scan_en");
   end
 
   always @(host_data or host_valid or scan_in) begin
     if (!scan_en_tester) begin
-      check_quiet("a primary input");
+      note_change("a primary input");
     end
   end
 
   function automatic void note_edge(int index);
-    if (in_frame) begin
+    if (counting) begin
       edge_count[index]++;
       edge_time[index] = $realtime - frame_start;
+    end
+  endfunction
+
+  function automatic void note_gate_edge(int index);
+    if (counting) begin
+      gate_edge_count[index]++;
+      gate_edge_time[index] = $realtime - frame_start;
     end
   endfunction
 
@@ -175,9 +193,9 @@ module fbd_capture_tb;
     in_frame = 1'b0;
   endtask
 
-  task automatic wait_quiet;
-    if ($realtime < last_edge + QUIET) begin
-      #(last_edge + QUIET - $realtime);
+  task automatic wait_after_edge(realtime quiet);
+    if ($realtime < last_edge + quiet) begin
+      #(last_edge + quiet - $realtime);
     end
   endtask
 
@@ -220,12 +238,12 @@ module fbd_capture_tb;
   task automatic run;
     int handle;
     load_flops();
-    #(QUIET);
+    #(SHIFT_QUIET);
     scan_en_tester = 1'b0;
     apply_capture_inputs();
-    #(QUIET);
+    #(CAPTURE_QUIET);
     capture_frame();
-    #(QUIET);
+    #(CAPTURE_QUIET);
     read_flops();
     handle = $fopen(captured_file, "w");
     if (handle == 0) begin
@@ -265,15 +283,18 @@ module fbd_capture_tb;
       end
     end
 
-    wait_quiet();
+    // stop, scan_en low, capture, stop, scan_en high
+    counting = 1'b1;
+    wait_after_edge(SHIFT_QUIET);
     scan_en_tester = 1'b0;
     apply_capture_inputs();
     #(scan_en_lead);
     capture_frame();
-    wait_quiet();
+    wait_after_edge(CAPTURE_QUIET);
     scan_en_tester = 1'b1;
     scan_in = '0;
-    #(QUIET);
+    #(SHIFT_QUIET);
+    counting = 1'b0;
 
     // Each chain shows its last flop before the first unload edge.
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -330,7 +351,11 @@ module fbd_capture_tb;
     int changed;
     int data_errors;
     int clock_errors;
+    int gate_errors;
     int opened;
+    int gates_open [GROUPS];
+    int gates_pulsed [GROUPS];
+    bit group_missing;
     read_expected();
 
     // captured bits against the zero-delay run
@@ -340,19 +365,17 @@ module fbd_capture_tb;
     data_errors = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < chain_length[chain]; position++) begin
+        compared++;
         if (expected[chain][position] === 1'bx) begin
           unknown++;
-        end else begin
-          compared++;
-          if (expected[chain][position] !== pattern[chain][position]) begin
-            changed++;
-          end
-          if (captured[chain][position] !== expected[chain][position]) begin
-            data_errors++;
-            if (data_errors <= REPORTED_ERRORS) begin
-              $display("data error: chain %0d position %0d captured %b, zero-delay run %b", chain, position,
-                       captured[chain][position], expected[chain][position]);
-            end
+        end else if (expected[chain][position] !== pattern[chain][position]) begin
+          changed++;
+        end
+        if (captured[chain][position] !== expected[chain][position]) begin
+          data_errors++;
+          if (data_errors <= REPORTED_ERRORS) begin
+            $display("data error: chain %0d position %0d captured %b, zero-delay run %b", chain, position,
+                     captured[chain][position], expected[chain][position]);
           end
         end
       end
@@ -383,11 +406,52 @@ module fbd_capture_tb;
       end
     end
 
-    $display("scan capture: %0d chains, %0d bits compared, %0d unknown in the zero-delay run, %0d changed by the capture, %0d data errors",
+    // Each group clock pulses once, in its own slot, on every gate whose
+    // enable is set, and on no other gate.
+    gate_errors = 0;
+    group_missing = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      gates_open[group] = 0;
+      gates_pulsed[group] = 0;
+    end
+    for (int gate = 0; gate < GATES; gate++) begin
+      int group;
+      logic enabled;
+      bit in_slot;
+      group = gate_group[gate];
+      enabled = free_enables ? enable_at_pulse[group][gate] : 1'b1;
+      in_slot = gate_edge_time[gate] > CAPTURE_PERIOD * group - TOLERANCE
+                && gate_edge_time[gate] < CAPTURE_PERIOD * group + TOLERANCE;
+      if (enabled === 1'b1) begin
+        gates_open[group]++;
+      end
+      if (gate_edge_count[gate] == 1 && in_slot) begin
+        gates_pulsed[group]++;
+      end
+      if ((enabled === 1'b1 && gate_edge_count[gate] != 1) || (enabled === 1'b0 && gate_edge_count[gate] != 0)
+          || gate_edge_count[gate] > 1 || (gate_edge_count[gate] == 1 && !in_slot)) begin
+        gate_errors++;
+        if (gate_errors <= REPORTED_ERRORS) begin
+          $display("clock error: gate %0d of group %0d, enable %b, pulsed %0d times, the last %0.1f ns into the frame",
+                   gate, group, enabled, gate_edge_count[gate], gate_edge_time[gate]);
+        end
+      end
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      $display("scan capture: clk_shift%0d pulsed once at %0.1f ns into the frame on %0d gates, %0d with the enable set",
+               group, CAPTURE_PERIOD * group, gates_pulsed[group], gates_open[group]);
+      if (gates_pulsed[group] == 0) begin
+        group_missing = 1'b1;
+      end
+    end
+
+    // An unknown bit of the zero-delay run (from the SRAMs' read data) must be unknown here too.
+    $display("scan capture: %0d chains, %0d bits compared, %0d of them unknown, %0d changed by the capture, %0d data errors",
              CHAINS, compared, unknown, changed, data_errors);
-    $display("scan capture: %0d scan flops, %0d behind an enabled gate (%0s enables), %0d clock errors, %0d sequence errors",
-             SCAN_FLOPS, opened, enables_kind(), clock_errors, sequence_errors);
-    if (compared == 0 || changed == 0 || opened == 0 || data_errors != 0 || clock_errors != 0 || sequence_errors != 0) begin
+    $display("scan capture: %0d scan flops, %0d behind an enabled gate (%0s enables), %0d flop clock errors, %0d gate clock errors, %0d sequence errors",
+             SCAN_FLOPS, opened, enables_kind(), clock_errors, gate_errors, sequence_errors);
+    if (compared == 0 || changed == 0 || opened == 0 || group_missing || data_errors != 0 || clock_errors != 0
+        || gate_errors != 0 || sequence_errors != 0) begin
       $display("scan capture FAIL");
       $fatal(1);
     end
