@@ -170,7 +170,14 @@ global_route -start_incremental
 # incremental global router, which must accept the overflow as below.
 if {$round == 1} {
   set diodes [diode_names]
-  log_cmd repair_antennas -allow_congestion
+
+  # The repair places each diode within a short search of its gate. On
+  # pass-11, whose channel bands were full, 84 found no site there
+  # (DPL-0036), so the rest are placed within 600 um as the tree step does.
+  if {[catch {log_cmd repair_antennas -allow_congestion} message]} {
+    puts "eco round 1: repair_antennas stopped ($message), its diodes are placed within 600 um"
+    detailed_placement -max_displacement {600 600}
+  }
   align_diodes $diodes
 }
 
