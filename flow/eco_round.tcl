@@ -137,6 +137,10 @@ proc align_diodes {known} {
       }
     }
     if {!$free} continue
+    # Diodes that the repair could not place come back FIRM from the fallback.
+    if {[$diode getPlacementStatus] eq "FIRM"} {
+      $diode setPlacementStatus PLACED
+    }
     $diode setLocation [expr {$x + $shift}] $y
     set row_cells [dict get $occupied [$box yMin]]
     dict set occupied [$box yMin] [linsert $row_cells 0 [list $xmin $xmax $diode]]
