@@ -266,7 +266,8 @@ report_misses "after the repairs, new nets without wires"
 # On pass-4 a free legalisation moved routed cells up to 207 um to make
 # room, which took the wires off 7,644 nets. Where a new cell finds no gap
 # within reach (DPL-0036, eight of repair_design's buffers once the diodes
-# were in), the legalisation is run again with every cell free.
+# were in), the legalisation is run again with every cell free, within
+# 600 um, since the default reach failed as well on pass-11's full bands.
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -282,7 +283,7 @@ foreach inst $unchanged {
 }
 if {$failed} {
   puts "eco round $round: legalisation with routed cells locked failed ($message)"
-  log_cmd detailed_placement
+  log_cmd detailed_placement -max_displacement {600 600}
 }
 check_placement -verbose
 
