@@ -6,7 +6,9 @@ BUILD = build
 STAMPS = $(BUILD)/stamps
 RESULTS = $(BUILD)/flow/results/ihp-sg13g2/fbd_chip/base
 LOGS = $(BUILD)/flow/logs/ihp-sg13g2/fbd_chip/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's steps run one at a time. Under make -j, CI's sub-make ran 3_4
+# and 3_5 side by side, and 3_5 found no 3_4 database.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(NUM_CORES)
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -362,6 +362,33 @@ while {[check_antennas] && $antenna_rounds < 2} {
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_round${round}_antennas.log]
 
 filler_placement $::env(FILL_CELLS)
+
+# On pass-12 the filler placement put two fill_2 cells over diodes of the
+# round's first antenna repair (DPL-0033). Fillers over a diode are taken out.
+set diode_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    set box [$inst getBBox]
+    dict lappend diode_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set covering {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  if {![dict exists $diode_boxes [$box yMin]]} continue
+  foreach diode [dict get $diode_boxes [$box yMin]] {
+    lassign $diode left right
+    if {$left < [$box xMax] && $right > [$box xMin]} {
+      lappend covering $inst
+      break
+    }
+  }
+}
+foreach inst $covering {
+  odb::dbInst_destroy $inst
+}
+puts "eco round $round: [llength $covering] fillers over diodes taken out"
 check_placement -verbose
 source [file join $flow_dir connect_supplies.tcl]
 
