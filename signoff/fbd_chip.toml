@@ -196,9 +196,17 @@ reason = "toggle at the start of vertical blanking, into the parser (clk_core) a
 [[crossing]]
 scheme = "other"
 from = ["sdram_dq"]
-to = ["u_core.u_sdram_phy.captured", "scan_lockup_*"]
+to = ["u_core.u_sdram_phy.captured"]
 modes = ["func"]
 reason = "SDRAM read data, captured on the returned sdram_clk and timed against it by the DQ input delays; the pins count as asynchronous only because the functional SDC cuts their scan-in paths"
+
+# primary inputs in capture
+[[crossing]]
+scheme = "static"
+from = ["host_data", "host_valid", "sdram_dq"]
+to = ["u_core.u_host_if.byte_data", "u_core.u_host_if.byte_valid", "u_core.u_sdram_phy.captured"]
+modes = ["capture"]
+reason = "the tester changes the host bus and DQ pins only while the clock is stopped, a group period clear of the capture edges, and the capture SDC bounds them by one group period"
 
 # FIFO words
 [[crossing]]
