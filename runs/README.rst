@@ -215,6 +215,26 @@ The record of each run is the ``.rst`` file of the same name.
      - 0 router markers
      - 
      - eco-1.rst
+   * - pass-12
+     - b2cdd57 (flow), e9da5b7 (eco stage, sign-off)
+     - eco variant, sign-off; pass-12b after pass-12 was stopped at placement
+     - -2.32 (eco round 1, stage timing)
+     - -183.0
+     - -0.01
+     - 0
+     - 0 after the eco round
+     - 2,684,242
+     - pass-12.rst
+   * - capture-1
+     - 51cacf6 (databases), 59fd1ba (check)
+     - capture simulation on pass-11's stitched and tree databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - capture-1.rst
    * - place-6
      - 51cacf6 (pass-11), f21762e (pass-12), b2cdd57 (pass-12b)
      - placement with timing repair, placed again after design repair
