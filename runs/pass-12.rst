@@ -73,7 +73,8 @@ antenna         2 nets (228.31 on Metal3, 296.33 on Metal2)
 drc             1 NW.b marker at (1930.08, 2164.73), the gap of a filler that the eco round
                 took out because it lay over a diode
 crossings       failed: capture's primary inputs without an entry, and a stale
-                ``scan_lockup_*`` target (mended after the run in 6baa10d, not run again)
+                ``scan_lockup_*`` target (mended after the run in 6baa10d; ``--only crossings`` on the same build at
+                136b9e1: 19 of 19 items pass)
 constrained     failed on the pending row for the chain heads' crossing bound, which has
                 nothing under it any more, and on the sdram_clk 'tool:' rows
 ==============  ===========================================================================
@@ -86,6 +87,9 @@ constrained     failed on the pending row for the chain heads' crossing bound, w
         at 5.636, mean 3.408; 50 of 50 port registers over
    fail slew/func/typ_1p20V_25C: 586.43 ps (at most 150), u_core.u_tile_cache.bank_beat[513]$_DFF_P_/CLK; 64 of 19845 pins over
    PASS  ir           2 of 2 items passed (VDD 0.50%, VSS 0.60%, 134 mW)
+
+Shift-power variant (``--only power,ir``): power and IR pass, 0.29% on VDD and 0.34% on VSS,
+77.9 mW in the core and 170.1 mW with the pads.
 
 Own checks on the eco variant: floorplan passes every item but utilisation (56.51%, a MISS
 against 53% +- 1), hold share 2.86%, scan shift 19,634 bits with 0 errors, scan capture 19,502

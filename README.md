@@ -47,7 +47,7 @@ has not run.
 | Slew, capacitance | within limits | 233 pins over the slew limit at the slow corner (worst 2.60 ns at the DQ bond pad cells), 55 over capacitance (worst a bank's A_DOUT at 89.6 fF against 64 fF) | pass-12b, e9da5b7 |
 | Clock quality | typical-corner clock-pin slew <= 150 ps; port registers within 0.5 ns of their mean | 64 clock pins over 150 ps (worst 586 ps); clk_mem port registers 2.23 ns from their mean at the slow corner; shift port skew up to 4.99 ns against 1.2 | pass-12b, e9da5b7 |
 | Static IR drop, functional workload | 1.6% | 0.50% on VDD, 0.60% on VSS at sign-off, at 134 mW | pass-12b, e9da5b7 |
-| Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | running when this was written; pass-9: 0.28% on VDD, 0.31% on VSS | pass-12b, e9da5b7 |
+| Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | 0.29% on VDD, 0.34% on VSS at sign-off (shift-power variant), 77.9 mW in the core, 170.1 mW with the pads | pass-12b, e9da5b7 |
 | DRC, LVS | clean | DRC: 1 NW.b marker, where the eco round took out a filler over a diode; LVS clean (28 of 28 items) | pass-12b, e9da5b7 |
 | Scan chains | 16, balanced within 5% | 16 chains of 1,218 or 1,219 flops, 19,502 of 19,502 scan flops on them | pass-12b, e9da5b7 |
 | Shift through every chain | every bit out, one edge per flop every 40 ns | 19,634 bits, 0 data errors, 0 clock errors (`scripts/check_scan_shift.sh`) | pass-12b, e9da5b7 |
@@ -101,8 +101,9 @@ Open (each is a row of `signoff/pending` with its figure):
 - The palette figure is 8.114 against 8.0 (8.048 in core cycles, the same at the RTL of
   pass-9): `palette_dec`'s row reader waits a cycle in two tiles of the long burst.
 - The crossings check failed on capture's primary inputs, which had no entry, and on a stale
-  target of the DQ entry; both are mended in the configuration after the run (6baa10d) and have
-  not been run since. The project's scan-enable check fails 5 of its 16 items on the final
+  target of the DQ entry; both are mended in the configuration after the run (6baa10d), and a
+  crossings-only run on the same build at 136b9e1 passes 19 of 19 items. The record check fails
+  until a `--record` run writes pass-12b's figures to `runs/signoff.csv`, which was not made. The project's scan-enable check fails 5 of its 16 items on the final
   netlist, most likely because timing repair swapped the inputs of phase ANDs that it reads by
   pin name, while the capture simulation of the same netlist sees every gate in its slot; this is
   not traced further.
