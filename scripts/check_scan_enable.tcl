@@ -9,7 +9,8 @@
 # open). The shift and capture constraints also bound every SRAM input, which
 # holds only if every SRAM memory enable is 0 in both.
 #
-# Each clock gate's wrapper drives GATE through an AND (u_phase_and) whose B
+# Each clock gate's wrapper drives GATE through an AND (u_phase_and, sized
+# by the repairs and perhaps buffered) whose B
 # input is ~scan_en & (~test_mode | phase[g]), and the stitching moves both
 # that input and SCE to the gate's shift group. The capture constraints put
 # each gate in the group of the phase bit that reaches it, so we check, with
@@ -88,10 +89,10 @@ proc find_gates {} {
   set phase_inputs {}
   set missing {}
   foreach gate_enable [gate_pins GATE] gate $gates {
-    set source [get_pins -quiet -of_objects [get_nets -of_objects $gate_enable] -filter "direction == output"]
-    set cell [get_cells -quiet -of_objects $source]
-    if {[llength $cell] == 1 && [get_property $cell ref_name] eq "sg13g2_and2_1"
-        && [string match *u_phase_and [get_name $cell]]} {
+    # Timing repair may size the AND up or put buffers between it and GATE
+    # (18 of 326 gates on pass-12b), so the walk goes back through buffers.
+    set cell [phase_and_of $gate_enable]
+    if {$cell ne ""} {
       lappend phase_inputs [get_pins -of_objects $cell -filter "name == B"]
     } else {
       lappend phase_inputs {}
@@ -112,6 +113,26 @@ proc find_gates {} {
     puts "check_scan_enable: FAIL, phase counter flops not found ([dict keys $phase_pins])"
     exit 1
   }
+}
+
+# the AND that drives a GATE pin, through buffers and delay cells only
+proc phase_and_of {pin} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set source [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -quiet -of_objects $source]
+    if {[llength $cell] != 1} {
+      return ""
+    }
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_and2_* $master] && [string match *u_phase_and [get_name $cell]]} {
+      return $cell
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "name == A"]
+  }
+  return ""
 }
 
 proc gate_pins {name} {
