@@ -361,10 +361,28 @@ while {[check_antennas] && $antenna_rounds < 2} {
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_round${round}_antennas.log]
 
+# The placer keeps the grid of its last run, and align_diodes moves diodes
+# in the database after it. On pass-12b filler_placement therefore put fill
+# cells over two moved diodes and left their old sites empty; the fillers
+# over the diodes were taken out and the gap that stayed broke NW.b. A
+# detailed placement with every cell locked moves nothing and reads the
+# placement again before the fillers go in.
+set statuses {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status eq "PLACED"} {
+    lappend statuses $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+log_cmd detailed_placement
+foreach inst $statuses {
+  $inst setPlacementStatus PLACED
+}
 filler_placement $::env(FILL_CELLS)
 
-# On pass-12 the filler placement put two fill_2 cells over diodes of the
-# round's first antenna repair (DPL-0033). Fillers over a diode are taken out.
+# A filler that still lands over a diode is taken out (DPL-0033 on pass-12),
+# and the count is printed: any such gap is a possible NW.b violation.
 set diode_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
