@@ -109,15 +109,17 @@ views-place: $(RESULTS)/3_place.odb
 BACKEND_SETTINGS = $(FLOW_SETTINGS) flow/backend.mk flow/connect_supplies.tcl
 
 # clock tree, with timing repaired on the built tree
-# Two steps follow on the built tree, each in sessions of its own. The SDRAM
+# Steps follow on the built tree, each in sessions of its own. The SDRAM
 # read return is balanced with one corner loaded at a time (setup at the slow
 # corner, then hold at the fast one), because a generated clock's latency
 # mixes the corners when both are loaded. Shift-mode hold is then repaired,
-# because the two modes' constraints cannot both be loaded. A failed step
+# because the two modes' constraints cannot both be loaded, and then capture
+# hold across the functional domains' trees, one corner a session. A failed step
 # removes the database, which would otherwise pass for a finished stage.
 $(STAMPS)/cts.sum: FORCE
 	$(call content_stamp,$(BACKEND_SETTINGS) flow/before_cts.tcl flow/after_cts.tcl flow/clock_balance.tcl \
-	  flow/read_return.tcl constraints/shift.sdc flow/shift_hold.tcl flow/legalise.tcl)
+	  flow/read_return.tcl constraints/shift.sdc flow/shift_hold.tcl flow/legalise.tcl constraints/capture.sdc \
+	  flow/capture_hold.tcl)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
@@ -127,6 +129,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 	done
 	$(ORFS) SHIFT_HOLD_DATABASE=$(abspath $@) RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
 	  RUN_LOG_NAME_STEM=4_3_shift_hold run || { rm -f $@; exit 1; }
+	for corner in slow fast; do \
+	  CAPTURE_HOLD_CORNER=$$corner CAPTURE_HOLD_DATABASE=$(abspath $@) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/capture_hold.tcl \
+	    RUN_LOG_NAME_STEM=4_4_capture_hold_$$corner run || { rm -f $@; exit 1; }; \
+	done
 
 cts: $(RESULTS)/4_cts.odb
 
