@@ -18,9 +18,12 @@ LIMIT_PCT = 10.0
 
 # repair_timing names each hold buffer that it inserts "hold" and a number,
 # at the top of the hierarchy, and takes it from the kit's buffers and delay
-# cells. Both the name and the master must fit, so that no cell of the
-# netlist or of our own scripts is counted by chance.
-HOLD_NAME = re.compile(r"hold\d+")
+# cells. The flow's own hold steps name their delay cells dly_* (shift hold
+# and the read return's data pins) and capture_hold_* (capture hold); the
+# read return's clock-side cells (clkdly_*) are clock balancing and are not
+# counted. Both the name and the master must fit, so that no cell of the
+# netlist is counted by chance.
+HOLD_NAME = re.compile(r"hold\d+|dly_.+|capture_hold_\d+_\d+")
 HOLD_MASTER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)")
 
 # The tree builder names its buffers clkbuf_*. Without them the database is
