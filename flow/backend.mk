@@ -3,8 +3,18 @@
 # that a change to this file leaves the placed database as it is.
 
 # clock tree
-# The tree settings of config.mk stand (clusters of 8 for the Liberty fanout
-# limit, 100 um between tree buffers). Timing is repaired in after_cts.tcl
+# Clusters of 8 for the Liberty fanout limit. At 100 um between tree buffers
+# (pass-12b and before) the tree strung single-fanout buf_16 every 100 um,
+# about 0.13 ns each at the slow corner: 3 ns from the pad to the clock
+# gates and up to 2.5 ns more below the larger gates, and clk_core's sinks
+# spread from 2.7 to 6.5 ns. After the setup repair the worst slack was
+# -1.74 ns (TNS -104.5), with the lookup's gated registers launching 2.8 ns
+# after the tag store's. At 250 um on the same placed database the spread
+# is 2.2 to 5.2 ns, the slack -1.29 ns (TNS -17.5), and the tree's hold
+# repair inserts 923 cells where it inserted 1,840 (runs/cts-2.rst).
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 250
+# Timing is repaired in after_cts.tcl
 # once the SDC has been read again for the built tree. The setup repair
 # stops after 500 iterations, because a clock gate's enable that it could
 # not mend held it for over 700 in a run without that bound.
@@ -45,3 +55,8 @@ export POST_FINAL_REPORT_TCL = $(FBD_ROOT)/flow/write_spef.tcl
 # repair of the worst tenth took 16 seconds and left the copy aligner at
 # -2.32 ns behind a buf_1 that the design repair had put on 0.45 pF.
 export ECO_TNS_END_PERCENT = 100
+# Two rounds at most. Each reruns the router's first passes over the whole
+# die (about 31 minutes on 8 threads, and 8 more for its timing), and the
+# second round repairs on the extraction of the nets that the first one
+# made, which the first could time only without wires.
+export ECO_ROUNDS = 2

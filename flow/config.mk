@@ -116,9 +116,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FBD_ROOT)/flow/place_repair.tcl
 # taken out and setup is repaired once more, which also connects supplies.
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FBD_ROOT)/flow/after_place_repair.tcl
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree (its settings are in backend.mk)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FBD_ROOT)/flow/connect_supplies.tcl
 

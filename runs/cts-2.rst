@@ -1,0 +1,60 @@
+Clock tree run 2: distance between tree buffers
+===============================================
+
+These runs build the clock tree again on pass-12b's placed database (``3_place.odb`` of the
+flow at b2cdd57, copied unchanged), with the clock tree stage of aac8c55 and only the tree
+builder's arguments changed through ``CTS_ARGS`` (4 threads each). Figures are from
+``flow/report_timing.tcl`` on each ``4_cts.odb`` (functional constraints, one corner a session,
+placement parasitics), the same script that ``make timing-cts`` runs; the hold-cell counts are
+the ``RSZ-0032`` lines of the tree step's log.
+
+Cause
+-----
+
+On pass-12b the worst setup path after the tree (``u_tags.read_pending``, -1.74 ns) launched
+from the lookup's gated registers at 5.91 ns and was caught by the tag store's register at
+3.15 ns. Between the pad and the clock gates, and again below each large gate, the tree strung
+single-fanout ``sg13g2_buf_16`` every 100 um (``clkbuf_1_0_0`` to ``clkbuf_1_0_4`` and so on),
+each about 0.13 ns at the slow corner with 0.05 pF of load: 3.0 ns from the pad to the lookup's
+gate and 2.5 ns more below it. clk_core's sinks spread from 2.70 to 6.50 ns.
+
+Runs
+----
+
+==========================================  ========  ========  ==========  ==========  ==========
+tree builder arguments (besides clustering   setup     setup     clk_core    hold cells  clock
+of 8, clock-net repair)                      WNS (ns)  TNS (ns)  latency     after tree  buffers
+                                                                 (ns)
+==========================================  ========  ========  ==========  ==========  ==========
+``-distance_between_buffers 100``             -1.74    -104.52   2.70-6.50   1,840       8,135
+(pass-12b, the flow's setting until now)
+``-distance_between_buffers 100               -1.74    (stopped  --          --          --
+-balance_levels``                                      at 776
+                                                       repair
+                                                       iterations)
+``-distance_between_buffers 250``             -1.29     -17.45   2.19-5.15   923         7,796
+``-distance_between_buffers 250               identical to the line above, iteration for iteration
+-balance_levels``                             (stopped once that was seen)
+``-distance_between_buffers 400``             -1.14     -14.43   2.00-4.99   2,072       6,333
+==========================================  ========  ========  ==========  ==========  ==========
+
+Fast-corner functional hold met after the tree's hold repair in each run (TNS 0.00).
+``-balance_levels`` changed nothing at either distance.
+
+Decision
+--------
+
+The flow builds the tree at 250 um (``flow/backend.mk``). At 400 um setup is 0.15 ns better but
+the hold repair inserts 2,072 cells, more than twice as many, and hold cells on shared stems
+are what cost setup in the eco rounds on pass-9 and pass-12b. The worst path is the same at
+every distance: the lookup's registers still launch about 2.1 ns after the tag store's
+``read_pending`` is clocked (4.80 against 2.69 ns at 250 um), and its data path through long
+wires takes 6.7 ns.
+
+Capture hold on the same tree database
+--------------------------------------
+
+``flow/capture_hold.tcl`` on pass-12b's ``4_cts.odb``: at the slow corner 26 register data pins
+missed capture hold (worst ``u_clock_reset.u_sync_mem.meta``, -2.12 ns), each got 2 to 5 delay
+cells within its functional room, and none missed after. The fast-corner session then found 15
+(worst -0.18 ns) and left none.
