@@ -245,6 +245,9 @@ set_false_path -setup -to [get_pins -hierarchical */SCD]
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use [concat sg13g2_buf_1 sg13g2_buf_2 $delay_cells]
 
+# clock gates moved to their registers' paths, on this session's view
+source [file join [file dirname [info script]] gate_balance.tcl]
+
 # Setup repair gives each endpoint a bounded number of passes, because paths
 # that the constraints make impossible (scan-in pins into the core domain)
 # stay among the failing endpoints. Hold is repaired in full.

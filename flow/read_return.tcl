@@ -471,6 +471,31 @@ if {$corner eq "slow"} {
   }
 }
 
+# output paths of the forwarded-clock interfaces
+# The tree stage's repair and the eco rounds load both corners, so they
+# leave every path to or from a forwarded clock out, and nothing sized the
+# output paths. On cts-2's 250 um tree database sdram_dq[11] missed setup by
+# 0.84 ns at the slow corner: its falling-edge launch register, an
+# sdfrbpq_1, drove 0.11 pF to the pad's buffer with a 0.72 ns edge. Here,
+# with this corner alone and every path captured by another clock left out,
+# those paths are repaired by sizing; their hold is read in the fast session
+# that follows. These exceptions are this session's own.
+if {$corner eq "slow"} {
+  set before_outputs [worst_slack -to [all_outputs] -path_delay max]
+  set_false_path -to [get_clocks {clk_core clk_mem clk_pix clk_host}]
+  set_dont_use [concat sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1]
+  repair_timing -setup -setup_margin 0.2 -max_passes 100 -max_iterations 300
+  set after_outputs [worst_slack -to [all_outputs] -path_delay max]
+  sta::clear_sta
+  read_sdc $::env(FBD_SDC_FILE)
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+  unset_dont_use [concat sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1]
+  puts [format "read_return: worst output setup %.2f ns before the output repair, %.2f ns after" \
+    $before_outputs $after_outputs]
+  incr changed
+}
+
 if {$changed} {
   source [file join [file dirname [info script]] legalise.tcl]
   legalise

@@ -58,3 +58,38 @@ Capture hold on the same tree database
 missed capture hold (worst ``u_clock_reset.u_sync_mem.meta``, -2.12 ns), each got 2 to 5 delay
 cells within its functional room, and none missed after. The fast-corner session then found 15
 (worst -0.18 ns) and left none.
+
+Clock gates moved to their registers' paths, and the output repair
+-------------------------------------------------------------------
+
+At 250 um the worst paths still came from the depth below the gates: the tag store's
+``read_pending`` sits alone under ``u_tags.u_cg_free`` and was clocked 2.1 ns before the lookup's
+1,039 registers launched into it. ``flow/gate_balance.tcl`` (sourced by ``after_cts.tcl`` with the
+repair session's exceptions in place, just before the setup repair) finds the clock gates above
+failing register inputs and puts ``sg13g2_buf_2`` in front of each gate's CLK pin, one at a time,
+while the worse of its registers' input and launched paths improves and its inputs have less than
+0.2 ns. ``flow/read_return.tcl`` now also repairs, in its slow-corner session with every path
+captured by another clock left out, the output paths of the forwarded-clock interfaces, which
+neither the tree stage's repair nor the eco rounds see (they load both corners and leave those
+paths out).
+
+Run on the same placed database with the stage of the commit that follows (4 threads), timed as
+above:
+
+==========================================  ========  ========  ===========  ==========
+run                                          setup     setup     hold, fast   hold cells
+                                             WNS (ns)  TNS (ns)  (ns)         after tree
+==========================================  ========  ========  ===========  ==========
+pass-12b's tree (100 um)                      -1.74    -104.52   met          1,840
+250 um                                        -1.29     -17.45   met          923
+250 um, gates moved, outputs repaired         -0.39      -3.46   -0.09        661
+==========================================  ========  ========  ===========  ==========
+
+The step moved 16 of the 20 gates above failing inputs, with 3 to 16 buffers each (tree log:
+``u_tags.u_cg_free`` -1.56 to -0.17 ns with 16; ``u_cmd_parser.u_cg_control`` -0.69 to +0.25
+with 11; the palette's geometry and payload gates -1.31 to +0.11 with 16). The setup repair then
+ended at -0.055 ns in its own session. The worst path is now DQ output setup, -0.84 ns before the
+output repair and -0.39 ns after (``sdram_dq[12]``); the worst register path is -0.09 ns. Hold at
+the fast corner misses by 0.09 ns at bank 2's data gate enable, which the gate moved by 9
+buffers, and by 0.01 ns at five palette registers; the eco rounds repair hold on the routed
+database.
