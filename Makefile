@@ -364,8 +364,11 @@ SIGNOFF_STEPS = signoff-run signoff-shift-power check-final-floorplan check-hold
 signoff: $(FINAL_ODB) $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
+# is then committed with the run's record; later runs are held to them.
+SIGNOFF_FLAGS =
 signoff-run: $(FINAL_ODB) $(FINAL_GDS)
-	$(SIGNOFF) --out $(BUILD)/signoff/fbd_chip
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fbd_chip
 
 signoff-shift-power: $(FINAL_ODB)
 	$(SIGNOFF) --only power,ir -D variant=-shift -D power_mode=shift -D power_run=test=shift \
