@@ -295,3 +295,13 @@ The record of each run is the ``.rst`` file of the same name.
      - not run
      - 
      - pass-10.rst
+   * - cts-2
+     - aac8c55 with CTS_ARGS, then 3a8de08 (on pass-12b's placed database)
+     - clock tree: 250 and 400 um between tree buffers, clock gates moved, output repair
+     - -0.39 (250 um, gates moved); -1.29 (250 um alone)
+     - -3.46; -17.45
+     - -0.09; 0.00
+     - not routed
+     - not run
+     - 
+     - cts-2.rst
