@@ -77,17 +77,6 @@ name = [
 ]
 reason = "the 8 pF board load exceeds the pad's Liberty capacitance and transition limits, but not its delay tables"
 
-# The bond pad of each of those pads sits on the same board net, so its pin
-# sees the pad's edge into the 8 pF board load (2.60 ns at the slow corner on
-# pass-12b, the worst of the slew check), not an edge inside the core.
-[[timing.macro_pin]]
-name = [
-  "IO_BOND_u_pad_host_ready/pad", "IO_BOND_u_pad_host_irq/pad", "IO_BOND_u_pad_host_clk/pad",
-  "IO_BOND_g_sdram_dq*.u_pad/pad", "IO_BOND_g_sdram_a*.u_pad/pad", "IO_BOND_g_sdram_ba*.u_pad/pad",
-  "IO_BOND_u_pad_sdram_*/pad", "IO_BOND_g_video_*.u_pad/pad", "IO_BOND_u_pad_video_*/pad",
-]
-reason = "bond pads on the board nets of the pads above: their pin carries the pad's edge into the 8 pF board load"
-
 # tester load in capture
 # The specification's limits give capture no port entry. The pins carry the
 # board's load there as in the other modes. The DQ drivers are off in test
