@@ -305,3 +305,13 @@ The record of each run is the ``.rst`` file of the same name.
      - not run
      - 
      - cts-2.rst
+   * - pass-13
+     - 593fdde (to placement), 3a8de08 (tree to eco), f431884 (sign-off)
+     - eco variant (two rounds), sign-off; one build folder from empty
+     - -0.455 (sign-off); -0.46 (eco stage timing)
+     - -1.17
+     - +0.032 (sign-off, fast corner)
+     - 0
+     - 0
+     - 2,602,926
+     - pass-13.rst
