@@ -8,9 +8,9 @@ pins against a clock that we forward on a pad of the same type as its data, so t
 has to keep each interface's traces matched. What is seen on the pins is specified in the
 Interface chapter, and the pad order with the bond pad positions is in the Pinout.
 
-The design is not signed off. The figures below come from the sign-off run on pass-9, whose RTL
-predates the capture-mode clock gates and the DQ enable that turns on a cycle ahead (see Open
-items).
+The design is not signed off. The figures below come from the sign-off run on pass-13
+(``runs/pass-13.rst``), built from the current RTL with the capture-mode clock gates and the DQ
+enable that turns on a cycle ahead (see Open items).
 
 Hand-off views
 --------------
@@ -149,15 +149,15 @@ the supplies as ideal at the ten core pads, so the drop in the package, bond wir
 comes on top of it and must be budgeted at integration. The pads' own current and the IOVDD and
 IOVSS rails are not analysed.
 
-==========  ========  ===========  ===========
-Mode        Power     VDD drop     VSS drop
-==========  ========  ===========  ===========
-functional  191.8 mW  0.44%        0.52%
-shift       171.6 mW  0.28%        0.31%
-==========  ========  ===========  ===========
+==========  ========  ==============  ===========  ===========
+Mode        Power     of it in pads   VDD drop     VSS drop
+==========  ========  ==============  ===========  ===========
+functional  521.6 mW  395.4 mW        0.46%        0.56%
+shift       164.1 mW  92.2 mW         0.27%        0.31%
+==========  ========  ==============  ===========  ===========
 
-These are pass-9's sign-off figures at the typical corner, from the full-screen transform-coded
-workload and from random shift data.
+These are pass-13's sign-off figures at the typical corner, from the full-screen transform-coded
+workload and from random shift data, with the 8 pF board load on every signal pin.
 
 Process monitor keep-out
 ------------------------
@@ -182,7 +182,7 @@ unknown.
 
 There are 16 scan chains in four groups of four. Chain i shifts in from ``sdram_dq[i]``, out on
 the i-th of ``video_r[0:5]``, ``video_g[0:5]``, ``video_b[0:3]``, and belongs to group i / 4
-(rounded down). On pass-9 the chains hold 1,210 or 1,211 flops each. A one-hot phase counter,
+(rounded down). On pass-13 the chains hold 1,218 or 1,219 flops each. A one-hot phase counter,
 kept out of the chains, gives each test-clock pulse to one group in turn, so every group sees one
 edge in four. Four pulses make a frame, in which groups 0 to 3 each clock once, in that order.
 
@@ -210,32 +210,26 @@ and capture takes its inputs as static. Capture is stuck-at only. At 40 MHz adja
 Open items
 ----------
 
-These are open on pass-9 and stand as rows of the sign-off's list of open items:
+These are open on pass-13 and stand as rows of the sign-off's list of open items:
 
-- Functional setup misses by 2.04 ns at the slow corner (392 endpoints, TNS -81.0 ns), in the
-  tile cache's bank read path. It is met at the typical and fast corners.
-- The DQ outputs miss setup by up to 0.23 ns at every corner on the output enables' turn-on arc.
-  The RTL now turns the enables on a cycle ahead of the first write word, and the constraints give
-  that arc two cycles, but no database has been built with either.
-- Shift hold misses by 0.044 ns at the fast corner at one endpoint, from ``sdram_dq[9]`` to chain
-  9's first flop.
-- One net breaks the antenna ratio on Metal2 (220.49 against 200).
-- 458 pins are over the slew limit at the slow corner, and every DQ pad pin carries 10.39 pF
-  against the pad's 10 pF. Pass-9 was timed with the earlier 10 pF board load, and the 8 pF load
-  above has not yet been through sign-off.
-- The sign-off's clock, constraint and exception checks did not run, because OpenSTA stops with
-  signal 11 in its audit session on this database. Clock slew, port skew and the coverage of the
-  constraints are therefore unchecked on pass-9. The last database where that session ran
-  (pass-7) had clk_mem port skew of 2.14 ns, a chain head latch's shift skew of 2.45 ns and 72
-  clock pins over the typical-corner clock slew limit.
+- Functional setup misses by 0.455 ns at the slow corner (8 endpoints, TNS -1.17 ns), on the
+  lookup's address path to one tile-cache bank. It is met at the typical and fast corners but for
+  the DQ outputs below.
+- The DQ outputs miss setup by 0.25 to 0.27 ns at every corner: their data registers launch on
+  the falling edge of ``clk_mem``, which the input pad passes 0.84 ns later than a rising edge at
+  the slow corner. Output hold is met.
+- Hold is met in every mode at every corner, and shift and capture setup too.
+- Two nets break the antenna ratio on Metal2 at scan-data pins (322.99 and 349.44 against 200).
+- The clock checks find the ``clk_mem`` port registers 1.57 ns from their mean at the slow corner
+  (the falling-edge DQ data registers), shift port skew up to 3.57 ns, and 71 clock pins over the
+  typical-corner clock slew limit of 150 ps.
+- Slew and capacitance: on pass-12b 233 pins were over the slew limit at the slow corner, the
+  worst at the DQ bond pads, which carry the pad's edge into the 8 pF board load, and 55 over the
+  capacitance limit at the banks' read data pins.
 - The ``sdram_clk`` clock stands on its pad pin rather than its port, because OpenSTA gives a
   generated clock on a bidirectional port no latency, so the constraint checks on that port stay
   open.
-- The capture mode is not built on pass-9. Its clock gates (capture-mode GATE, SRAMs held inert
-  in test mode) are in the RTL now, and its constraints are being written, but on a pass-9 die a
-  capture clocks every domain on one untimed edge, so no capture pattern may be used on it.
-- The transform decoder runs at 4 lanes, 48 core cycles a tile, which the sizing rule sets.
-- The testbench's check that ``host_ready`` stays low through a chip reset can never fire,
-  because ``host_clk`` is stopped during the reset.
+- The core is at 55.41% utilisation against the specification's 53%.
+- The palette engine takes 8.114 cycles a tile against 8.0 on the long burst of the workload.
 - The Liberty models have no arcs on the host bus, ``sdram_dq``, ``sdram_clk``, ``sdram_cke``
   and ``sdram_cs_n`` (section Hand-off views).
