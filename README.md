@@ -120,15 +120,16 @@ PDK is read from `$PDK_ROOT` and never copied into the repository.
 
 The test command is `bash .ci/run`, which runs `make ci`: the bench, its mutants and its coverage
 through `signoff`, the flow through global placement, `signoff run --early` on that database, the
-floorplan and scan target check and the four-state reset check. On this machine it took 9.6
-minutes from a fresh clone at e9da5b7, with an empty HOME.
+floorplan and scan target check and the four-state reset check. On this machine `make ci` took
+8.6 minutes from a fresh clone at 471794b with an empty HOME and NUM_CORES=4 (beside a sign-off
+run), and `bash .ci/run` 9.6 minutes from a fresh clone at e9da5b7.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place` | flow stages; a stage reruns when the content of its inputs changes |
 | `make cts`, `grt`, `route`, `final`, `gds`, `eco` | back-end stages, on the same rule |
 | `make timing-place`, `timing-cts`, `timing-grt`, `timing-final` | timing of a stage's database, one corner a session, both modes |
-| `make signoff` | the sign-off run on the eco variant's database, its shift-power variant and the project's own checks |
+| `make signoff` | the sign-off run on the eco variant's database, its shift-power variant and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make bench`, `mutants`, `early` | `signoff` groups, each in its own folder under `build/signoff/` |
 | `make check-floorplan`, `check-reset`, `check-scan-enable`, `check-scan`, `check-capture` | the project's own checks (`scripts/`) |
 | `make check-selftest` | each of those checks on broken copies of a routed database, a netlist and the SDC, where each must fail (`tests/checks/`) |
