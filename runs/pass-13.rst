@@ -114,3 +114,17 @@ The electrical check stopped with "[[timing.macro_pin]] IO_BOND_u_pad_host_ready
 macro or pad pin": an entry added for this run listed the bond pads of the board-facing pads,
 whose pins carried the worst slew of pass-12b; the check takes only macro and pad pins, so the
 entry came out again (471794b), and electrical was run once more on its own on the same build.
+
+Electrical, run again on its own (``signoff run signoff/fbd_chip.toml -j 8 --only electrical`` at
+471794b on the same build, SIGNOFF PARTIAL, electrical open):
+
+- slew: 120 pins over 1 ns at the slow corner (pass-12b: 233), 62 of them the bond pads of the
+  board-facing pads (worst ``IO_BOND_g_sdram_dq[12].u_pad/pad``, 2.60 ns); 68 at the typical
+  corner, 1 at the fast corner;
+- capacitance: 48 pins at the slow corner (55), the banks' read data, worst bank 7's
+  ``A_DOUT[49]`` at 92.9 fF against 64 fF;
+- fanout, new on this pass: 27 root buffers of gated subtrees (``clkbuf_0_*``) drive up to 32
+  sinks against the Liberty limit of 8. At 250 um between tree buffers the builder drives a small
+  subtree from its root buffer alone; the range that the tool notes give for the root distance on
+  this kit is 50 to 200 um, and the trials of ``runs/cts-2.rst`` did not read fanout. Five buffers
+  of the eco rounds (``fanout41005`` to ``fanout41022``) drive 10 to 20 loads.

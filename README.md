@@ -47,7 +47,7 @@ has not run.
 | Global routing | no overflow | 0, 12.36 m of wire | pass-13, f431884 |
 | Detailed routing | no violation | 0 after the route stage and after each eco round; the sign-off routing check passes every item | pass-13, f431884 |
 | Antennas | none | 2 nets at sign-off (Metal2 ratios 322.99 and 349.44 at scan-data pins, against 200) | pass-13, f431884 |
-| Slew, capacitance | within limits | see Open: judged again on its own after the configuration fix | pass-13, f431884 |
+| Slew, capacitance, fanout | within limits | 120 slew pins at the slow corner (62 of them bond pads on board nets), 48 capacitance pins (banks' read data, worst 92.9 fF against 64), 32 fanout pins (27 gated-subtree root buffers of the tree, up to 32 sinks against 8) | pass-13, electrical run on its own at 471794b |
 | Clock quality | typical-corner clock-pin slew <= 150 ps; port registers within 0.5 ns of their mean | 71 clock pins over 150 ps (worst 668 ps); clk_mem port registers 1.57 ns from their mean at the slow corner; shift port skew up to 3.57 ns against 1.2 | pass-13, f431884 |
 | Static IR drop, functional workload | 1.6% | 0.46% on VDD, 0.56% on VSS at sign-off, at 521.6 mW (395.4 mW in the pads) | pass-13, f431884 |
 | Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | 0.27% on VDD, 0.31% on VSS at sign-off (shift-power variant), 164.1 mW with the pads, 92.2 mW of it in the pads | pass-13, f431884 |
@@ -96,10 +96,12 @@ Open (each is a row of `signoff/pending` with its figure):
   leaf that feeds sdram_clk. The clocks check finds the same registers 1.57 ns from the mean of
   the clk_mem port registers; shift port skew reaches 3.57 ns (sdram_phy's read_data, clk_shift2),
   and 71 clock pins exceed 150 ps of slew at the typical corner (worst 668 ps).
-- Two nets break the antenna ratio (Metal2, at scan-data pins). Slew and capacitance: pass-12b
-  had 233 slew pins at the slow corner, the worst at the DQ bond pads, and 55 capacitance pins
-  at the banks' read data; an entry that listed the bond pads beside their pads was refused by
-  the electrical check (it takes only macro and pad pins), so the bond pads stay judged.
+- Two nets break the antenna ratio (Metal2, at scan-data pins). Electrical (run again on its
+  own): 120 pins over the slew limit at the slow corner, 62 of them the bond pads of the
+  board-facing pads, which carry the pad's edge into the 8 pF board load (an entry that listed
+  them was refused, since the check takes only macro and pad pins); 48 pins over capacitance at
+  the banks' read data; and, new with the 250 um tree, 27 root buffers of gated subtrees driving
+  up to 32 sinks against the fanout limit of 8, plus five eco buffers over it.
 - Utilisation is 55.41% against 53% +- 1: the placement's 15,838 design-repair buffers and the
   design repair after the second placement.
 - The palette figure is 8.114 against 8.0 (8.048 in core cycles, the same at the RTL of
