@@ -128,3 +128,10 @@ Electrical, run again on its own (``signoff run signoff/fbd_chip.toml -j 8 --onl
   subtree from its root buffer alone; the range that the tool notes give for the root distance on
   this kit is 50 to 200 um, and the trials of ``runs/cts-2.rst`` did not read fanout. Five buffers
   of the eco rounds (``fanout41005`` to ``fanout41022``) drive 10 to 20 loads.
+
+A third eco round, run by hand after the pass on a copy of the written database (``eco_round2``,
+6 threads, the eco round script of 471794b, timed with the stage timing script): setup -0.50 ns
+(TNS -3.21) against round 2's -0.46 ns, hold met, 0 antenna nets, 0 route violations. The rounds'
+sizing has stopped gaining on bank 0's address path, which the eco loop would have ended on
+(round 2 kept); that path needs another kind of fix (buffering on the routed nets, or the
+lookup's address logic placed nearer the bank column), not more rounds.
