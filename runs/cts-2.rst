@@ -93,3 +93,29 @@ output repair and -0.39 ns after (``sdram_dq[12]``); the worst register path is 
 the fast corner misses by 0.09 ns at bank 2's data gate enable, which the gate moved by 9
 buffers, and by 0.01 ns at five palette registers; the eco rounds repair hold on the routed
 database.
+
+Fanout at the tree's gated roots
+--------------------------------
+
+Pass-13's electrical check found 27 root buffers of gated subtrees (``clkbuf_0_*``) driving up
+to 32 sinks against the Liberty fanout limit of 8: at 250 um the builder drives a small subtree
+from its root buffer alone. The trials above did not read fanout. The same tree stage (gates
+moved, outputs repaired) was run again after pass-13 on the same placed database at 200 and 150
+um (4 threads each), with the clock nets over a fanout of 8 counted on ``4_1_cts.odb`` (loads
+other than antenna diodes):
+
+========  ========  ========  ===========  ==========  ==============  =================
+distance  setup     setup     hold, fast   hold cells  clock nets      clk_core latency
+(um)      WNS (ns)  TNS (ns)  WNS (ns)     after tree  over fanout 8   (ns, slow)
+========  ========  ========  ===========  ==========  ==============  =================
+100       -1.74     -104.52   met          1,840       0               2.70-6.50 (1)
+150       -0.66      -19.30   -0.03        440         0               2.58-6.37
+200       -0.53       -8.91   -0.13        1,301       3               2.38-5.92
+250       -0.39       -3.46   -0.09        661         26              --
+========  ========  ========  ===========  ==========  ==============  =================
+
+(1) pass-12b's tree, without the gate step and the output repair. The worst path at 150 and 200
+um is the DQ output (-0.66 and -0.53 ns) and then the command queue into the lookup's lanes.
+No distance gives both the setup of 250 um and the fanout limit; the next pass needs either a
+split of the over-full root nets after the tree at 250 um, or 150 um with the setup that the eco
+rounds then recover, which these trials do not show.
