@@ -111,7 +111,7 @@ distance  setup     setup     hold, fast   hold cells  clock nets      clk_core 
 100       -1.74     -104.52   met          1,840       0               2.70-6.50 (1)
 150       -0.66      -19.30   -0.03        440         0               2.58-6.37
 200       -0.53       -8.91   -0.13        1,301       3               2.38-5.92
-250       -0.39       -3.46   -0.09        661         26              --
+250       -0.39       -3.46   -0.09        661         26              2.19-5.24
 ========  ========  ========  ===========  ==========  ==============  =================
 
 (1) pass-12b's tree, without the gate step and the output repair. The worst path at 150 and 200
