@@ -88,8 +88,9 @@ checks pass on pass-13's eco variant (utilisation aside, see below).
 Open (each is a row of `signoff/pending` with its figure):
 - Setup misses by 0.455 ns at the slow corner at 8 endpoints (TNS -1.17): the lookup's
   `access_write` to bank 0's address, a path across the die through four long-wire buffers. The
-  eco rounds were still gaining (-1.23 ns routed, -0.75 and -0.46 after rounds 1 and 2), and only
-  two ran.
+  eco rounds took it from -1.23 ns (routed) to -0.75 and -0.46 ns; a third round run by hand
+  afterwards read -0.50 ns, so the rounds' sizing has stopped gaining on it
+  (`runs/pass-13.rst`).
 - The DQ outputs miss setup by 0.25 to 0.27 ns at every corner. Their data registers launch on
   the falling edge of clk_mem, which the clk_mem input pad passes 0.84 ns later than a rising
   edge at the slow corner, and their branch of the launch tree ends about 0.6 ns deeper than the
@@ -101,7 +102,9 @@ Open (each is a row of `signoff/pending` with its figure):
   board-facing pads, which carry the pad's edge into the 8 pF board load (an entry that listed
   them was refused, since the check takes only macro and pad pins); 48 pins over capacitance at
   the banks' read data; and, new with the 250 um tree, 27 root buffers of gated subtrees driving
-  up to 32 sinks against the fanout limit of 8, plus five eco buffers over it.
+  up to 32 sinks against the fanout limit of 8, plus five eco buffers over it. Trees at 150 and
+  200 um keep the fanout limit (0 and 3 nets) but leave more setup after the tree
+  (`runs/cts-2.rst`).
 - Utilisation is 55.41% against 53% +- 1: the placement's 15,838 design-repair buffers and the
   design repair after the second placement.
 - The palette figure is 8.114 against 8.0 (8.048 in core cycles, the same at the RTL of
