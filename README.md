@@ -125,9 +125,8 @@ PDK is read from `$PDK_ROOT` and never copied into the repository.
 
 The test command is `bash .ci/run`, which runs `make ci`: the bench, its mutants and its coverage
 through `signoff`, the flow through global placement, `signoff run --early` on that database, the
-floorplan and scan target check and the four-state reset check. On this machine `make ci` took
-8.6 minutes from a fresh clone at 471794b with an empty HOME and NUM_CORES=4 (beside a sign-off
-run), and `bash .ci/run` 9.6 minutes from a fresh clone at e9da5b7.
+floorplan and scan target check and the four-state reset check. On this machine `bash .ci/run`
+passed in 9.7 minutes from a fresh clone at 52e47ec with an empty HOME.
 
 | Target | What it does |
 |---|---|
