@@ -48,11 +48,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_pix video_clk}]
 # forwarded clock, although its pad alone takes 4.4 ns at the slow corner.
 # Each gets the slow-corner delay of its own path past the root (delay line
 # or inverter, hold mux and output pad) as source latency, so that placement
-# repairs the port paths about as they will be after the tree. Once the tree
-# is built all clocks are propagated instead.
+# repairs the port paths about as they will be after the tree (sdram_clk's
+# line of six delay cells takes 2.8 ns of its 7.9). Once the tree is built
+# all clocks are propagated instead.
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 if {!$tree_built} {
-  set_clock_latency -source 6.8 [get_clocks sdram_clk]
+  set_clock_latency -source 7.9 [get_clocks sdram_clk]
   set_clock_latency -source 5.1 [get_clocks video_clk]
   set_clock_latency -source 4.9 [get_clocks host_clk]
 } else {

@@ -113,7 +113,10 @@ First review
      - high
      - Outputs launch on the falling edge of ``clk_mem`` from registers at their pads, and
        ``sdram_clk`` goes through a 1.5 to 2 ns delay line. The lag of every interface is derived
-       at both corners in the Specification.
+       at both corners in the Specification. On pass-13 the DQ pins missed setup by 0.25 ns at
+       every corner, from the input pad's slower falling edge and the launch registers' clock
+       inverters, and the line has six cells (about 2.8 ns at the slow corner) since then (the
+       Specification's correction to the SDRAM lag).
      - sign-off run (func mode at the slow and fast corners, output setup and hold on every SDRAM,
        video and host pin)
    * - DR-10

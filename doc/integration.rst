@@ -67,7 +67,7 @@ We forward three clocks, each through a 30 mA output pad like its data:
 Pin            Frequency         Source
 =============  ================  =========================================================
 ``sdram_clk``  100 MHz           ``clk_mem`` at the SDRAM output registers' clock gate, through
-                                 a delay line of 1.5 to 2 ns at the slow corner; the pad's
+                                 a delay line of about 2.8 ns at the slow corner; the pad's
                                  input side returns it to capture read data
 ``host_clk``   50 MHz            ``clk_mem`` divided by two, not inverted
 ``video_clk``  74.25 MHz         ``clk_pix`` inverted, so the display samples mid-pixel

@@ -355,10 +355,11 @@ clock-to-output delay shrinks to under half at the fast corner and fails hold, s
 interface launches its data half a period away from the edge that it forwards:
 
 - SDRAM outputs come from falling-edge ``clk_mem`` registers at their pads, and ``sdram_clk`` is
-  the clock of those registers, taken behind their clock gate, through a delay line of 1.5 to 2
-  ns (slow corner). The lag is 5 ns + t_cq - t_delay + (t_pad,data - t_pad,clock). Because the
-  gate and the tree below it are common to the data and the forwarded clock, only the delay line
-  and the pads differ between the two paths.
+  the clock of those registers, taken behind their clock gate, through a delay line (2.8 ns at
+  the slow corner since pass-14, see the correction below). The lag is 5 ns + t_cq - t_delay +
+  (t_pad,data - t_pad,clock). Because the gate and the tree below it are common to the data and
+  the forwarded clock, only the delay line and the pads differ between the two paths, to a first
+  estimate.
 - Video outputs come from rising-edge ``clk_pix`` registers, and ``video_clk`` is ``clk_pix``
   inverted, so the lag is 6.73 ns + t_cq - t_invert plus the pad difference.
 - ``host_ready`` and ``host_irq`` come from falling-edge ``clk_host`` registers, and ``host_clk`` is
@@ -384,6 +385,26 @@ line and the inverter are typical cell delays. The sign-off run checks every out
 corners against the delays in the table above. On pass-9, still at 10 pF, every SDRAM, video and
 host output met hold, and the worst DQ output setup (-0.16 ns at the slow corner) was on the
 enables' turn-on arc, which the next section takes off the critical path.
+
+Correction to the SDRAM lag (pass-13). The table above takes the delay line at 1.5 to 2.0 ns,
+which three long delay cells gave (1.7 ns at the slow corner, 0.75 ns at the fast). On pass-13
+every DQ pin then missed setup by 0.25 ns at all three corners: the lag at the pin was 5.6 ns
+at the slow corner and 5.55 ns at the fast one, against 5.2 ns allowed. The first estimate
+leaves out two delays that only the data path has:
+
+- The ``clk_mem`` input pad passes the falling edge that launches the data later than the rising
+  edge that the forwarded clock takes: 0.92 against 0.16 ns at the slow corner and 0.62 against
+  0.06 ns at the fast one (0.5 ns input edge).
+- The launch registers' clock passes an inverter of its own (a falling-edge register is a
+  rising-edge one behind an inverter), and on the leaves furthest from the tap a repeater, which
+  the delay line's tap does not: 0.49 ns at the slow corner on the worst DQ pins.
+
+The line therefore has six cells: four long delay cells, a medium and a short one, about 2.8 ns
+at the slow corner and 1.25 ns at the fast one. The three added cells take about 1.07 ns and
+0.48 ns off the lag, which puts the largest lag near 4.5 ns (slow) and 5.1 ns (fast), and the
+smallest at the slow corner, 2.16 ns on pass-13 (output hold 1.31 ns), near 1.1 ns against
+0.85 ns allowed. These are estimates from pass-13's sign-off paths and the library's delay
+cells; the run record of the pass that carries the six-cell line gives the figures.
 
 DQ output enable
 ~~~~~~~~~~~~~~~~
