@@ -117,7 +117,7 @@ BACKEND_SETTINGS = $(FLOW_SETTINGS) flow/backend.mk flow/connect_supplies.tcl
 # hold across the functional domains' trees, one corner a session. A failed step
 # removes the database, which would otherwise pass for a finished stage.
 $(STAMPS)/cts.sum: FORCE
-	$(call content_stamp,$(BACKEND_SETTINGS) flow/before_cts.tcl flow/after_cts.tcl flow/clock_balance.tcl flow/gate_balance.tcl \
+	$(call content_stamp,$(BACKEND_SETTINGS) flow/before_cts.tcl flow/after_cts.tcl flow/clock_nets.tcl flow/clock_balance.tcl flow/gate_balance.tcl \
 	  flow/read_return.tcl constraints/shift.sdc flow/shift_hold.tcl flow/legalise.tcl constraints/capture.sdc \
 	  flow/capture_hold.tcl)
 
@@ -193,7 +193,7 @@ gds: $(RESULTS)/6_final.gds
 ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/fbd_chip/eco
 
 $(STAMPS)/eco.sum: FORCE
-	$(call content_stamp,$(BACKEND_SETTINGS) flow/eco.tcl flow/eco_round.tcl flow/write_spef.tcl)
+	$(call content_stamp,$(BACKEND_SETTINGS) flow/eco.tcl flow/eco_round.tcl flow/wire_drivers.tcl flow/write_spef.tcl)
 
 $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sum $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)

@@ -60,3 +60,7 @@ export ECO_TNS_END_PERCENT = 100
 # second round repairs on the extraction of the nets that the first one
 # made, which the first could time only without wires.
 export ECO_ROUNDS = 2
+# Setup slack below which a path's small drivers of long wires get a buffer
+# (wire_drivers.tcl). The new nets are timed only in the next round, so the
+# margin takes in paths that may fail once their neighbours are routed again.
+export ECO_WIRE_MARGIN = 0.1

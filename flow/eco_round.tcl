@@ -242,6 +242,12 @@ log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(ECO_TNS_END_PERCENT) -skip_buffering -max_passes 100 -max_iterations 300 -verbose
 
+# Small logic cells that drive long routed wires on failing paths get a
+# buffer beside them (wire_drivers.tcl), which sizing cannot give them.
+source [file join $flow_dir wire_drivers.tcl]
+set wire_buffers [buffer_wire_drivers $::env(ECO_WIRE_MARGIN) 0.3 80 60 r$round]
+puts "eco round $round: $wire_buffers buffers beside the drivers of long wires"
+
 # The setup sizing speeds up paths that the hold repair had just met: pass-8
 # came out of its eco session at -0.19 ns of hold. Hold is therefore
 # repaired once more.
