@@ -307,9 +307,19 @@ def nearest_order(units, start):
     return ordered
 
 
+# Two clk_mem gates run late against the clock's other registers once the
+# tree is built, and a chain head is a port register in shift, held to
+# 1.2 ns of its shift clock's mean. The read-data registers' gate gets
+# delay cells after it (flow/read_return.tcl): on pass-13 read_data[10]
+# headed a chain of clk_shift2 3.57 ns from that mean. The launch gate's
+# tree runs along the west pad street: stage_dq_out[6] headed one of
+# clk_shift3 1.29 ns from it.
+DELAYED_GATES = ("u_core.u_sdram_phy.u_cg_return.u_cell", "u_core.u_sdram_phy.u_cg_launch.u_cell")
+
+
 def head_candidate(unit):
-    """A rising-edge clk_mem flop that is no synchroniser's first stage can take the scan-in."""
-    return unit.gate.memory and not unit.falling and unit.second is None
+    """A rising-edge clk_mem flop that is no synchroniser's first stage, and whose gate gets no delay cells, can take the scan-in."""
+    return unit.gate.memory and not unit.falling and unit.second is None and unit.gate.name not in DELAYED_GATES
 
 
 def give_heads(parts, scan_places, group):
