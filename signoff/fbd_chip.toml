@@ -77,6 +77,20 @@ name = [
 ]
 reason = "the 8 pF board load exceeds the pad's Liberty capacitance and transition limits, but not its delay tables"
 
+# SDRAM launch registers
+# The SDRAM outputs and the DQ output enables leave from registers at their
+# pads on the falling edge of clk_mem, and are timed at the pins against
+# sdram_clk, which the same gate's tree forwards through the delay line (the
+# specification's SDRAM lag). They therefore stand apart from clk_mem's mean
+# arrival by design: the input pad passes the falling edge 0.76 ns later
+# than a rising one at the slow corner, and their subtree runs along the
+# west pad street. On pass-13 they were 1.1 to 1.6 ns after that mean
+# (0.5 ns allowed); their output setup and hold at the pins are judged by
+# slack like every other port path.
+[[timing.offset]]
+name = ["u_core.u_sdram_phy.sdram_*", "u_core.u_sdram_phy.g_dq_oe*"]
+reason = "falling-edge SDRAM launch registers at their pads, timed at the pins against the forwarded sdram_clk rather than from clk_mem's mean arrival"
+
 # tester load in capture
 # The specification's limits give capture no port entry. The pins carry the
 # board's load there as in the other modes. The DQ drivers are off in test
