@@ -137,7 +137,15 @@ def timing_report(config, run, mode, corners, ports, database):
         hold = worst_by_group(os.path.join(here, "hold.rpt"))
         lines.append("Corner %s" % corner)
         for kind in ("setup", "hold", "output_setup", "output_hold"):
-            entry = item(report, "slack", "%s/%s/%s" % (kind, mode, corner))
+            try:
+                entry = item(report, "slack", "%s/%s/%s" % (kind, mode, corner))
+            except Missing:
+                # The sign-off run gives capture mode no output hold item (pass-13);
+                # the excerpt says so rather than leave the line out.
+                if not kind.startswith("output_"):
+                    raise
+                lines.append("  %-12s NONE  the sign-off run has no %s item for %s at %s" % (kind, kind, mode, corner))
+                continue
             lines.append("  %-12s %s  %s" % (kind, entry["status"].upper(), entry["text"]))
         lines += ["", "  %-16s %9s %9s" % ("path group", "setup", "hold")]
         for group in sorted(set(setup) | set(hold)):
