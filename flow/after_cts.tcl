@@ -72,6 +72,9 @@ proc launch_gate_net {port} {
   error "after_cts: no clock gate found in front of [$register getName]"
 }
 
+# the tree's own nets within the fanout limit, registers off trunk nets
+source [file join [file dirname [info script]] clock_nets.tcl]
+
 # SRAM clock pins
 # Each pin gets a buffer of its own beside it, of the kind that drives the
 # nearest leaf of its clock's tree, so the macro sits at about the depth of
