@@ -315,3 +315,13 @@ The record of each run is the ``.rst`` file of the same name.
      - 0
      - 2,602,926
      - pass-13.rst
+   * - trials-14
+     - 3a8de08 databases of pass-13; a69f922 to 8da1d36
+     - tree stage again, one eco round again, clocks check, hand-off views
+     - -0.25 (tree); -0.23 (eco round 3)
+     - -1.50 (tree)
+     - -0.08 (tree, before routing)
+     - not routed
+     - not run
+     - --
+     - trials-14.rst
