@@ -74,6 +74,17 @@ proc better {figures than} {
 # whatever its timing.
 report_round "routed" [stage_timing $::env(ROUTED_DIR)/6_final.odb eco_round0]
 
+# capture-hold cells that cost functional setup, listed for round 1
+# (capture_trim.tcl, slow corner alone)
+set ::env(CAPTURE_TRIM_DATABASE) $::env(ROUTED_DIR)/6_final.odb
+set ::env(CAPTURE_TRIM_SPEF) $::env(ROUTED_DIR)/6_final_slow.spef
+set ::env(CAPTURE_TRIM_LIST) $results/capture_trim.txt
+set log $::env(LOG_DIR)/6_0_capture_trim.log
+if {[catch {exec $openroad -threads $threads -exit [file join $flow_dir capture_trim.tcl] >& $log}]} {
+  error "eco: capture_trim.tcl failed, see $log"
+}
+puts "eco: [exec tail -1 $log]"
+
 set input 6_0_routed.odb
 set parasitics $::env(ROUTED_DIR)/6_final
 set route_drc $::env(ROUTE_DRC)

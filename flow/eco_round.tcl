@@ -166,6 +166,44 @@ set_placement_padding -global -left 0 -right 0
 remove_fillers
 global_route -start_incremental
 
+# capture-hold cells that capture_trim.tcl listed (round 1 only): each comes
+# out and its input net takes its loads, so that the net's pins change and
+# it is routed again below.
+if {$round == 1} {
+  set handle [open $::env(CAPTURE_TRIM_LIST)]
+  set trim [split [string trim [read $handle]] \n]
+  close $handle
+  set trimmed 0
+  foreach name $trim {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco round 1: capture_trim cell $name not found"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    foreach iterm $loads {
+      set held [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $in_net
+      [$iterm getInst] setDoNotTouch $held
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr trimmed
+  }
+  puts "eco round 1: $trimmed capture_hold cells taken out (capture_trim.tcl)"
+}
+
 # antennas of the base route
 # The diodes for the route stage's wires (608 antenna violations on pass-4)
 # go in ahead of the first round's repairs, while the gaps in the rows are
