@@ -70,15 +70,47 @@ if {[dict size $misses] == 0} {
 }
 
 # functional setup slack of each, the delay that it can take
+# The room is the functional setup at the slow corner in both sessions. The
+# fast session reads, from a file that the slow session writes beside the
+# database, each pin's slow-corner setup after the slow session's cells, and
+# lets a pin take only as many cells more as that room holds at
+# slow_cell_ns each. A delay cell takes 0.24 ns at the fast corner and 0.64
+# to 0.68 ns at the slow one: on pass-14 the fast session, judging the room
+# at its own corner, put 8 more cells in front of each of read_data's 16
+# pins, and the functional transfer into read_data then missed setup by
+# 3.86 ns at the slow corner on the routed database.
+set slow_cell_ns 0.7
+set room_file [file rootname $::env(CAPTURE_HOLD_DATABASE)]_capture_room.txt
 load_constraints [file join $constraints func.sdc]
 set room {}
+set slow_room {}
+if {$corner eq "fast"} {
+  if {![file exists $room_file]} {
+    error "capture_hold: $room_file from the slow session is missing"
+  }
+  set handle [open $room_file]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} {
+      dict set slow_room {*}$line
+    }
+  }
+  close $handle
+}
 dict for {name slack} $misses {
   set setup [get_property [dict get $pin_objects $name] slack_max]
   if {$setup eq "INFINITY" || $setup > 1e20} {
     set setup 1e3
   }
   dict set room $name [expr {$setup - $setup_margin}]
-  puts [format "capture_hold (%s): %s capture hold %.3f ns, functional setup %.3f ns" $corner $name $slack $setup]
+  if {$corner eq "fast"} {
+    set slow_setup [expr {[dict exists $slow_room $name] ? [dict get $slow_room $name] : -1e3}]
+    # the slow room in this corner's delay: cells it holds, 0.24 ns each here
+    dict set room $name [expr {min([dict get $room $name], ($slow_setup - $setup_margin) / $slow_cell_ns * 0.24)}]
+    puts [format "capture_hold (%s): %s capture hold %.3f ns, functional setup %.3f ns here and %.3f ns at the slow corner" \
+      $corner $name $slack $setup $slow_setup]
+  } else {
+    puts [format "capture_hold (%s): %s capture hold %.3f ns, functional setup %.3f ns" $corner $name $slack $setup]
+  }
 }
 
 proc insert_delay_cell {iterm name x y} {
@@ -162,4 +194,27 @@ estimate_parasitics -placement
 set left [hold_misses]
 puts "capture_hold ($corner): [dict size $left] register data pins miss capture hold after repair"
 report_worst_slack -min -digits 3
+
+# slow-corner room for the fast session: the functional setup of every
+# register data pin within 2 ns of a capture hold miss here
+if {$corner eq "slow"} {
+  set near {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max 2.0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] ne "D"} continue
+    lappend near $pin
+  }
+  load_constraints [file join $constraints func.sdc]
+  set handle [open $room_file w]
+  foreach pin $near {
+    set setup [get_property $pin slack_max]
+    if {$setup eq "INFINITY" || $setup > 1e20} {
+      set setup 1e3
+    }
+    puts $handle [list [get_full_name $pin] [format %.3f $setup]]
+  }
+  close $handle
+  puts "capture_hold (slow): slow-corner setup of [llength $near] pins written to $room_file"
+}
 write_db $::env(CAPTURE_HOLD_DATABASE)
