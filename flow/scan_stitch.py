@@ -236,8 +236,30 @@ def find_flops(block, gates):
     return flops
 
 
+# The read-data registers take the capture registers' data behind the read
+# return's delay cells (flow/read_return.tcl), about 4 ns later than their
+# clock at the slow corner. In capture both gates see the test clock, and on
+# pass-14 the path missed capture hold by 3.40 ns with no setup room for hold
+# cells in functional mode. Gates of different groups never pass an edge in
+# the same test-clock cycle, so the two gates go to different groups.
+SEPARATE_GATES = ("u_core.u_sdram_phy.u_cg_capture.u_cell", "u_core.u_sdram_phy.u_cg_return.u_cell")
+
+
+def partner_group(gate, gates, moved=None):
+    """The group of the gate that must not share gate's group, counting a pending move."""
+    if gate.name not in SEPARATE_GATES:
+        return None
+    for other in gates:
+        if other.name in SEPARATE_GATES and other is not gate:
+            return moved[1] if moved and moved[0] is other else other.group
+    return None
+
+
 def assign_groups(gates, dbu):
     """Large gates go first to the lightest group, then the rest in location order, then swaps even out."""
+    separate = [g for g in gates if g.name in SEPARATE_GATES]
+    if len(separate) != len(SEPARATE_GATES):
+        fail("found %d of the gates %s" % (len(separate), ", ".join(SEPARATE_GATES)))
     counts = [0] * GROUPS
     total = sum(len(g.flops) for g in gates)
     large = sorted((g for g in gates if len(g.flops) > total / GROUPS / 20), key=lambda g: -len(g.flops))
@@ -248,7 +270,8 @@ def assign_groups(gates, dbu):
     row = 100 * dbu
     small.sort(key=lambda g: (int(g.centre()[1] // row), g.centre()[0] * (1 if int(g.centre()[1] // row) % 2 == 0 else -1)))
     for gate in large + small:
-        group = counts.index(min(counts))
+        taken = partner_group(gate, gates)
+        group = min((c, g) for g, c in enumerate(counts) if g != taken)[1]
         gate.group = group
         counts[group] += len(gate.flops)
 
@@ -265,6 +288,10 @@ def assign_groups(gates, dbu):
                 continue
             for other in [None] + [g for g in gates if g.group == light]:
                 step = len(gate.flops) - (len(other.flops) if other else 0)
+                if partner_group(gate, gates, (other, heavy)) == light:
+                    continue
+                if other is not None and partner_group(other, gates, (gate, light)) == heavy:
+                    continue
                 if 0 < step < spread and (best is None or abs(spread - 2 * step) < abs(spread - 2 * best[2])):
                     best = (gate, other, step)
         if best is None:
@@ -277,6 +304,8 @@ def assign_groups(gates, dbu):
         counts[light] += step
     if max(counts) - min(counts) > GROUP_BALANCE * max(counts):
         fail("groups %s differ by more than 1%%" % counts)
+    if separate[0].group == separate[1].group:
+        fail("%s and %s share group %d" % (separate[0].name, separate[1].name, separate[0].group))
     return counts
 
 
