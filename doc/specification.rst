@@ -298,8 +298,11 @@ registers of earlier groups that have already captured. Capture is stuck-at only
 adjacent groups are 25 ns apart, less 0.75 ns of uncertainty, which covers every functional
 budget, and no path is tested at speed. Capture is timed on clk_test and clk_shift0 to
 clk_shift3 with its own constraints (``test_mode`` 1, ``scan_en`` 0), and paths that cross
-functional domains are timed like any other. The SRAMs take no part, and pattern generation
-treats their read registers as unknown.
+functional domains are timed like any other. The SDRAM interface's capture and read-data
+registers are placed in different groups by the scan stitching, because the read return puts
+read_data's clock about 4 ns after the capture registers' at the slow corner, which no hold
+cell could make up within the functional read timing. The SRAMs take no part, and pattern
+generation treats their read registers as unknown.
 
 Resets
 ~~~~~~
