@@ -325,3 +325,13 @@ The record of each run is the ``.rst`` file of the same name.
      - not run
      - --
      - trials-14.rst
+   * - pass-14
+     - 8da1d36 (synthesis to route), 46e68a0 (eco), a10c7ad (sign-off)
+     - eco variant (two rounds), sign-off; one build folder from empty
+     - -0.430 (sign-off); -0.43 (eco stage timing)
+     - -2.02
+     - -3.397 (sign-off, capture hold at read_data); functional hold met
+     - 0
+     - 0
+     - 2,620,480
+     - pass-14.rst
