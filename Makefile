@@ -119,7 +119,7 @@ BACKEND_SETTINGS = $(FLOW_SETTINGS) flow/backend.mk flow/connect_supplies.tcl
 $(STAMPS)/cts.sum: FORCE
 	$(call content_stamp,$(BACKEND_SETTINGS) flow/before_cts.tcl flow/after_cts.tcl flow/clock_nets.tcl flow/clock_balance.tcl flow/gate_balance.tcl \
 	  flow/read_return.tcl constraints/shift.sdc flow/shift_hold.tcl flow/legalise.tcl constraints/capture.sdc \
-	  flow/capture_hold.tcl)
+	  flow/capture_hold.tcl flow/output_hold.tcl)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 	$(ORFS) do-cts

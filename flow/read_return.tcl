@@ -494,6 +494,7 @@ if {$corner eq "slow"} {
   puts [format "read_return: worst output setup %.2f ns before the output repair, %.2f ns after" \
     $before_outputs $after_outputs]
   incr changed
+  source [file join [file dirname [info script]] output_hold.tcl]
 }
 
 if {$changed} {
