@@ -193,7 +193,7 @@ gds: $(RESULTS)/6_final.gds
 ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/fbd_chip/eco
 
 $(STAMPS)/eco.sum: FORCE
-	$(call content_stamp,$(BACKEND_SETTINGS) flow/eco.tcl flow/eco_round.tcl flow/wire_drivers.tcl flow/capture_trim.tcl flow/write_spef.tcl)
+	$(call content_stamp,$(BACKEND_SETTINGS) flow/eco.tcl flow/eco_round.tcl flow/wire_drivers.tcl flow/capture_trim.tcl flow/sram_balance.tcl flow/write_spef.tcl)
 
 $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sum $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)

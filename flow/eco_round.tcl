@@ -228,6 +228,10 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
 }
 
+# SRAM ports moved in time on the extracted wires, after the places are
+# taken, so that a new delay cell is legalised with the repairs' cells
+source [file join $flow_dir sram_balance.tcl]
+
 # repairs
 # The session times the routed nets on the previous round's extracted
 # parasitics and the nets that its repairs create with no wire (EST-0027).
