@@ -395,10 +395,11 @@ log_cmd detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 
 # antennas of the new wires
 # The wires laid again break the antenna rule on some nets (89 on pass-7),
-# so diodes go in and their nets are routed again, twice at most, as the
-# route stage does.
+# so diodes go in and their nets are routed again, four times at most. On
+# pass-15 the last round's two passes took 11 nets to 2 and then 1, and
+# net40321 went to sign-off at a Metal4 ratio of 222.82.
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 2} {
+while {[check_antennas] && $antenna_rounds < 4} {
   set diodes [diode_names]
   log_cmd repair_antennas
   global_route -start_incremental
