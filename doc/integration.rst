@@ -8,9 +8,9 @@ pins against a clock that we forward on a pad of the same type as its data, so t
 has to keep each interface's traces matched. What is seen on the pins is specified in the
 Interface chapter, and the pad order with the bond pad positions is in the Pinout.
 
-The design is not signed off. The figures below come from the sign-off run on pass-13
-(``runs/pass-13.rst``), built from the current RTL with the capture-mode clock gates and the DQ
-enable that turns on a cycle ahead (see Open items).
+Release 1.0 (commit 470dfc0) is not signed off. The figures below come from its sign-off run
+(``runs/release-1.0.rst``), built from the current RTL with the capture-mode clock gates and the
+DQ enable that turns on a cycle ahead (see Open items).
 
 Hand-off views
 --------------
@@ -152,11 +152,11 @@ IOVSS rails are not analysed.
 ==========  ========  ==============  ===========  ===========
 Mode        Power     of it in pads   VDD drop     VSS drop
 ==========  ========  ==============  ===========  ===========
-functional  521.6 mW  395.4 mW        0.46%        0.56%
-shift       164.1 mW  92.2 mW         0.27%        0.31%
+functional  529.0 mW  395.5 mW        0.50%        0.59%
+shift       165.7 mW  92.2 mW         0.30%        0.30%
 ==========  ========  ==============  ===========  ===========
 
-These are pass-13's sign-off figures at the typical corner, from the full-screen transform-coded
+These are release 1.0's sign-off figures at the typical corner, from the full-screen transform-coded
 workload and from random shift data, with the 8 pF board load on every signal pin.
 
 Process monitor keep-out
@@ -182,7 +182,7 @@ unknown.
 
 There are 16 scan chains in four groups of four. Chain i shifts in from ``sdram_dq[i]``, out on
 the i-th of ``video_r[0:5]``, ``video_g[0:5]``, ``video_b[0:3]``, and belongs to group i / 4
-(rounded down). On pass-13 the chains hold 1,218 or 1,219 flops each. A one-hot phase counter,
+(rounded down). On release 1.0 the chains hold 1,218 or 1,219 flops each. A one-hot phase counter,
 kept out of the chains, gives each test-clock pulse to one group in turn, so every group sees one
 edge in four. Four pulses make a frame, in which groups 0 to 3 each clock once, in that order.
 
@@ -210,26 +210,23 @@ and capture takes its inputs as static. Capture is stuck-at only. At 40 MHz adja
 Open items
 ----------
 
-These are open on pass-13 and stand as rows of the sign-off's list of open items:
+These are open on release 1.0 and stand as rows of the sign-off's list of open items:
 
-- Functional setup misses by 0.455 ns at the slow corner (8 endpoints, TNS -1.17 ns), on the
-  lookup's address path to one tile-cache bank. It is met at the typical and fast corners but for
-  the DQ outputs below.
-- The DQ outputs miss setup by 0.25 to 0.27 ns at every corner: their data registers launch on
-  the falling edge of ``clk_mem``, which the input pad passes 0.84 ns later than a rising edge at
-  the slow corner. Output hold is met.
-- Hold is met in every mode at every corner, and shift and capture setup too.
-- Two nets break the antenna ratio on Metal2 at scan-data pins (322.99 and 349.44 against 200).
-- The clock checks find the ``clk_mem`` port registers 1.57 ns from their mean at the slow corner
-  (the falling-edge DQ data registers), shift port skew up to 3.57 ns, and 71 clock pins over the
-  typical-corner clock slew limit of 150 ps.
-- Slew and capacitance: on pass-12b 233 pins were over the slew limit at the slow corner, the
-  worst at the DQ bond pads, which carry the pad's edge into the 8 pF board load, and 55 over the
-  capacitance limit at the banks' read data pins.
+- Functional setup misses by 0.630 ns at the slow corner (135 endpoints, TNS -48.66 ns), every
+  one a tile-cache bank's read data. It is met at the typical and fast corners.
+- Shift hold misses by 1.14 ns at the slow corner at one scan input of the SDRAM read-data
+  registers, and capture hold by 0.06 ns at three clock-gate enables. Functional hold is met at
+  every corner, and the SDRAM outputs meet setup and hold at every corner.
+- One net breaks the antenna ratio on Metal4 (222.82 against 200), and one net has partial
+  parasitics in the sign-off extraction, with LVS clean.
+- Shift port skew at one chain head is 1.70 ns against 1.2 ns. Clock-pin slew passes.
+- Slew and capacitance: 197 pins over the slew limit at the slow corner, the worst at the DQ bond
+  pads, which carry the pad's edge into the 8 pF board load, and 63 over the capacitance limit at
+  the banks' read data pins.
 - The ``sdram_clk`` clock stands on its pad pin rather than its port, because OpenSTA gives a
   generated clock on a bidirectional port no latency, so the constraint checks on that port stay
   open.
-- The core is at 55.41% utilisation against the specification's 53%.
+- The core is at 55.74% utilisation against the specification's 53%.
 - The palette engine takes 8.114 cycles a tile against 8.0 on the long burst of the workload.
 - The Liberty models have no arcs on the host bus, ``sdram_dq``, ``sdram_clk``, ``sdram_cke``
   and ``sdram_cs_n`` (section Hand-off views).

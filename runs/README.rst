@@ -335,3 +335,33 @@ The record of each run is the ``.rst`` file of the same name.
      - 0
      - 2,620,480
      - pass-14.rst
+   * - bench-3
+     - 2407bbc and working tree
+     - RTL bench and mutants, a search for tests of the six survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-3.rst
+   * - release-1.0 (pass-15)
+     - 470dfc0
+     - synthesis to eco variant and sign-off in one clean build folder; ``--release`` run
+     - -0.630 (sign-off); -0.63 (eco stage timing)
+     - -48.66
+     - -1.142 (sign-off, shift hold at the slow corner); functional hold met
+     - 0
+     - 0
+     - 2,627,015
+     - release-1.0.rst
+   * - trials-15
+     - release 1.0's databases; 36ba65c, e41c921
+     - output hold on the tree database; eco rounds with sram_balance.tcl
+     - -0.61 (eco round 2)
+     - -20.50
+     - 0.00 (eco stage, fast)
+     - not rerouted globally
+     - 0
+     - --
+     - trials-15.rst
