@@ -8,8 +8,8 @@ steps. Its sign-off run was killed by the out-of-memory killer 25 minutes in, wh
 --release`` had been started beside it (``Out of memory: Killed process 5574 (python3)
 anon-rss:15631924kB``), so ``make handoff`` stopped for want of its report; the project's own
 checks and the shift-power run finished. ``signoff run signoff/fbd_chip.toml --release`` ran to
-its end in the same clone, and ``make signoff-run SIGNOFF_FLAGS=--record`` and ``make handoff``
-were then run again on the same database, alone.
+its end in the same clone, and ``make signoff-run NUM_CORES=8 SIGNOFF_FLAGS=--record`` and
+``make handoff`` were then run again on the same database, alone (below).
 
 The change since pass-14 (a10c7ad) that reaches this build is the scan stitch's rule that keeps
 the SDRAM interface's capture and read-return clock gates in different shift groups (470dfc0),
@@ -107,3 +107,23 @@ The project's checks in ``make signoff`` all ran: floorplan (every item but util
 share, scan shift (19,634 bits, no error), scan capture (no error with forced or functional
 enables), scan enable (16 of 16) and four-state reset (0 of 2,200 samples unknown). The
 shift-power run passed power and IR.
+
+Sign-off run and hand-off
+-------------------------
+
+``make signoff-run NUM_CORES=8 SIGNOFF_FLAGS=--record``, run again alone (71 minutes), gave the
+same items as the release run with the pending rows of 470dfc0 applied: **SIGNOFF FAIL**, 22
+passed; failed antenna and parasitics; open slack, clocks, electrical, constrained and goals.
+It wrote the 20 figures of ``runs/signoff.csv``, committed with this record.
+
+``make handoff`` then stopped at the first Liberty model:
+
+.. code-block:: text
+
+   Error: timing_model.tcl, 64 timing_model: 110891 routed nets, 1 drivers without parasitics (fanout40716/X)
+
+This is the net that sign-off's parasitics check names (net40715). Built before the stop, in
+``build/handoff``: ``fbd_chip.gds`` (317.6 MB, seal ring and fill checked), ``fbd_chip.lef``
+(13 kB), ``fbd_chip.v`` (18.9 MB), ``fbd_chip_pg.v`` (22.3 MB), the slow corner's SPEF and the
+three modes' SDC. Not built: the Liberty models, the typical and fast SPEF copies and the
+reports. ``doc/pinout.rst`` was not regenerated, since the pads did not move.

@@ -5,17 +5,17 @@ fbd_chip,bench_palette_cycles_per_tile,8.114
 fbd_chip,bench_power_from_ns,276097
 fbd_chip,bench_power_to_ns,286797
 fbd_chip,bench_transform_cycles_per_tile,47.996
-fbd_chip,cell_area_um2,2.62048e+06
+fbd_chip,cell_area_um2,2.62702e+06
 fbd_chip,core_area_um2,7.40711e+06
 fbd_chip,die_area_um2,1.23049e+07
-fbd_chip,excepted_endpoints,101022
+fbd_chip,excepted_endpoints,101106
 fbd_chip,exceptions,33
-fbd_chip,hold_slack_ns,-3.39699
+fbd_chip,hold_slack_ns,-1.14168
 fbd_chip,max_delays_ns,158.333
 fbd_chip,multicycles,3
 fbd_chip,period_ns,8.333
-fbd_chip,power_mw,527.302
-fbd_chip,setup_slack_ns,-0.429875
+fbd_chip,power_mw,528.98
+fbd_chip,setup_slack_ns,-0.63038
 fbd_chip,synth_cells,147566
-fbd_chip,timed_endpoints,144003
-fbd_chip,wire_length_um,9.99663e+06
+fbd_chip,timed_endpoints,144053
+fbd_chip,wire_length_um,1.00788e+07

@@ -75,7 +75,8 @@ toward their registers' paths, SRAM ports, forwarded clocks, the SDRAM read retu
 forwarded-clock output paths balanced or repaired on the built tree, shift-mode and capture-mode
 hold repair, a global route without overflow, a detailed route without violation, two eco rounds
 (antennas, design, hold and setup repair, a route of the changed nets), the final netlist and
-SPEF, a GDS with seal ring and fill, and the hand-off views of `make handoff`. On release 1.0 the
+SPEF, a GDS with seal ring and fill, and the hand-off views of `make handoff` (on release 1.0 it
+stopped at the Liberty models on the net without parasitics, see Open). On release 1.0 the
 sign-off command passes lock, design, size, bench, structure, equiv, crossings, coverage,
 placement, corners, power, grid, IR (both workloads), exceptions, sdc, rtl, DRC, LVS, routing,
 macros, gatesim and mutants, and the project's floorplan (but utilisation), hold-share, scan
@@ -92,7 +93,9 @@ Open (each is a row of `signoff/pending` with its figure):
   latch while read_data's clock stands behind the read return's nine delay cells; the shift-hold
   step reads only the fast corner. Capture hold misses by 0.06 ns at three clock-gate enables.
 - One antenna net after the last eco round's two antenna passes (73c0b48 allows four, not yet
-  run), and one net with partial parasitics whose cause was not found.
+  run), and one net with partial parasitics whose cause was not found (net40715, driven by
+  fanout40716). The same net stopped `make handoff` at the first Liberty model, after the GDS,
+  LEF and netlists were built.
 - Electrical: 197 slew pins at the slow corner, the bond pads of the board-facing pads among
   them, which carry the pad's edge into the 8 pF board load (the check takes only macro and pad
   pins as exceptions); 63 capacitance pins at the banks' read data. Shift port skew at one
