@@ -251,11 +251,15 @@ module fbd_tb;
   // reset at power-up; the SDRAM model judges its pins once the reset has acted
   // rst_n falls 1 ns in, so that every asynchronously reset register sees
   // the edge, also those behind a clock gate that stays closed in reset.
+  // It stays low for the device's 100 us power-up wait, as the integration
+  // notes require, because the controller closes every bank 8 cycles after
+  // each release.
   task automatic power_up();
     #1;
     rst_n = 0;
     #100;
     sdram_armed = 1;
+    #100_100;
     @(posedge clk_mem);
     #3;
     rst_n = 1;
