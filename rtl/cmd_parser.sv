@@ -3,8 +3,9 @@
 // command to its engine over one registered word bus after pushing the engine
 // number into the lookup order queue. Fills and copies are held whole until
 // their rectangle has been checked, so one outside the surface is dropped
-// before any word reaches an engine. Configuration writes and interrupts wait
-// until every earlier command's cache writes have landed.
+// before any word reaches an engine. A palette or transform tile outside the
+// surface is read to its end with no word passed on. Configuration writes and
+// interrupts wait until every earlier command's cache writes have landed.
 module cmd_parser
   import fbd_pkg::*;
 (
@@ -90,6 +91,7 @@ module cmd_parser
   state_t state;
   logic [7:0] words_left;
   logic length_in_next;
+  logic pass_drop;
   logic order_done;
   logic [1:0] quiet_count;
   logic [1:0] rect_index;
@@ -111,6 +113,7 @@ module cmd_parser
   logic landed;
   logic vblank_event;
   logic rect_inside;
+  logic tile_inside;
   logic [1:0] rect_last_index;
   logic rect_fits;
   logic [11:0] source_x_end;
@@ -222,6 +225,9 @@ module cmd_parser
     end
   end
 
+  // tile position check for PALETTE_TILE and XFORM_TILE
+  assign tile_inside = (queue_data[7:0] < 8'(SURFACE_TILES_X)) & (queue_data[24:16] < 9'(SURFACE_TILES_Y));
+
   // pass-through length
   // XFORM_TILE gives its length in word 1, so that word reloads the count.
   always_comb begin
@@ -265,12 +271,16 @@ module cmd_parser
               load_engine = ENGINE_PALETTE;
             end
             OP_PALETTE_TILE, OP_XFORM_TILE: begin
-              order_valid = ~order_done;
               order_engine = (opcode == OP_XFORM_TILE) ? ENGINE_XFORM : ENGINE_PALETTE;
-              queue_ready = can_load & (order_done | order_ready);
-              load_out = queue_ready;
-              load_first = 1'b1;
-              load_engine = order_engine;
+              if (tile_inside) begin
+                order_valid = ~order_done;
+                queue_ready = can_load & (order_done | order_ready);
+                load_out = queue_ready;
+                load_first = 1'b1;
+                load_engine = order_engine;
+              end else begin
+                queue_ready = 1'b1;
+              end
             end
             default: begin
               queue_ready = 1'b1;
@@ -279,10 +289,11 @@ module cmd_parser
         end
       end
 
+      // dropped tiles are read through without a word to the engine
       STATE_PASS: begin
         if (cache_ready && queue_valid) begin
-          queue_ready = can_load;
-          load_out = can_load;
+          queue_ready = pass_drop | can_load;
+          load_out = ~pass_drop & can_load;
           load_last = pass_last;
         end
       end
@@ -330,6 +341,7 @@ module cmd_parser
       state <= STATE_HEAD;
       words_left <= '0;
       length_in_next <= 1'b0;
+      pass_drop <= 1'b0;
       order_done <= 1'b0;
       quiet_count <= '0;
       rect_index <= '0;
@@ -393,6 +405,7 @@ module cmd_parser
                 if (can_load) begin
                   words_left <= {1'b0, queue_data[7:1]} + 8'd1;
                   length_in_next <= 1'b0;
+                  pass_drop <= 1'b0;
                   state <= STATE_PASS;
                 end
               end
@@ -400,6 +413,7 @@ module cmd_parser
                 if (queue_ready) begin
                   words_left <= {3'b0, queue_data[13:9]} + 8'd1;
                   length_in_next <= 1'b0;
+                  pass_drop <= ~tile_inside;
                   order_done <= 1'b0;
                   state <= STATE_PASS;
                 end else if (order_ready) begin
@@ -410,6 +424,7 @@ module cmd_parser
                 if (queue_ready) begin
                   words_left <= 8'd1;
                   length_in_next <= 1'b1;
+                  pass_drop <= ~tile_inside;
                   order_done <= 1'b0;
                   state <= STATE_PASS;
                 end else if (order_ready) begin
