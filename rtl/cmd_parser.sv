@@ -38,6 +38,7 @@ module cmd_parser
   output logic [1:0] order_engine,
   input  logic cache_ready,
   input  logic cache_idle,
+  input  logic bridge_drained,
   output logic flush_valid,
   input  logic flush_ready,
   output logic [8:0] cfg_scan_base,
@@ -111,6 +112,7 @@ module cmd_parser
   logic out_fire;
   logic can_load;
   logic landed;
+  logic config_go;
   logic vblank_event;
   logic rect_inside;
   logic tile_inside;
@@ -207,6 +209,10 @@ module cmd_parser
   // trail a handshake by a cycle. We therefore also ask for three quiet
   // cycles after the last word, order push or flush request.
   assign landed = fill_idle & palette_idle & xform_idle & copy_idle & cache_idle & ~out_valid & (quiet_count == 2'd3);
+
+  // A core soft reset also waits for the bridge to drain, because the reset
+  // would cut any write-back still in its FIFOs with masked words.
+  assign config_go = landed & (bridge_drained | (config_register != REG_SOFT_RESET) | ~config_value[0]);
 
   // rectangle check
   // The verdict is taken as the size word arrives, from that word and the
@@ -483,7 +489,7 @@ module cmd_parser
         end
 
         STATE_CONFIG_WAIT: begin
-          if (landed) begin
+          if (config_go) begin
             if (config_register >= REG_SCAN_BASE && config_register <= REG_V_TIMING1) begin
               soft_reset_pix <= 1'b1;
               settle_count <= CONFIG_SETTLE_CYCLES;

@@ -138,6 +138,7 @@ module fbd_core #(
   logic mrdata_ready;
   logic [63:0] mrdata;
   logic bridge_reset;
+  logic bridge_drained;
 
   // memory side
   logic bridge_req_valid;
@@ -293,6 +294,7 @@ module fbd_core #(
     .order_engine    (order_engine),
     .cache_ready     (cache_ready),
     .cache_idle      (cache_idle),
+    .bridge_drained  (bridge_drained),
     .flush_valid     (flush_valid),
     .flush_ready     (flush_ready),
     .cfg_scan_base   (cfg_scan_base),
@@ -484,6 +486,7 @@ module fbd_core #(
     .mrdata_ready         (mrdata_ready),
     .mrdata               (mrdata),
     .bridge_reset         (bridge_reset),
+    .bridge_drained       (bridge_drained),
     .bridge_req_valid     (bridge_req_valid),
     .bridge_req_ready     (bridge_req_ready),
     .bridge_req_write     (bridge_req_write),

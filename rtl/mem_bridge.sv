@@ -4,7 +4,8 @@
 // words and packs returning words into beats, and hands out refill room word
 // by word so that every READ it allows has a place to land. A reset of either
 // domain holds both sides until the controller has finished any open bridge
-// transfer and both sides have seen each other restart.
+// transfer and both sides have seen each other restart. bridge_drained tells
+// the parser when a core reset would no longer cut a write-back.
 module mem_bridge (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -25,6 +26,7 @@ module mem_bridge (
   input  logic mrdata_ready,
   output logic [63:0] mrdata,
   output logic bridge_reset,
+  output logic bridge_drained,
 
   output logic bridge_req_valid,
   input  logic bridge_req_ready,
@@ -58,11 +60,13 @@ module mem_bridge (
   logic request_full;
   logic request_empty;
   logic request_read_zero;
+  logic [1:0] request_write_level;
   logic [16:0] request_head;
 
   logic wdata_full;
   logic wdata_empty;
   logic wdata_read_zero;
+  logic [3:0] wdata_write_level;
   logic [3:0] wdata_read_level;
   logic [63:0] wdata_head;
   logic [1:0] wdata_word;
@@ -147,7 +151,7 @@ module mem_bridge (
     .write_push     (mreq_valid && mreq_ready),
     .write_data     ({mreq_write, mreq_tile}),
     .write_full     (request_full),
-    .write_level    (),
+    .write_level    (request_write_level),
     .write_far_zero (),
     .read_clk       (clk_mem),
     .read_rst_n     (rst_mem_n),
@@ -177,7 +181,7 @@ module mem_bridge (
     .write_push     (mwdata_valid && mwdata_ready),
     .write_data     (mwdata),
     .write_full     (wdata_full),
-    .write_level    (),
+    .write_level    (wdata_write_level),
     .write_far_zero (),
     .read_clk       (clk_mem),
     .read_rst_n     (rst_mem_n),
@@ -194,6 +198,12 @@ module mem_bridge (
   assign bridge_wdata_start = mem_live && wdata_read_level >= 4'd4;
   assign bridge_wdata = wdata_head[16 * wdata_word +: 16];
   assign wdata_pop = bridge_wdata_ready && wdata_word == 2'd3;
+
+  // The core side sees both FIFOs empty only after the controller has popped
+  // every request and beat. A beat is popped with the WRITE of its last word,
+  // so every word of every write-back has by then been issued unmasked, and a
+  // later bridge_flush can only end reads.
+  assign bridge_drained = (request_write_level == '0) && (wdata_write_level == '0);
 
   // refill beats
   mem_bridge_fifo #(
