@@ -191,6 +191,8 @@ module fbd_core #(
   logic timing_hsync;
   logic timing_vsync;
   logic timing_frame_start;
+  logic [11:0] timing_h_active;
+  logic [11:0] timing_v_active;
 
   clock_reset u_clock_reset (
     .clk_core_pad    (clk_core_pad),
@@ -641,6 +643,8 @@ module fbd_core #(
     .timing_hsync       (timing_hsync),
     .timing_vsync       (timing_vsync),
     .timing_frame_start (timing_frame_start),
+    .timing_h_active    (timing_h_active),
+    .timing_v_active    (timing_v_active),
     .vblank_toggle      (vblank_toggle)
   );
 
@@ -654,6 +658,8 @@ module fbd_core #(
     .timing_hsync       (timing_hsync),
     .timing_vsync       (timing_vsync),
     .timing_frame_start (timing_frame_start),
+    .timing_h_active    (timing_h_active),
+    .timing_v_active    (timing_v_active),
     .fifo_live          (fifo_read_live),
     .fifo_valid         (fifo_read_valid),
     .fifo_ready         (fifo_read_ready),

@@ -11,6 +11,8 @@ module video_out (
   input  logic timing_hsync,
   input  logic timing_vsync,
   input  logic timing_frame_start,
+  input  logic [11:0] timing_h_active,
+  input  logic [11:0] timing_v_active,
 
   input  logic fifo_live,
   input  logic fifo_valid,
@@ -28,10 +30,20 @@ module video_out (
 );
 
   // Half the FIFO must be in hand at the frame start, so that a frame that
-  // begins just after the FIFO comes out of reset waits for the next one.
-  localparam logic [8:0] START_LEVEL = 9'd128;
+  // begins just after the FIFO comes out of reset waits for the next one. A
+  // frame of 128 words or fewer never gets there, because the words in the
+  // FIFO's read buffer are not counted, so it needs only half its own words.
+  localparam logic [8:0] START_LEVEL_MAX = 9'd128;
 
   logic gclk;
+  logic [6:0] width_tiles;
+  logic [6:0] height_lines;
+  logic narrow;
+  logic [2:0] short_factor;
+  logic [6:0] long_factor;
+  logic [9:0] tile_lines;
+  logic start_short;
+  logic [8:0] start_level;
   logic running;
   logic showing;
   logic odd_pixel;
@@ -48,7 +60,29 @@ module video_out (
     .gated_clk  (gclk)
   );
 
-  assign showing = fifo_live && (running || (timing_frame_start && fifo_level >= START_LEVEL));
+  // start level
+  // Half a frame is h_active * v_active / 4 words, or two per tile and line.
+  // Below the maximum one factor is under 8, so we multiply its three bits by
+  // the other factor clipped at 64.
+  assign width_tiles = (timing_h_active[11:3] >= 9'd64) ? 7'd64 : timing_h_active[9:3];
+  assign height_lines = (timing_v_active >= 12'd64) ? 7'd64 : timing_v_active[6:0];
+  assign narrow = width_tiles < 7'd8;
+  assign short_factor = narrow ? width_tiles[2:0] : height_lines[2:0];
+  assign long_factor = narrow ? height_lines : width_tiles;
+  assign tile_lines = short_factor * long_factor;
+  assign start_short = narrow || height_lines < 7'd8;
+
+  always_ff @(posedge gclk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      start_level <= START_LEVEL_MAX;
+    end else if (!start_short || tile_lines >= 10'd64) begin
+      start_level <= START_LEVEL_MAX;
+    end else begin
+      start_level <= {2'd0, tile_lines[5:0], 1'b0};
+    end
+  end
+
+  assign showing = fifo_live && (running || (timing_frame_start && fifo_level >= start_level));
   assign pixel = odd_pixel ? fifo_data[31:16] : fifo_data[15:0];
   assign fifo_ready = showing && timing_de && odd_pixel;
 

@@ -22,6 +22,8 @@ module video_timing (
   output logic timing_hsync,
   output logic timing_vsync,
   output logic timing_frame_start,
+  output logic [11:0] timing_h_active,
+  output logic [11:0] timing_v_active,
   output logic vblank_toggle
 );
 
@@ -102,6 +104,9 @@ module video_timing (
     v_sync   <= cfg_v_sync;
     v_back   <= cfg_v_back;
   end
+
+  assign timing_h_active = h_active;
+  assign timing_v_active = v_active;
 
   // segment after the current one, skipping empty porches
   always_comb begin
