@@ -77,13 +77,9 @@ module sdram_ctrl #(
 
   // After a reset the device may still hold the bank of a cut transfer open,
   // and the 100 us wait would keep it open past tRAS max. We precharge all
-  // banks early in the wait when open_mark holds the wait's last count, which
-  // it keeps from the last initialisation through a memory or chip reset. The
-  // flops have no reset and come up random at power-up, where no command may
-  // come before the wait ends (a false match has a chance of 1 in 65,536).
-  // The mark is copied from init_count, not written as a constant, so that
-  // synthesis keeps sixteen separate flops. The 8 cycles cover tRAS and tWR.
-  localparam logic [15:0] WAIT_LAST = 16'(INIT_CYCLES - 1);
+  // banks 8 cycles into every wait, which covers tRAS and tWR. At power-up
+  // this command comes inside the device's own 100 us, so rst_n must be held
+  // low that long with the clocks running, while the pins carry NOP.
   localparam int EARLY_PRECHARGE_CYCLE = 8;
 
   // A READ decided in cycle c passes the phy's stage at edge c+2, leaves the
@@ -121,11 +117,9 @@ module sdram_ctrl #(
   logic gclk;
   logic data_gclk;
   logic run_gclk;
-  logic mark_gclk;
 
   logic [2:0] init_step;
   logic [15:0] init_count;
-  logic [15:0] open_mark;
   logic [2:0] hold;
   logic [9:0] refresh_count;
 
@@ -159,7 +153,6 @@ module sdram_ctrl #(
   logic init_done;
   logic init_go;
   logic early_precharge_go;
-  logic mark_write;
   logic refresh_due;
   logic [3:0] closable;
   logic [1:0] close_bank;
@@ -217,22 +210,10 @@ module sdram_ctrl #(
     .gated_clk  (run_gclk)
   );
 
-  clock_gate u_cg_mark (
-    .clk        (clk_mem),
-    .enable     (mark_write),
-    .scan_en    (scan_en),
-    .test_mode  (test_mode),
-    .test_phase (shift_phase[3]),
-    .gated_clk  (mark_gclk)
-  );
-
   assign init_done = init_step == INIT_DONE;
   assign init_go = !init_done && init_step != INIT_WAIT && hold == 0;
   assign refresh_due = refresh_count >= REFRESH_INTERVAL;
-  assign early_precharge_go = init_step == INIT_WAIT
-                              && init_count == 16'(EARLY_PRECHARGE_CYCLE)
-                              && open_mark == WAIT_LAST;
-  assign mark_write = early_precharge_go || (init_go && init_step == INIT_MODE);
+  assign early_precharge_go = init_step == INIT_WAIT && init_count == 16'(EARLY_PRECHARGE_CYCLE);
 
   // banks
   always_comb begin
@@ -431,11 +412,6 @@ module sdram_ctrl #(
     cmd_dq_out <= bridge_wdata;
   end
 
-  // mark cleared once the banks are closed, set once the device can open them
-  always_ff @(posedge mark_gclk) begin
-    open_mark <= (init_step == INIT_MODE) ? init_count : '0;
-  end
-
   // initialisation, refresh and wait counter
   always_ff @(posedge gclk or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
@@ -616,8 +592,12 @@ module sdram_ctrl #(
     end
   end
 
-  always_ff @(posedge run_gclk) begin
-    run_waiting <= run_transfer;
+  always_ff @(posedge run_gclk or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      run_waiting <= '0;
+    end else begin
+      run_waiting <= run_transfer;
+    end
   end
 
   // read data return

@@ -91,29 +91,35 @@ module sdram_phy (
   logic [15:0] stage_dq_out;
   logic stage_dq_oe;
 
-  // A memory reset turns the staged command into a NOP at once, as it does
-  // the controller's, so no command is launched after the reset asserts.
+  // A memory reset turns the staged command into a NOP with CKE high at
+  // once, as it does the controller's, so no command is launched after the
+  // reset asserts and every control pin is known from the next falling edge.
   always_ff @(posedge launch_clk or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
       stage_cs_n  <= 1'b0;
       stage_ras_n <= 1'b1;
       stage_cas_n <= 1'b1;
       stage_we_n  <= 1'b1;
+      stage_cke   <= 1'b1;
+      stage_dqm   <= 1'b1;
+      stage_ba    <= '0;
+      stage_a     <= '0;
       stage_dq_oe <= 1'b0;
     end else begin
       stage_cs_n  <= cmd_cs_n;
       stage_ras_n <= cmd_ras_n;
       stage_cas_n <= cmd_cas_n;
       stage_we_n  <= cmd_we_n;
+      stage_cke   <= cmd_cke;
+      stage_dqm   <= cmd_dqm;
+      stage_ba    <= cmd_bank;
+      stage_a     <= cmd_addr;
       stage_dq_oe <= cmd_dq_oe;
     end
   end
 
+  // write data, which reaches the pins only behind an enable
   always_ff @(posedge launch_clk) begin
-    stage_cke    <= cmd_cke;
-    stage_dqm    <= cmd_dqm;
-    stage_ba     <= cmd_bank;
-    stage_a      <= cmd_addr;
     stage_dq_out <= cmd_dq_out;
   end
 
