@@ -138,6 +138,7 @@ module fbd_core #(
   logic mrdata_ready;
   logic [63:0] mrdata;
   logic bridge_reset;
+  logic bridge_drained;
 
   // memory side
   logic bridge_req_valid;
@@ -190,6 +191,8 @@ module fbd_core #(
   logic timing_hsync;
   logic timing_vsync;
   logic timing_frame_start;
+  logic [11:0] timing_h_active;
+  logic [11:0] timing_v_active;
 
   clock_reset u_clock_reset (
     .clk_core_pad    (clk_core_pad),
@@ -293,6 +296,7 @@ module fbd_core #(
     .order_engine    (order_engine),
     .cache_ready     (cache_ready),
     .cache_idle      (cache_idle),
+    .bridge_drained  (bridge_drained),
     .flush_valid     (flush_valid),
     .flush_ready     (flush_ready),
     .cfg_scan_base   (cfg_scan_base),
@@ -484,6 +488,7 @@ module fbd_core #(
     .mrdata_ready         (mrdata_ready),
     .mrdata               (mrdata),
     .bridge_reset         (bridge_reset),
+    .bridge_drained       (bridge_drained),
     .bridge_req_valid     (bridge_req_valid),
     .bridge_req_ready     (bridge_req_ready),
     .bridge_req_write     (bridge_req_write),
@@ -638,6 +643,8 @@ module fbd_core #(
     .timing_hsync       (timing_hsync),
     .timing_vsync       (timing_vsync),
     .timing_frame_start (timing_frame_start),
+    .timing_h_active    (timing_h_active),
+    .timing_v_active    (timing_v_active),
     .vblank_toggle      (vblank_toggle)
   );
 
@@ -651,6 +658,8 @@ module fbd_core #(
     .timing_hsync       (timing_hsync),
     .timing_vsync       (timing_vsync),
     .timing_frame_start (timing_frame_start),
+    .timing_h_active    (timing_h_active),
+    .timing_v_active    (timing_v_active),
     .fifo_live          (fifo_read_live),
     .fifo_valid         (fifo_read_valid),
     .fifo_ready         (fifo_read_ready),
