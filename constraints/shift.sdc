@@ -67,9 +67,23 @@ set shift_clocks [get_clocks {clk_shift0 clk_shift1 clk_shift2 clk_shift3}]
 set_clock_uncertainty -setup 1.20 $shift_clocks
 set_clock_uncertainty -hold 0.05 $shift_clocks
 
+# tester's group edges at the clk_core pin
+# The scan ports are timed against these virtual clocks, which have the
+# group clocks' edges and no latency, so that the budgets count from the
+# clk_core pin as the tester applies them. Against the generated group
+# clocks, OpenSTA would count them from a clock gate's insertion delay.
+set pin_clocks {}
+for {set group 0} {$group < 4} {incr group} {
+  create_clock -name clk_shift${group}_pin -period 40.0 \
+    -waveform [list [expr {10.0 * $group}] [expr {10.0 * $group + 5.0}]]
+  lappend pin_clocks clk_shift${group}_pin
+}
+set_clock_uncertainty -setup 1.20 [get_clocks $pin_clocks]
+set_clock_uncertainty -hold 0.05 [get_clocks $pin_clocks]
+
 # Clocks stay ideal until the tree is built.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+  set_propagated_clock [get_clocks {clk_test clk_shift0 clk_shift1 clk_shift2 clk_shift3}]
 }
 
 # derates
@@ -112,10 +126,6 @@ set_max_delay 40.0 -to $functional_pins
 set_false_path -hold -to $functional_pins
 
 # scan data, chain i in group i / 4
-# Note that once the tree is built OpenSTA counts these delays from the
-# insertion delay of one of the shift clock's gates (about 3 ns at the slow
-# corner), not from the clk_core pin. The sign-off does not accept the
-# -source_latency_included option that would move them to the pin.
 # The scan-out ports are named one by one, because get_ports returns a bus
 # from its top bit.
 set scan_outputs {
@@ -124,7 +134,7 @@ set scan_outputs {
   video_b[0] video_b[1] video_b[2] video_b[3]
 }
 for {set chain 0} {$chain < 16} {incr chain} {
-  set clock clk_shift[expr {$chain / 4}]
+  set clock clk_shift[expr {$chain / 4}]_pin
   set scan_in [get_ports "sdram_dq\[$chain\]"]
   set scan_out [get_ports [lindex $scan_outputs $chain]]
   set_input_delay -clock $clock -max 10.0 $scan_in

@@ -16,7 +16,9 @@
 # each gate in the group of the phase bit that reaches it, so we check, with
 # the phase counter held one-hot by case analysis, that every gate's SCE
 # opens in exactly one phase in shift and its B input in that same phase in
-# capture, and in every phase in functional mode.
+# capture, and in every phase in functional mode. The shift constraints
+# must also time every scan port against a virtual clock with its group's
+# edges at the clk_core pin.
 #
 #   DATABASE=... openroad -exit scripts/check_scan_enable.tcl
 # FUNC_SDC, SHIFT_SDC and CAPTURE_SDC name other constraint files.
@@ -209,6 +211,52 @@ foreach gate [lmap cell $gates {get_full_name $cell}] {
   }
 }
 report "shift mode, clock gate SCE open in exactly one phase" $single [llength $gates] "groups of $counts gates"
+
+# scan ports against the group edges at the clk_core pin
+# A port's delay must be on a virtual clock with its group's edges, so that
+# it counts from the pin rather than from a clock gate's insertion delay.
+# scan_en stays free here, since held at 1 it hides the paths into SCD.
+sta::clear_sta
+read_sdc $shift_sdc
+proc pin_clock_edges {clock} {
+  if {$clock eq "" || $clock eq "NULL" || [llength [get_property $clock sources]]} {
+    return {}
+  }
+  return [list [get_property $clock period] {*}[lmap edge [$clock waveform] {expr {$edge * 1e9}}]]
+}
+proc path_clock {property args} {
+  set paths [find_timing_paths {*}$args]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  return [get_property [lindex $paths 0] $property]
+}
+set scan_outputs {
+  video_r[0] video_r[1] video_r[2] video_r[3] video_r[4] video_r[5]
+  video_g[0] video_g[1] video_g[2] video_g[3] video_g[4] video_g[5]
+  video_b[0] video_b[1] video_b[2] video_b[3]
+}
+set at_pin 0
+set wrong {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set group [expr {$chain / 4}]
+  set expected [list 40 [expr {10 * $group}] [expr {10 * $group + 5}]]
+  set scan_in [get_ports "sdram_dq\[$chain\]"]
+  set ends [list \
+    "sdram_dq\[$chain\] in" [path_clock startpoint_clock -from $scan_in -path_delay min] \
+    "[lindex $scan_outputs $chain] out" \
+      [path_clock endpoint_clock -to [get_ports [lindex $scan_outputs $chain]] -path_delay max]]
+  foreach {what clock} $ends {
+    set edges [pin_clock_edges $clock]
+    if {[llength $edges] == 3 && [lmap edge $edges {format %.3f $edge}] eq [lmap edge $expected {format %.3f $edge}]} {
+      incr at_pin
+    } else {
+      lappend wrong "$what [expr {$clock eq {} ? {unclocked} : [get_name $clock]}]"
+    }
+  }
+}
+report "shift mode, scan port timed against its group's edges at the clk_core pin" $at_pin 32 \
+  "[llength $wrong] wrong ([lrange $wrong 0 2])"
 
 # capture, with each phase in turn
 sta::clear_sta

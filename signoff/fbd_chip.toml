@@ -68,6 +68,16 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# tester's shift edges at the clk_core pin
+# The scan ports are timed against virtual clocks with the group clocks'
+# edges, so that their budgets count from the pin. They carry the group
+# clocks' period and uncertainty.
+[[timing.clock]]
+name = ["clk_shift0_pin", "clk_shift1_pin", "clk_shift2_pin", "clk_shift3_pin"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.20]
+
 # board load on the pads
 [[timing.macro_pin]]
 name = [

@@ -77,6 +77,16 @@ def without_lines(source, pattern, out):
     Path(out).write_text("".join(kept))
 
 
+def with_replaced(source, pattern, replacement, out):
+    """Copy of a text file with a pattern replaced; it must occur."""
+    need(source)
+    text = Path(source).read_text()
+    changed, count = re.subn(pattern, replacement, text)
+    if not count:
+        raise CannotRun("no line of %s matches %s" % (source, pattern))
+    Path(out).write_text(changed)
+
+
 def written_netlist(odb, work):
     """The netlist of a database, as the capture check writes it."""
     need(odb)
@@ -214,6 +224,14 @@ def shift_sdc_free(args, work):
     return "shift SDC without its test_mode case analysis", code, text, []
 
 
+def shift_ports_at_gates(args, work):
+    need(args.odb)
+    sdc = work / "shift_ports_at_gates.sdc"
+    with_replaced(SHIFT_SDC, r"set clock clk_shift\[expr \{\$chain / 4\}\]_pin", "set clock clk_shift[expr {$chain / 4}]", sdc)
+    code, text = scan_enable(args.odb, work / "shift_ports_at_gates.check.log", shift_sdc=sdc)
+    return "shift SDC with the scan ports on the generated group clocks", code, text, []
+
+
 def func_sdc_free(args, work):
     need(args.odb)
     sdc = work / "func_no_case.sdc"
@@ -314,6 +332,8 @@ CASES = {
     "hold_padded": hold_case("hold_padded", "hold_share"),
     "hold_misnamed": hold_case("hold_misnamed", "hold_names"),
     "shift_sdc_free": ("check_scan_enable", "shift SCE", shift_sdc_free, enable_failed("shift mode, scan flop SCE")),
+    "shift_ports_at_gates": ("check_scan_enable", "scan ports at the pin", shift_ports_at_gates,
+                             enable_failed("shift mode, scan port timed against its group's edges at the clk_core pin")),
     "func_sdc_free": ("check_scan_enable", "functional SCE", func_sdc_free,
                       enable_failed("functional mode, scan flop SCE")),
     "memory_enable_high": ("check_scan_enable", "SRAM memory enable", memory_enable,
