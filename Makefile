@@ -113,7 +113,8 @@ BACKEND_SETTINGS = $(FLOW_SETTINGS) flow/backend.mk flow/connect_supplies.tcl
 # read return is balanced with one corner loaded at a time (setup at the slow
 # corner, then hold at the fast one), because a generated clock's latency
 # mixes the corners when both are loaded. Shift-mode hold is then repaired,
-# because the two modes' constraints cannot both be loaded, and then capture
+# one corner a session, because the two modes' constraints cannot both be
+# loaded, and then capture
 # hold across the functional domains' trees, one corner a session. A failed step
 # removes the database, which would otherwise pass for a finished stage.
 $(STAMPS)/cts.sum: FORCE
@@ -127,8 +128,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 	  READ_RETURN_CORNER=$$corner READ_RETURN_DATABASE=$(abspath $@) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/read_return.tcl \
 	    RUN_LOG_NAME_STEM=4_2_read_return_$$corner run || { rm -f $@; exit 1; }; \
 	done
-	$(ORFS) SHIFT_HOLD_DATABASE=$(abspath $@) RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
-	  RUN_LOG_NAME_STEM=4_3_shift_hold run || { rm -f $@; exit 1; }
+	for corner in fast slow; do \
+	  SHIFT_HOLD_CORNER=$$corner SHIFT_HOLD_DATABASE=$(abspath $@) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
+	    RUN_LOG_NAME_STEM=4_3_shift_hold_$$corner run || { rm -f $@; exit 1; }; \
+	done
 	for corner in slow fast; do \
 	  CAPTURE_HOLD_CORNER=$$corner CAPTURE_HOLD_DATABASE=$(abspath $@) $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/capture_hold.tcl \
 	    RUN_LOG_NAME_STEM=4_4_capture_hold_$$corner run || { rm -f $@; exit 1; }; \

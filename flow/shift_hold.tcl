@@ -3,8 +3,18 @@
 # The functional and shift constraints cannot both be loaded in one session,
 # so this is a step of its own, run with the flow's settings (make run
 # RUN_SCRIPT=...) on the database named by SHIFT_HOLD_DATABASE, which it
-# writes back. It works at the fast corner with the shift constraints.
-foreach library $::env(FAST_LIB_FILES) {
+# writes back, once for each corner in SHIFT_HOLD_CORNER (fast, then slow).
+# The group clocks are generated, and their latency mixes the corners when
+# both are loaded. The slow corner needs its own session because the
+# read-return delay cells put about 7 ns in front of the read-data
+# registers' clock there, against about 3 ns at the fast corner, and a
+# lockup latch feeding them missed shift hold by 1.14 ns at the slow corner
+# only.
+set corner $::env(SHIFT_HOLD_CORNER)
+if {$corner ni {slow fast}} {
+  error "shift_hold: SHIFT_HOLD_CORNER is $corner, not slow or fast"
+}
+foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(SHIFT_HOLD_DATABASE)
@@ -17,8 +27,8 @@ set_propagated_clock [all_clocks]
 # lockup latches, the clock gates' test enables and the scan ports.
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] -filter "name == D"]
 
-# Every SRAM is disabled in shift, so its inputs are left out too. Only the
-# fast corner is loaded here, and hold buffers on the logic in front of the
+# Every SRAM is disabled in shift, so its inputs are left out too. One
+# corner is loaded here, and hold buffers on the logic in front of the
 # SRAMs cost the tile cache's lookup paths 1 ns of functional setup at the
 # slow corner on the cts-1 database.
 set_false_path -hold -to [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
@@ -26,7 +36,7 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
-puts "shift_hold: before repair"
+puts "shift_hold ($corner): before repair"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
@@ -41,9 +51,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
-# A delay cell adds about 0.23 ns at this corner, and the head latch of
-# chain 9 needed 2.45 ns after the tree, so 12 cells leave one spare.
-set max_cells 12
+# A delay cell adds about 0.23 ns at the fast corner. The head latch of
+# chain 9 needed 2.45 ns after the tree while the scan ports were timed from
+# a clock gate's output. Timed from the clk_core pin, a head also needs the
+# gates' own insertion delay, so up to 24 cells go in front of one pin.
+set max_cells 24
 
 proc insert_delay_cell {iterm name x y} {
   global block delay_master
@@ -178,7 +190,7 @@ legalise
 source [file join [file dirname [info script]] connect_supplies.tcl]
 estimate_parasitics -placement
 
-puts "shift_hold: after repair"
+puts "shift_hold ($corner): after repair"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 write_db $::env(SHIFT_HOLD_DATABASE)
