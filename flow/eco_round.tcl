@@ -473,6 +473,62 @@ write_spef $output\_fast.spef
 adjust_rc -cc_factor 1.0 -gndc_factor 1.0
 write_spef $output.spef
 
+# nets without parasitics
+# On pass-15 the extraction left net40715 (a fanout buffer's net with six
+# diodes from these rounds) partly annotated while LVS and the routing check
+# passed, and the hand-off's timing models stopped on it. A routed net whose
+# driver has no parasitics loses its wires and is routed again, and the
+# round extracts once more.
+proc bare_nets {spef} {
+  global block
+  read_spef -corner slow $spef
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {[regexp -all {Found \d+} $annotation] != 2} {
+    error "eco round: cannot read report_parasitic_annotation"
+  }
+  set unannotated {}
+  foreach line [split $annotation \n] {
+    set name [string map {\\ {}} [string trim $line]]
+    if {$name ne "" && ![string match Found* $name]} {
+      dict set unannotated $name 1
+    }
+  }
+  set bare {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set name [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm getIoType] in {OUTPUT INOUT} && [dict exists $unannotated $name]} {
+        lappend bare [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $bare]
+}
+
+set bare [bare_nets $output\_slow.spef]
+puts "eco round $round: [llength $bare] routed nets without parasitics ([lrange $bare 0 4])"
+if {[llength $bare]} {
+  foreach name $bare {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  log_cmd detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_round${round}_antennas.log]
+  source [file join $flow_dir connect_supplies.tcl]
+  write_db $output.odb
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $output\_slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $output\_fast.spef
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
+  write_spef $output.spef
+  set bare [bare_nets $output\_slow.spef]
+  puts "eco round $round: [llength $bare] routed nets without parasitics after routing them again ([lrange $bare 0 4])"
+}
+
 set violations 0
 set report [open $drc_report]
 foreach line [split [read $report] \n] {
@@ -485,5 +541,6 @@ set summary [open $output.txt w]
 puts $summary "antenna_nets $antenna_nets"
 puts $summary "route_violations $violations"
 puts $summary "antenna_rounds $antenna_rounds"
+puts $summary "bare_nets [llength $bare]"
 close $summary
 puts "eco round $round: $antenna_nets antenna nets, $violations route violations"
