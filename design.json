@@ -88,14 +88,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=smoke",
-      "+test=fill_partial",
+      "+test=smoke +then=palette_runs",
+      "+test=fill_partial +then=dropped_tiles",
       "+test=copy_offsets",
       "+test=same_set",
       "+test=stall_replay",
       "+test=evict",
-      "+test=resets",
-      "+test=scanout",
+      "+test=resets +then=flush_reset",
+      "+test=scanout +then=small_frames",
       "+test=backpressure",
       "+test=slow_core",
       "+test=shift"

@@ -190,6 +190,10 @@ module fbd_tb;
     if (test_name == "slow_core")
       core_period_ns = SLOW_CORE_PERIOD_NS;
     timeout_us = test_name == "workload" ? 1500 : 1000;
+    added_test = "";
+    void'($value$plusargs("then=%s", added_test));
+    if (added_test != "" || is_added_test(test_name))
+      timeout_us += 1200;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -228,6 +232,7 @@ module fbd_tb;
       "resets": run_resets();
       "scanout": run_scanout();
       "slow_core": run_slow_core();
+      "flush_reset", "dropped_tiles", "small_frames", "palette_runs": run_added(test_name);
       "workload": begin
         host.idle_percent = 0;
         fork
@@ -242,6 +247,8 @@ module fbd_tb;
       end
       default: run_case(case_name, 0);
     endcase
+    if (added_test != "")
+      run_added(added_test);
 
     sdram.final_check();
     $display("BENCH PASS");
@@ -1056,5 +1063,362 @@ module fbd_tb;
             sdram_clk, video_b[5:4], video_hsync, video_vsync, video_de, video_clk, host_ready,
             host_irq, host_clk};
   endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Interface rules, one test each
+  // Each test starts from rst_n, so it can also follow another run's test (+then=NAME). Its
+  // checks look only at what the SDRAM takes from its own start on.
+
+  string added_test;
+  int added_irq_base;
+  longint added_byte_base;
+  real added_start_ns;
+
+  function automatic bit is_added_test(string name);
+    return name inside {"flush_reset", "dropped_tiles", "small_frames", "palette_runs"};
+  endfunction
+
+  task automatic run_added(string name);
+    case (name)
+      "flush_reset": run_flush_reset();
+      "dropped_tiles": run_dropped_tiles();
+      "small_frames": run_small_frames();
+      "palette_runs": run_palette_runs();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // rst_n, with the words that the test queues in between waiting at the pins, as at power-up
+  task automatic hold_reset();
+    monitor_enable = 0;
+    #1;
+    rst_n = 0;
+    host.abort();
+    set_default_timing();
+    expected.delete();
+    loose.delete();
+    unsafe.delete();
+    colours.delete();
+    added_irq_base = host.irq_count;
+    added_byte_base = host.bytes_sent;
+    added_start_ns = $realtime;
+  endtask
+
+  task automatic release_reset();
+    host.offer_now();
+    #100;
+    sdram_armed = 1;
+    @(posedge clk_mem);
+    #3;
+    rst_n = 1;
+  endtask
+
+  task automatic restart(logic [31:0] stream [$]);
+    hold_reset();
+    foreach (stream[position])
+      host.push_word(stream[position]);
+    release_reset();
+  endtask
+
+  task automatic wait_added_irqs(int count);
+    wait_irqs(added_irq_base + count);
+  endtask
+
+  // the last time the SDRAM took a write to this word, or -1
+  function automatic real last_write_ns(int tile, int pixel);
+    int index = sdram.locate(tile, pixel);
+    if (!sdram.replaced_ns.exists(index) || sdram.replaced_ns[index].size() == 0)
+      return -1.0;
+    return sdram.replaced_ns[index][$];
+  endfunction
+
+  // Words written since the test began, outside the tiles in listed[]. A tile number of 65440 or
+  // more lies beyond the surface's last word.
+  task automatic count_stray_writes(string name, output int strays, output int beyond);
+    int written_tiles [$];
+    int written_pixels [$];
+
+    strays = 0;
+    beyond = 0;
+    sdram.written_words(written_tiles, written_pixels);
+    foreach (written_tiles[word]) begin
+      int tile = written_tiles[word];
+      int pixel = written_pixels[word];
+      if (listed[tile] || last_write_ns(tile, pixel) < added_start_ns)
+        continue;
+      strays++;
+      if (tile >= TILES_WIDE * 409)
+        beyond++;
+      if (strays <= 8)
+        $display("%s: tile (%0d,%0d) pixel %0d written with %04x at %0.1f ns, outside the expected tiles",
+                 name, tile % TILES_WIDE, tile / TILES_WIDE, pixel, sdram.peek(tile, pixel),
+                 last_write_ns(tile, pixel));
+    end
+  endtask
+
+  // listed tiles against the case file
+  task automatic count_wrong_tiles(string name, output int wrong);
+    wrong = 0;
+    foreach (expect_tile[record]) begin
+      int tile = expect_tile[record];
+      for (int pixel = 0; pixel < 64; pixel++) begin
+        logic [15:0] stored = sdram.peek(tile, pixel);
+        logic [15:0] wanted = expect_pixel[64 * record + pixel];
+        if (stored != wanted) begin
+          wrong++;
+          if (wrong <= 8)
+            $display("%s: tile (%0d,%0d) pixel %0d: SDRAM %04x, expected %04x", name, tile % TILES_WIDE,
+                     tile / TILES_WIDE, pixel, stored, wanted);
+        end
+      end
+    end
+  endtask
+
+  function automatic int irq_word(int irq);
+    int seen = 0;
+    for (int position = 0; position < words.size(); position += command_length(position))
+      if (words[position][31:28] == 4'h2) begin
+        if (seen == irq)
+          return position;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // FLUSH, then a core soft reset right behind it
+  // The FLUSH holds every later command until the memory side has taken every written-back word,
+  // so the reset must lose none of them. Each tile's columns 1 to 5 are rewritten between the two
+  // FLUSH commands, and the SDRAM must end with that content in all 20 tiles.
+  task automatic run_flush_reset();
+    logic [31:0] stream [$];
+    logic [15:0] first_colour [20];
+    logic [15:0] second_colour [20];
+    int wrong = 0;
+    int wrong_tiles = 0;
+
+    for (int tile = 0; tile < 20; tile++) begin
+      first_colour[tile] = 16'h0841 * 16'(tile + 1) ^ 16'h8000;
+      second_colour[tile] = 16'h1042 * 16'(tile + 3) ^ 16'h0421;
+      stream.push_back({4'h5, 12'h0, first_colour[tile]});
+      stream.push_back({16'h0, 16'(8 * tile)});
+      stream.push_back({16'd8, 16'd8});
+    end
+    stream.push_back({4'h4, 28'h0});
+    stream.push_back({4'h2, 28'h0});
+    $display("flush_reset: 20 tiles filled, then FLUSH and IRQ, with scanout at 1280 x 720");
+    restart(stream);
+    wait_added_irqs(1);
+    waiting_for = "10 us after the first FLUSH";
+    #10000;
+
+    for (int tile = 0; tile < 20; tile++) begin
+      host.push_word({4'h5, 12'h0, second_colour[tile]});
+      host.push_word({16'h0, 16'(8 * tile + 1)});
+      host.push_word({16'd8, 16'd5});
+    end
+    host.push_word({4'h4, 28'h0});
+    host.push_word({4'h1, 20'h0, 8'h06});
+    host.push_word(32'h1);
+    waiting_for = "host_ready to fall for the core soft reset";
+    while (host.busy() || host_ready)
+      @(posedge host_clk);
+    $display("flush_reset: FLUSH and core SOFT_RESET sent, host_ready low at %0.1f us", $realtime / 1000.0);
+    waiting_for = "host_ready to rise after the core soft reset";
+    while (!host_ready)
+      @(posedge host_clk);
+    host.push_word({4'h2, 28'h0});
+    wait_added_irqs(2);
+    waiting_for = "10 us after the IRQ";
+    #10000;
+
+    for (int tile = 0; tile < 20; tile++) begin
+      int tile_wrong = 0;
+      for (int pixel = 0; pixel < 64; pixel++) begin
+        logic [15:0] wanted = pixel % 8 >= 1 && pixel % 8 <= 5 ? second_colour[tile] : first_colour[tile];
+        logic [15:0] stored = sdram.peek(tile, pixel);
+        if (stored != wanted) begin
+          tile_wrong++;
+          if (wrong + tile_wrong <= 8)
+            $display("flush_reset: tile (%0d,0) pixel %0d: SDRAM %04x, expected %04x", tile, pixel, stored, wanted);
+        end
+      end
+      wrong += tile_wrong;
+      wrong_tiles += tile_wrong != 0;
+    end
+    if (wrong != 0)
+      fail($sformatf("flush_reset: %0d pixels in %0d tiles lost by the core soft reset behind FLUSH", wrong, wrong_tiles));
+    $display("flush_reset: PASS, all 20 tiles hold their content at the FLUSH (%0.1f us)", $realtime / 1000.0);
+  endtask
+
+  // PALETTE_TILE and XFORM_TILE outside the surface
+  task automatic run_dropped_tiles();
+    string name = "dropped_tiles";
+    int wrong;
+    int strays;
+    int beyond;
+    int aliases [2] = '{TILES_WIDE, 102 * TILES_WIDE + 159};
+
+    read_hex({CASES, name, ".words.hex"}, words);
+    scan_stream();
+    read_expect({CASES, name, ".expect.hex"});
+    $display("%s: %0d words, PALETTE_TILE (160,0), XFORM_TILE (255,511), PALETTE_TILE (0,409), then tiles (1,0) and (2,0)",
+             name, words.size());
+    restart(words);
+    wait_added_irqs(irq_total);
+    wait_write_backs();
+
+    count_wrong_tiles(name, wrong);
+    foreach (aliases[entry])
+      for (int pixel = 0; pixel < 64; pixel++)
+        if (last_write_ns(aliases[entry], pixel) >= added_start_ns) begin
+          $display("%s: tile (%0d,%0d) was written, its content must not change", name,
+                   aliases[entry] % TILES_WIDE, aliases[entry] / TILES_WIDE);
+          break;
+        end
+    count_stray_writes(name, strays, beyond);
+    if (wrong != 0 || strays != 0)
+      fail($sformatf("%s: %0d pixels wrong in the tiles after the dropped commands, %0d words written outside them (%0d beyond the surface)",
+                     name, wrong, strays, beyond));
+    $display("%s: PASS, three commands dropped, %0d tiles behind them as expected", name, expect_tile.size());
+  endtask
+
+  // frames smaller than the scanout FIFO
+  // Each size is written with SCAN_BASE 0, and the frames after the first are judged pixel by
+  // pixel against the SDRAM.
+  task automatic show_small_frame(int width, int height, int h_front_clocks, int h_sync_clocks, int h_back_clocks,
+                                  int v_front_lines, int v_sync_lines, int v_back_lines, int frames, ref int irqs);
+    real frame_us;
+
+    monitor_enable = 0;
+    send_config(8'h02, {4'h0, 12'(h_front_clocks), 4'h0, 12'(width)});
+    send_config(8'h03, {4'h0, 12'(h_back_clocks), 4'h0, 12'(h_sync_clocks)});
+    send_config(8'h04, {4'h0, 12'(v_front_lines), 4'h0, 12'(height)});
+    send_config(8'h05, {4'h0, 12'(v_back_lines), 4'h0, 12'(v_sync_lines)});
+    send_config(8'h01, 32'h0);
+    host.push_word({4'h2, 28'h0});
+    irqs++;
+    wait_added_irqs(irqs);
+    frame_us = real'((width + h_front_clocks + h_sync_clocks + h_back_clocks) *
+                     (height + v_front_lines + v_sync_lines + v_back_lines)) * PIX_PERIOD_NS / 1000.0;
+    $display("small_frames: %0d x %0d pixels, frame %0.1f us, judging frames 2 to %0d from %0.1f us",
+             width, height, frame_us, frames + 1, $realtime / 1000.0);
+    check_frames(frames);
+    monitor_enable = 0;
+    $display("small_frames: %0d x %0d pixels as expected", width, height);
+  endtask
+
+  task automatic run_small_frames();
+    int irqs = 1;
+    int wrong = 0;
+
+    // tiles (0,0) to (4,3) with varied content
+    hold_reset();
+    send_fill(16'h4a69, 0, 0, 40, 32);
+    send_fill(16'hf800, 2, 1, 3, 5);
+    send_fill(16'h07e0, 5, 6, 8, 2);
+    send_fill(16'h001f, 15, 15, 1, 1);
+    send_fill(16'hffe0, 20, 9, 7, 3);
+    send_fill(16'hf81f, 3, 10, 4, 20);
+    send_fill(16'h07ff, 9, 0, 1, 16);
+    send_fill(16'h8410, 33, 2, 6, 5);
+    send_end();
+    release_reset();
+    wait_added_irqs(irqs);
+    wait_write_backs();
+    foreach (expected[index])
+      if (sdram.peek(index / 64, index % 64) != expected[index]) begin
+        wrong++;
+        if (wrong <= 8)
+          $display("small_frames: tile (%0d,%0d) pixel %0d: SDRAM %04x, expected %04x", index / 64 % TILES_WIDE,
+                   index / 64 / TILES_WIDE, index % 64, sdram.peek(index / 64, index % 64), expected[index]);
+      end
+    if (wrong != 0)
+      fail($sformatf("small_frames: %0d pixels of the fills wrong in the SDRAM", wrong));
+
+    // 16 x 16 with 31 us of vertical blanking, then two more small sizes and one above the FIFO
+    show_small_frame(16, 16, 8, 8, 8, 20, 20, 20, 3, irqs);
+    show_small_frame(24, 8, 4, 4, 8, 4, 4, 12, 3, irqs);
+    show_small_frame(8, 32, 4, 4, 8, 4, 4, 24, 3, irqs);
+    show_small_frame(40, 8, 4, 4, 8, 4, 4, 12, 3, irqs);
+    $display("small_frames: PASS, 16 x 16, 24 x 8, 8 x 32 and 40 x 8 shown from their second frame");
+  endtask
+
+  // palette rate with random run lengths
+  // Ten pairs of bursts of 8 and 50 tiles, each timed between the host_irq pulses around it. The
+  // figure is the sum of the long bursts' times less the short ones', over the 420 extra tiles.
+  // Each host_irq edge is placed to within one host_clk period, so the worst case over the 40
+  // edges is 40 periods. The bursts start at vertical blankings whose phase against host_clk
+  // moves by 14.2 ns a frame, so the edge errors are independent and uniform over a period, and
+  // the resolution is taken as three standard deviations of their sum.
+  task automatic run_palette_runs();
+    string name = "palette_runs";
+    real period_ns;
+    real long_ns = 0.0;
+    real short_ns = 0.0;
+    int extra_tiles = 0;
+    int extra_cycles = 0;
+    real figure;
+    real resolution;
+    real worst_case;
+    real threshold;
+    int wrong;
+    int strays;
+    int beyond;
+
+    read_hex({CASES, name, ".words.hex"}, words);
+    scan_stream();
+    read_expect({CASES, name, ".expect.hex"});
+    compare_burst_file({CASES, name, ".bursts.txt"});
+    if (burst_kind.size() != 20)
+      fail($sformatf("%s: %0d bursts in the stream, 20 expected", name, burst_kind.size()));
+    $display("%s: %0d words, %0d IRQ, %0d timed bursts", name, words.size(), irq_total, burst_kind.size());
+
+    host.idle_percent = 0;
+    restart(words);
+
+    // every burst must be queued whole when its first host_irq pulse comes
+    foreach (burst_kind[burst]) begin
+      longint queued_bytes = 4 * (irq_word(burst_first_irq[burst] + 1) + 1);
+      wait_added_irqs(burst_first_irq[burst] + 1);
+      if (host.bytes_sent - added_byte_base < queued_bytes)
+        fail($sformatf("%s: burst %0d started with %0d of its %0d bytes sent", name, burst,
+                       host.bytes_sent - added_byte_base, queued_bytes));
+    end
+    wait_added_irqs(irq_total);
+
+    period_ns = (core_last_ns - core_first_ns) / real'(core_edges - 1);
+    for (int pair = 0; pair < 10; pair++) begin
+      int short_burst = 2 * pair;
+      int long_burst = 2 * pair + 1;
+      real short_time = host.irq_ns[added_irq_base + burst_first_irq[short_burst] + 1] -
+                        host.irq_ns[added_irq_base + burst_first_irq[short_burst]];
+      real long_time = host.irq_ns[added_irq_base + burst_first_irq[long_burst] + 1] -
+                       host.irq_ns[added_irq_base + burst_first_irq[long_burst]];
+      int tiles = burst_tiles[long_burst] - burst_tiles[short_burst];
+      $display("%s: pair %0d, %0d tiles in %0.1f ns, %0d tiles in %0.1f ns, %0.3f cycles a tile", name, pair,
+               burst_tiles[short_burst], short_time, burst_tiles[long_burst], long_time,
+               (long_time - short_time) / real'(tiles) / period_ns);
+      short_ns += short_time;
+      long_ns += long_time;
+      extra_tiles += tiles;
+      extra_cycles += burst_cycles[long_burst] - burst_cycles[short_burst];
+    end
+    figure = (long_ns - short_ns) / real'(extra_tiles) / period_ns;
+    worst_case = 40.0 * 20.0 / real'(extra_tiles) / period_ns;
+    resolution = 3.0 * 20.0 / $sqrt(12.0) * $sqrt(40.0) / real'(extra_tiles) / period_ns;
+    threshold = real'(extra_cycles) / real'(extra_tiles) + resolution;
+    $display("%s: %0.3f cycles a tile over %0d tiles, %0.3f specified, resolution %0.3f (three standard deviations; worst case %0.3f), threshold %0.3f",
+             name, figure, extra_tiles, real'(extra_cycles) / real'(extra_tiles), resolution, worst_case, threshold);
+
+    wait_write_backs();
+    count_wrong_tiles(name, wrong);
+    count_stray_writes(name, strays, beyond);
+    if (wrong != 0 || strays != 0)
+      fail($sformatf("%s: %0d listed pixels wrong, %0d words written outside the listed tiles", name, wrong, strays));
+    if (figure > threshold)
+      fail($sformatf("%s: palette tiles with random run lengths take %0.3f cycles a tile, more than %0.3f", name,
+                     figure, threshold));
+    $display("%s: PASS, %0.3f cycles a tile, %0d tiles match", name, figure, expect_tile.size());
+  endtask
 
 endmodule

@@ -455,6 +455,65 @@ def case_workload(generator):
     return words + epilogue(), bursts
 
 
+# tile commands outside the surface
+#
+# Tile (160, 0) would alias tile (0, 1) and tile (255, 511) would alias (159, 102) if the tile
+# number were formed from the fields as given, and (0, 409) lies beyond the surface's last word.
+# All three must be read in full and dropped. The palette and transform tiles behind them show
+# whether the parser is still in step with the stream.
+
+def case_dropped_tiles(generator):
+    words = prologue()
+    words += model.palette_load_command(0, [generator.randrange(0x10000) for _ in range(256)])
+    words += model.palette_tile_command(160, 0, random_runs(generator, 5, 256))
+    words += model.xform_command(255, 511, sparse_planes(generator, (3, 3, 3), 16, 8))
+    words += model.palette_tile_command(0, 409, random_runs(generator, 5, 256))
+    words += model.palette_tile_command(1, 0, random_runs(generator, 5, 256))
+    words += model.xform_command(2, 0, sparse_planes(generator, (3, 3, 3), 16, 8))
+    return words + epilogue()
+
+
+# palette rate with random run lengths
+#
+# Ten pairs of palette bursts, 8 and 50 tiles, each burst in a frame of its own behind WAIT_VBLANK.
+# The 50-tile burst with its IRQs is 253 words, so it fits the queue, and it is queued whole about
+# a frame (33 us) before it runs. The tiles lie in a 16 x 16-tile region that a fill has put into
+# the cache, so every tile hits and no burst writes back. Each tile has 8 runs with random indices.
+# Seven runs are 1 to 8 pixels long and one takes the rest of the tile, as its first or its last
+# run. A tile that completes its rows late followed by one whose first run spans several rows is
+# where a decoder with one tile buffer loses cycles.
+
+PALETTE_RUN_PAIRS = 10
+PALETTE_RUN_BURSTS = (8, 50)
+PALETTE_REGION = (16, 16)
+
+
+def random_lengths(generator):
+    """Seven runs of 1 to 8 pixels and one of the rest (8 to 57), placed first or last."""
+    lengths = [generator.randrange(1, 9) for _ in range(7)]
+    lengths.insert(generator.choice([0, 7]), 64 - sum(lengths))
+    return lengths
+
+
+def case_palette_runs(generator):
+    words = prologue()
+    bursts = []
+    words += model.palette_load_command(0, [generator.randrange(0x10000) for _ in range(256)])
+    words += fill_tiles(0x2945, 0, 0, *PALETTE_REGION)
+    slots = [(tx, ty) for ty in range(PALETTE_REGION[1]) for tx in range(PALETTE_REGION[0])]
+    first = 0
+    for _ in range(PALETTE_RUN_PAIRS):
+        for tiles in PALETTE_RUN_BURSTS:
+            commands = []
+            for tx, ty in [slots[(first + index) % len(slots)] for index in range(tiles)]:
+                runs = [(length, generator.randrange(256)) for length in random_lengths(generator)]
+                commands += model.palette_tile_command(tx, ty, runs)
+            first += tiles
+            words += wait_vblank() + irq() + commands + irq()
+            bursts.append(("palette", tiles, len(commands)))
+    return words + epilogue(), bursts
+
+
 CASES = {
     "smoke": case_smoke,
     "fill_partial": case_fill_partial,
@@ -464,9 +523,15 @@ CASES = {
     "order": case_order,
     "evict": case_evict,
     "workload": case_workload,
+    "dropped_tiles": case_dropped_tiles,
+    "palette_runs": case_palette_runs,
 }
 
-EXPECTED_DROPS = {"fill_partial": 5, "copy_offsets": 1}
+EXPECTED_DROPS = {"fill_partial": 5, "copy_offsets": 1, "dropped_tiles": 3}
+
+# Streams whose bursts of one kind must all be queued at once. The other streams queue one burst
+# a frame.
+QUEUED_TOGETHER = {"workload"}
 
 
 # run-time estimate
@@ -724,6 +789,8 @@ def check_stream(name, words, decoder, bursts, estimates, frame):
     copy_write_backs = set()
     queued = {}
     for (kind, tiles, length), found in zip(bursts, estimate.bursts):
+        if name not in QUEUED_TOGETHER:
+            queued.clear()
         queued[kind] = queued.get(kind, 1) + length + 1
         if queued[kind] > QUEUE_WORDS:
             problems.append("%s bursts up to %d tiles need %d words, more than the queue" % (kind, tiles, queued[kind]))
