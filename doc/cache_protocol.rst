@@ -122,7 +122,9 @@ them until they are written again.
 ============= =====================================================================
 Reset         Tiles lost
 ============= =====================================================================
-core          every dirty tile, every tile being written, every queued write-back
+core          every dirty tile, and in a reset in mid-traffic (``rst_core_n`` raised by
+              a unit testbench) also every tile being written and every queued
+              write-back
 memory        every write-back victim not yet written to the SDRAM, the tile of a
               partial write whose refill was cut, the destination of a copy whose
               source refill was cut
@@ -134,10 +136,14 @@ write land in the invalid way and are dropped.
 
 Note that the parser applies a SOFT_RESET configuration write only once the
 cache is idle, so a soft reset sent in the command stream never cuts a cache
-transfer. The cut refill and cut write-back cases can therefore be driven only
-by a tile cache unit testbench that raises ``bridge_reset`` or ``rst_core_n``
-itself. From the pins, a core soft reset still loses every tile that is dirty
-when it arrives.
+transfer. A core soft reset waits further, until the memory bridge has passed
+every queued request and write-back word to the memory side and the memory
+side has finished the transfer. A core soft reset sent in the command stream
+therefore never cuts a write-back, and every word that the cache wrote back
+before the reset reaches the SDRAM. The cut refill and cut write-back cases can
+be driven only by a tile cache unit testbench that raises ``bridge_reset`` or
+``rst_core_n`` itself. From the pins, a core soft reset
+still loses every tile that is dirty when it is applied.
 
 What the models check
 ---------------------

@@ -190,8 +190,9 @@ Second review
      - Before it releases, the memory side ends any open bridge transfer (missing words written
        with ``sdram_dqm`` high, refill words discarded) and drops queued requests.
      - ``fbd_tb +test=resets`` (the core reset alone). An SDRAM transfer cut by a core reset cannot
-       be driven from the pins, because the parser applies SOFT_RESET only once the cache is idle.
-       It needs a testbench of the memory bridge, which does not exist yet.
+       be driven from the pins, because the parser applies a core SOFT_RESET only once the cache
+       is idle and the memory side has finished every bridge transfer. It needs a testbench of the
+       memory bridge, which does not exist yet.
 
 Review of the changes after pass-9
 ----------------------------------

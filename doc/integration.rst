@@ -45,15 +45,19 @@ against the budgets in section Board timing, not against the models.
 Clocks
 ------
 
-=============  =========  =========  ==============================================================
-Pin            Frequency  Duty       Notes
-=============  =========  =========  ==============================================================
-``clk_core``   120 MHz               core clock; the tester drives 100 MHz in shift and 40 MHz in
-                                     capture
-``clk_mem``    100 MHz    47 to 53%  SDRAM outputs launch on its falling edge
-``clk_pix``    74.25 MHz  47 to 53%  ``video_clk`` is its inverse
-=============  =========  =========  ==============================================================
+=============  ===============  =========  ==============================================================
+Pin            Frequency        Duty       Notes
+=============  ===============  =========  ==============================================================
+``clk_core``   up to 120 MHz               core clock; the tester drives 100 MHz in shift and 40 MHz in
+                                           capture
+``clk_mem``    100 MHz exactly  47 to 53%  SDRAM outputs launch on its falling edge. The refresh
+                                           interval, the 100 us wait after reset and the device timing
+                                           are counted in its cycles, so it may not run slower or faster.
+``clk_pix``    up to 74.25 MHz  47 to 53%  ``video_clk`` is its inverse
+=============  ===============  =========  ==============================================================
 
+``clk_core`` and ``clk_pix`` may run slower than their rated frequencies. The engine rates and
+the video timing then scale with them, and ``fbd_tb +test=slow_core`` runs ``clk_core`` at 5 MHz.
 The three clocks are asynchronous to each other and need no fixed phase or ratio. Every signal
 that crosses between them goes through a synchroniser, a Gray-coded FIFO pointer or a held value
 behind a synchronised toggle. The setup uncertainty is 3% of each period. Each point of
@@ -70,7 +74,7 @@ Pin            Frequency         Source
                                  a delay line of about 2.8 ns at the slow corner; the pad's
                                  input side returns it to capture read data
 ``host_clk``   50 MHz            ``clk_mem`` divided by two, not inverted
-``video_clk``  74.25 MHz         ``clk_pix`` inverted, so the display samples mid-pixel
+``video_clk``  as ``clk_pix``    ``clk_pix`` inverted, so the display samples mid-pixel
 =============  ================  =========================================================
 
 The bridge must run its bus on ``host_clk``. In test mode every forwarded clock is held low.
@@ -80,15 +84,23 @@ Reset
 
 ``rst_n`` resets every domain. It is asserted asynchronously, so it may go low at any time and
 without clocks, and it is released in each domain through a two-flop synchroniser on that
-domain's clock, so the three clocks must run when it rises. The testbench holds it low for at
-least 100 ns. After the release the memory controller spends 100 us initialising the SDRAM before
-the first tile transfer and the first scanout line, ``host_ready`` stays low until the command
-queue and parser are out of reset, and the video pins show black until the first frame after
-the SDRAM is ready. Configuration writes can also reset the core, memory and pixel domains one at
-a time. The Interface chapter, section Resets, gives what each reset does to traffic and tiles.
+domain's clock, so the three clocks must run when it rises. At power-up it must be held low for
+at least 100 us with the clocks running, and during that time the SDRAM pins carry NOP with CKE
+high. The reason is that after every reset, the power-up reset included, the memory controller
+issues one PRECHARGE ALL 8 ``clk_mem`` cycles after the release, to close any bank that a reset
+left open before its tRAS maximum of 100 us runs out. The device's own power-up wait must have
+passed before that command. The controller then keeps NOP until 100 us after the release and
+initialises the SDRAM before the first tile transfer and the first scanout line (the Interface
+chapter, section SDRAM, gives the sequence). ``host_ready`` stays low until the command queue and
+parser are out of reset, and the video pins stay black at least until the first frame that
+starts after the SDRAM is ready. Configuration writes can also reset the core, memory and pixel
+domains one at a time. The Interface chapter, section Resets, gives what each reset does to
+traffic and tiles.
 
-``test_mode`` and ``scan_en`` must be tied low on a functional board. ``scan_en`` has no effect
-while ``test_mode`` is low.
+``test_mode`` and ``scan_en`` must be tied low on a functional board. ``scan_en`` must be low
+whenever ``test_mode`` is low, because the clock-gate wrapper drives each gate's GATE pin with
+``enable & ~scan_en & (~test_mode | phase[g])``, so ``scan_en`` high in functional mode stops
+every gated register.
 
 Board timing
 ------------

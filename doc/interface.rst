@@ -17,9 +17,9 @@ the same pad type as the data they time.
 ==================  =====  =========  ==============================================================================
 Pin                 Dir    Clock      Function
 ==================  =====  =========  ==============================================================================
-``clk_core``        in                core clock, 120 MHz (test clock at 100 MHz in test mode)
-``clk_mem``         in                memory clock, 100 MHz
-``clk_pix``         in                pixel clock, 74.25 MHz
+``clk_core``        in                core clock, up to 120 MHz (test clock at 100 MHz in test mode)
+``clk_mem``         in                memory clock, exactly 100 MHz
+``clk_pix``         in                pixel clock, up to 74.25 MHz
 ``rst_n``           in     async      chip reset, active low
 ``host_clk``        out               ``clk_mem`` divided by two (50 MHz), not inverted
 ``host_data[7:0]``  in     host_clk   command bytes, sampled on the rising edge
@@ -44,7 +44,7 @@ Pin                 Dir    Clock      Function
 ``video_vsync``     out    video_clk  vertical sync, active high
 ``video_de``        out    video_clk  active pixel
 ``test_mode``       in     static     1 selects test mode
-``scan_en``         in     static     1 shifts the scan chains (counts only in test mode)
+``scan_en``         in     static     1 shifts the scan chains, and it must be low whenever ``test_mode`` is low
 ==================  =====  =========  ==============================================================================
 
 SDRAM outputs come from registers clocked on the falling edge of ``clk_mem`` next to their pads.
@@ -170,9 +170,11 @@ Reg      Name          Fields                                            Reset v
 0x06     SOFT_RESET    bit 0 core, bit 1 memory, bit 2 pixel             0, clears itself
 =======  ============  ================================================  =====================
 
-h_active must be a multiple of 8 up to 1280, and v_active a multiple of 8 up to 720. Registers
-0x01 to 0x05 are reset by ``rst_n`` only. A write to one of them also resets the pixel domain, so
-scanout restarts with the new value (see Resets).
+h_active must be a multiple of 8 up to 1280, and v_active a multiple of 8 up to 720. Each of
+h_front, h_sync, h_back, v_front, v_sync and v_back may be 0, and a segment of length 0 is left
+out of the line or frame. Note that a frame is shown only after enough vertical blanking (see
+Video output). Registers 0x01 to 0x05 are reset by ``rst_n`` only. A write to one of them also
+resets the pixel domain, so scanout restarts with the new value (see Resets).
 
 Video output
 ------------
@@ -193,6 +195,14 @@ that moment or a value that the word held at some time since that start, and nev
 Vertical blanking starts when line v_active - 1 ends its active pixels, where ``video_de`` falls
 for the last time in the frame. This is the event that WAIT_VBLANK waits for.
 
+A frame starts showing only if, at its start, the scanout FIFO holds the lesser of 128 words
+(256 pixels) and half of the frame's h_active x v_active / 2 words. The fetch of a frame begins
+at the start of the vertical blanking before it, so a frame whose preceding vertical blanking is
+too short to fetch that much is black. As a rule, give the vertical blanking
+(v_front + v_sync + v_back lines) at least 4 us and at least three lines, whichever is longer.
+For comparison, with 64-pixel lines at 74.25 MHz a frame was black after 2.75 us of blanking and
+was shown after 3.23 us, and 1280-pixel lines are shown with three blank lines.
+
 SDRAM
 -----
 
@@ -201,11 +211,18 @@ The memory is 16-bit SDR SDRAM of 64 Mbit (4 banks of 4096 rows and 256 columns)
 ``tile_id[15:4]`` and columns ``{tile_id[1:0], p[5:0]}``, one pixel a word, so a tile is 64
 consecutive columns of one row. The surface fills 4,188,160 of the 4,194,304 words.
 
-The controller initialises the device after each chip or memory reset (CKE high with NOP for
-100 us, PRECHARGE ALL, two AUTO REFRESH, LOAD MODE), issues AUTO REFRESH at least every 7.8 us
-and meets the device timing below. Cache transfers move whole tiles. Every write has
-``sdram_dqm`` low, except the words that end a transfer cut by a core reset (see Resets).
-Every word that the memory side has accepted reaches the SDRAM within 10 us.
+After every chip or memory reset the controller initialises the device. It drives NOP with CKE
+high, issues one PRECHARGE ALL 8 ``clk_mem`` cycles after the release, which closes any bank
+that the reset left open before its tRAS maximum of 100 us runs out, and keeps NOP until 100 us
+after the release. It then issues PRECHARGE ALL, two AUTO REFRESH and LOAD MODE. Because the
+early PRECHARGE ALL also follows the power-up reset, ``rst_n`` must be held low for at least
+100 us at power-up with the clocks running, so that the device's own power-up wait has passed
+before it. During that time the SDRAM pins carry NOP with CKE high (see Resets).
+
+Once initialised, the controller issues AUTO REFRESH at least every 7.8 us and meets the device
+timing below. Cache transfers move whole tiles, and every WRITE has ``sdram_dqm`` low. Every word
+that the memory side has accepted reaches the SDRAM within 10 us, unless a chip or memory reset
+comes first.
 
 =============================  =========
 Parameter                      Clocks
@@ -233,6 +250,7 @@ a COPY reads pixels that a later command writes              the copy reads the 
 COPY source and destination overlap                          memmove result
 PALETTE_LOAD between two PALETTE_TILE commands                the first tile uses the old entries, the second the new
 CONFIG, and the IRQ pulse                                    take effect once every earlier command's cache writes have landed
+                                                             (a core SOFT_RESET waits longer, see Resets)
 FLUSH                                                        waits for earlier cache writes, writes back every dirty tile
                                                              (it stays cached and clean), and later commands wait until
                                                              the memory side has accepted every written-back word
@@ -244,8 +262,8 @@ scanout of a tile written back during the frame              free, lines read be
 ===========================================================  ==============================================================
 
 An IRQ after a FLUSH therefore means that every earlier tile has been accepted by the memory
-side, and 10 us later it is in the SDRAM. Every test stream ends this way, and the expected SDRAM
-contents hold from then on.
+side, and unless a chip or memory reset comes first, it is in the SDRAM 10 us later. Every test
+stream ends this way, and the expected SDRAM contents hold from then on.
 
 Resets
 ------
@@ -256,7 +274,14 @@ touches it (command queue, memory bridge, scanout FIFO), and both sides of such 
 ports not ready until each side has seen the other's release. No port accepts a transfer while
 the logic behind it is in reset, and each accepts one in the first cycle after its reset ends.
 A soft reset is applied like any CONFIG write, once every earlier command's cache writes have
-landed.
+landed. A core soft reset waits further, until the cache is idle, the memory bridge has passed
+every queued request and write-back word to the memory side, and the memory side has finished
+the transfer. A core soft reset sent in the command stream therefore never cuts a write-back, and
+every word that the cache wrote back before the reset reaches the SDRAM.
+
+While ``rst_n`` is low the SDRAM pins carry NOP with CKE high from the first falling edge of
+``clk_mem`` that follows a rising one. The device may still sample the command launched before
+that edge.
 
 ==========  =======================================  ===============================================================
 Reset       Traffic in flight                        Tiles lost
@@ -265,18 +290,21 @@ Reset       Traffic in flight                        Tiles lost
             queued commands are cleared, registers   command not finished, and a tile whose write-back was on the
             take their reset values, the SDRAM is    SDRAM pins (its words may be part old, part new). The SDRAM is
             initialised again                        not cleared.
-core        the command queue (both sides), parser,  every tile that was dirty in the cache, and every command
-            engines and cache are reset, the tags    queued or running. A write-back that was open on the bridge is
-            are written invalid, and the memory      finished with ``sdram_dqm`` high for its missing words, so that
-            side ends any open bridge transfer and   tile holds part new and part old words. Registers 0x01 to 0x05
-            drops queued requests before release     and the pixel and memory domains are unaffected.
+core        the command queue (both sides), parser,  every tile that is dirty in the cache when the reset is applied,
+            engines, cache and both sides of the     and every command queued behind the reset. Every word that the
+            memory bridge are reset once the bridge  cache wrote back before the reset reaches the SDRAM. Registers
+            is empty and the memory side has         0x01 to 0x05 and the pixel and memory domains are unaffected.
+            finished the transfer, and the tags are
+            written invalid
 memory      the SDRAM controller, scanout fetch and  every tile whose write-back had been requested but not written
             both sides of the bridge and the write   in full, and any tile whose command waited for a refill that
             side of the scanout FIFO are reset, the  the reset cut (cut refills invalidate their way). Dirty tiles
             cache retires every cut transfer, the    in the cache stay. Video shows black until the first active
             SDRAM is initialised again               pixel of a frame after release.
-pixel       the video timing and output and both     none. Scanout restarts at the first line of a frame and shows
-            sides of the scanout FIFO are reset      black until its first active pixel.
+pixel       the video timing and output and both     none. Scanout restarts at the first line of a frame, and that
+            sides of the scanout FIFO are reset      first frame is black, after a pixel soft reset and after a write
+                                                     to registers 0x01 to 0x05 alike. The framebuffer shows from the
+                                                     next frame (with the vertical blanking of section Video output).
 ==========  =======================================  ===============================================================
 
 A core soft reset discards everything queued behind it, including bytes that arrive before
@@ -289,7 +317,8 @@ Throughput
 ----------
 
 The engines write tiles into the cache at the rates below, counted in ``clk_core`` cycles a tile
-over a burst. ``XFORM_LANES`` is 8. The SDRAM cannot drain tiles that fast (see the
+over a burst. The chip is built with ``XFORM_LANES`` = 4, so a transform tile takes 48 cycles
+(3 x 64 / ``XFORM_LANES`` at other widths). The SDRAM cannot drain tiles that fast (see the
 Specification, section Throughput), so the figures hold for bursts into the cache and need
 hitting copy sources and no write-backs.
 
@@ -299,7 +328,7 @@ Tile kind                                         Cycles       Figure printed by
 fill                                              8            ``FIGURE fill_cycles_per_tile``
 copy, every source hitting, any offset            8            ``FIGURE copy_cycles_per_tile``
 palette, r runs                                   max(8, r)    ``FIGURE palette_cycles_per_tile``
-transform, 24 nonzero coefficients in all planes  24           ``FIGURE transform_cycles_per_tile``
+transform, 24 nonzero coefficients in all planes  48           ``FIGURE transform_cycles_per_tile``
 ================================================  ===========  ======================================
 
 The host bus brings a byte every 2.4 core cycles at best, which is slower than every engine, so

@@ -173,7 +173,7 @@ Tile kind                   What sets the rate                                  
 fill                        one row a cycle into two banks                                8
 copy, sources hitting       3 half-tile reads and 2 writes in 8 bank cycles, 5 lookups    8
 palette, r runs             one run a cycle, and at least one row a cycle                 max(8, r)
-transform, 24 coefficients  192 samples at ``XFORM_LANES`` = 8, and one pair a cycle      24
+transform, 24 coefficients  192 samples at ``XFORM_LANES`` = 4, and one pair a cycle      48
 ==========================  ============================================================  =========
 
 A copy at a general offset needs four source tiles for each destination tile. The aligner keeps
@@ -182,11 +182,12 @@ half-tiles and writes two, five of its eight bank cycles, and its five tag looku
 and the destination) fit the eight cycles because hits write no tag. The three spare bank cycles
 carry write-back reads and refill writes.
 
-The transform decoder inverts three planes of 64 samples, so ``XFORM_LANES`` = 4, 8 or 16 gives
-48, 24 or 12 cycles a tile. Its coefficients are double-buffered so that entropy decoding of one
-tile overlaps the inverse transform of the one before. The entropy stage decodes one run-level
-pair a cycle, and the tile header carries each plane's count, so no cycle is spent on an end
-code. At 16 lanes the entropy stage must decode two pairs a cycle, or the rate stays at 24.
+The transform decoder inverts three planes of 64 samples, so a tile takes 3 x 64 /
+``XFORM_LANES`` cycles, which is 48 at the 4 lanes that the chip is built with (24 at 8 and 12
+at 16). Its coefficients are double-buffered so that entropy decoding of one tile overlaps the
+inverse transform of the one before. The entropy stage decodes one run-level pair a cycle, and
+the tile header carries each plane's count, so no cycle is spent on an end code. At 16 lanes the
+entropy stage must decode two pairs a cycle, or the rate stays at 24.
 
 The host bus delivers a byte every 2.4 core cycles at best, which is slower than every engine
 for commands that carry one tile each. A palette tile with 8 runs is 20 bytes, 48 core cycles on
@@ -662,10 +663,6 @@ RTL, every output pin of the twelve runs matched the unchanged design cycle for 
        Without a memory reset that happens only after a core soft reset, which the parser applies
        once the cache is idle. Every refill has then pushed all 16 of its beats, so the four-bit
        pointer is already 0.
-
-A frame of 16 by 16 pixels stays black, because ``video_out`` starts a frame only with 256 pixels
-in its FIFO, which is the whole frame. Frames of 32 by 16 pixels and larger are shown, and no
-run uses a smaller one.
 
 The case runs compare every tile that their stream writes with the model and check the video
 pins against the SDRAM for at least one frame. The two Murphi models of the cache protocol run
