@@ -200,8 +200,6 @@ A frame starts showing only if, at its start, the scanout FIFO holds the lesser 
 at the start of the vertical blanking before it, so a frame whose preceding vertical blanking is
 too short to fetch that much is black. As a rule, give the vertical blanking
 (v_front + v_sync + v_back lines) at least 4 us and at least three lines, whichever is longer.
-For comparison, with 64-pixel lines at 74.25 MHz a frame was black after 2.75 us of blanking and
-was shown after 3.23 us, and 1280-pixel lines are shown with three blank lines.
 
 SDRAM
 -----
