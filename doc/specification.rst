@@ -602,7 +602,8 @@ decoder and checks hand-computed pixels, codes and lifting steps. It passes, and
 should when the rounding of the lifting step is changed.
 
 ``tests/cases/gen_cases.py`` writes the bench's streams and expected SDRAM contents from the
-model. The testbench ``fbd_tb`` is written from this specification by someone other than the RTL's
+model. The bench may have twelve runs at most, so four checks run behind an earlier case in the
+same simulation (``+then=NAME``), each after a reset of its own. The testbench ``fbd_tb`` is written from this specification by someone other than the RTL's
 author, and has these runs:
 
 ==============================  ======================================================================
@@ -611,17 +612,24 @@ Run                             Checks
 ``fbd_tb +test=workload``       the four throughput figures, each within its resolution of the rate in
                                 section Throughput (48 cycles a transform tile at four lanes), final
                                 SDRAM contents, activity for power
-``fbd_tb +test=smoke``          one command of each engine
-``fbd_tb +test=fill_partial``   partial fills of uncached tiles, dropped rectangles
+``fbd_tb +test=smoke``          one command of each engine, then ``palette_runs``: palette tiles of
+                                eight runs of random lengths at 8 cycles a tile (ten burst pairs)
+``fbd_tb +test=fill_partial``   partial fills of uncached tiles, dropped rectangles, then
+                                ``dropped_tiles``: PALETTE_TILE and XFORM_TILE outside the surface
+                                take their words and write nothing
 ``fbd_tb +test=copy_offsets``   copies at four offsets, a window move, overlapping scrolls
 ``fbd_tb +test=same_set``       five tiles of one set from four engines, copies within one set
 ``fbd_tb +test=order``          write order across engines, palette reload, copy of a fresh tile
 ``fbd_tb +test=evict``          dirty evictions with write-backs in flight, reads of evicted tiles
-``fbd_tb +test=resets``         each reset alone in mid-traffic, and an access right after it
+``fbd_tb +test=resets``         each reset alone in mid-traffic, and an access right after it, then
+                                ``flush_reset``: a FLUSH with a core SOFT_RESET right behind it loses
+                                no flushed tile
 ``fbd_tb +test=backpressure``   long random gaps on the host bus
 ``fbd_tb +test=shift``          random data through every chain in shift mode, activity for power
 ``fbd_tb +test=scanout``        frames at scan bases 408, 409 and 504 (the fetch wraps to tile row 0),
-                                WAIT_VBLANK after pixel soft resets near the end of a frame
+                                WAIT_VBLANK after pixel soft resets near the end of a frame, then
+                                ``small_frames``: 16 x 16, 24 x 8, 8 x 32 and 40 x 8 frames show the
+                                framebuffer from their second frame
 ``fbd_tb +test=slow_core``      clk_core at 5 MHz while scanout loads the SDRAM, so the controller
                                 parks, with the refresh interval checked by the SDRAM model
 ==============================  ======================================================================
