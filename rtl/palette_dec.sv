@@ -1,10 +1,10 @@
 // Palette decoder. Palette entries and runs are issued one a cycle in stream
 // order, so a load never reaches the SRAM ahead of a read for an earlier
 // tile. A run reads its colour from the palette SRAM, joins a short span
-// queue, and at its head paints its pixel span into a single 64-pixel tile
-// buffer, which sends its rows to the cache one a cycle. The next tile is
-// painted into the same buffer behind the outgoing rows: a span may write a
-// row once the tile before has sent it.
+// queue, and at its head paints its pixel span into one of two 64-pixel tile
+// buffers, which send their rows to the cache one a cycle. Tiles alternate
+// between the buffers, so the next tile is painted while the one before is
+// still being sent, whatever the order in which its runs complete rows.
 module palette_dec
   import fbd_pkg::*;
 (
@@ -33,7 +33,7 @@ module palette_dec
 
   localparam int CREDITS = 4;
   localparam int QUEUE_DEPTH = CREDITS;
-  localparam int SPAN_BITS = 54;
+  localparam int SPAN_BITS = 46;
 
   logic control_clk;
   logic header_clk;
@@ -93,7 +93,6 @@ module palette_dec
   logic [5:0] stage2_last;
   logic stage2_final;
   logic [15:0] stage2_tile;
-  logic [7:0] stage2_wait_row;
   logic [15:0] palette_colour;
 
   // span queue
@@ -117,7 +116,6 @@ module palette_dec
   logic span_final;
   logic [15:0] span_tile;
   logic [63:0] span_mask;
-  logic [7:0] span_wait_row;
   logic [7:0] span_complete;
   logic retire;
 
@@ -126,18 +124,17 @@ module palette_dec
   logic [63:0] paint_next;
   logic [63:0] paint_mask;
   logic [15:0] paint_colour [2];
+  logic paint_target;
 
   // buffer ownership
   logic paint_parity;
   logic read_parity;
   logic same_tile;
   logic [7:0] rows_done;
-  logic [7:0] rows_read;
-  logic [7:0] row_ok;
-  logic [7:0] row_go;
+  logic final_ok;
   logic [15:0] slot_tile [2];
   logic [5:0] slot_last [2];
-  logic [15:0] buffer_pixel [64];
+  logic [15:0] buffer_pixel [2][64];
 
   // row output
   logic row_ready;
@@ -333,7 +330,7 @@ module palette_dec
   // run pipeline
   // A run holds a credit from its SRAM read until its span retires. Four
   // credits cover the read latency and the cycle at the head of the queue,
-  // so runs issue every cycle unless a span waits for a row still to be sent.
+  // so runs issue every cycle unless a final span waits for the tile before.
   always_ff @(posedge stage_clk) begin
     stage1_start <= current_position;
     stage1_last <= run_last;
@@ -368,22 +365,12 @@ module palette_dec
     end
   end
 
-  // wait row
-  // The final span of a tile waits for row 7 of the tile before, so the
-  // buffer never holds more than two tiles. The row is decoded ahead of the
-  // queue, so that retire sees it through one multiplexer only.
-  always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      stage2_wait_row[r] = stage2_final ? (r == 7) : (3'(r) == stage2_last[5:3]);
-    end
-  end
-
   // span queue
   // Every span enters the queue, and the span at its head paints. The queue
   // is a ring, so that a retiring span steers only pointers, never a wide
   // multiplexer. A run in stage 2 holds one of the four credits, so the entry
   // at the write pointer is always free for it.
-  assign stage2_span = {stage2_wait_row, palette_colour, stage2_start, stage2_last, stage2_final, stage2_tile};
+  assign stage2_span = {palette_colour, stage2_start, stage2_last, stage2_final, stage2_tile};
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic entry_clk;
@@ -456,7 +443,6 @@ module palette_dec
     end
   end
 
-  assign span_wait_row = geometry_span[53:46];
   assign span_colour = payload_span[45:30];
   assign span_start = geometry_span[29:23];
   assign span_last = geometry_span[22:17];
@@ -477,18 +463,14 @@ module palette_dec
   end
 
   // buffer ownership
-  // A span may paint any row that the tile before has already sent, or sends
-  // in this cycle. It paints every such row at once and retires once the row
-  // it waits for is free. Painting a row twice with one colour is harmless.
-  always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      row_ok[r] = same_tile | rows_read[r] | (row_here[r] & read_go);
-      row_go[r] = span_valid & row_ok[r];
-      paint_next[8 * r +: 8] = span_mask[8 * r +: 8] & {8{row_go[r]}};
-    end
-  end
-
-  assign retire = span_valid & ((span_wait_row & row_ok) != 8'd0);
+  // The painter's buffer is either the reader's, on the same tile, or the
+  // one that the reader left last, so a span paints at once. The final span
+  // of a tile retires only once the reader is on that tile or sends row 7 of
+  // the tile before, so that the painter never reaches the buffer that is
+  // being sent. A span that waits paints again with its own colour.
+  assign paint_next = span_mask & {64{span_valid}};
+  assign final_ok = same_tile | (row_here[7] & read_go);
+  assign retire = span_valid & (~span_final | final_ok);
 
   always_ff @(posedge control_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -541,6 +523,14 @@ module palette_dec
   // gates also open while rst_core_n is low, because the reset may be low
   // from the first instant and never fall, and a flop whose gate stays shut
   // would then keep its power-up state in simulation.
+  always_ff @(posedge control_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      paint_target <= 1'b0;
+    end else begin
+      paint_target <= paint_parity;
+    end
+  end
+
   for (genvar h = 0; h < 2; h++) begin : g_paint_half
     logic half_clk;
     logic [15:0] colour;
@@ -571,31 +561,33 @@ module palette_dec
     assign paint_mask[32 * h +: 32] = mask;
   end
 
-  // tile buffer
-  for (genvar p = 0; p < 64; p++) begin : g_pixel
-    logic pixel_clk;
-    logic [15:0] pixel;
+  // tile buffers
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar p = 0; p < 64; p++) begin : g_pixel
+      logic pixel_clk;
+      logic [15:0] pixel;
 
-    clock_gate u_cg_pixel (
-      .clk        (clk_core),
-      .enable     (paint_mask[p]),
-      .scan_en    (scan_en),
-      .test_mode  (test_mode),
-      .test_phase (shift_phase[(p + 3) % 4]),
-      .gated_clk  (pixel_clk)
-    );
+      clock_gate u_cg_pixel (
+        .clk        (clk_core),
+        .enable     (paint_mask[p] & (paint_target == 1'(b))),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .test_phase (shift_phase[(p + 3 + b) % 4]),
+        .gated_clk  (pixel_clk)
+      );
 
-    always_ff @(posedge pixel_clk) begin
-      pixel <= paint_colour[p / 32];
+      always_ff @(posedge pixel_clk) begin
+        pixel <= paint_colour[p / 32];
+      end
+
+      assign buffer_pixel[b][p] = pixel;
     end
-
-    assign buffer_pixel[p] = pixel;
   end
 
   // row output
-  // The span logic sees a row leave in the cycle it is sent, so a span of the
-  // next tile can paint that row at the same edge and tiles follow each other
-  // without a gap.
+  // The span logic sees row 7 leave in the cycle it is sent, so the final
+  // span of the next tile can retire at the same edge and tiles follow each
+  // other without a gap.
   assign row_ready = ~same_tile | ((row_here & rows_done) != 8'd0);
   assign read_go = row_ready & (~wr_valid | wr_ready);
 
@@ -619,13 +611,11 @@ module palette_dec
     if (!rst_core_n) begin
       read_row <= '0;
       read_parity <= 1'b0;
-      rows_read <= '0;
       wr_valid <= 1'b0;
     end else begin
       if (read_go) begin
         read_row <= read_row + 3'd1;
         read_parity <= read_parity ^ (read_row == 3'd7);
-        rows_read <= (read_row == 3'd7) ? 8'd0 : (rows_read | row_here);
       end
 
       if (read_go) begin
@@ -651,10 +641,12 @@ module palette_dec
     row_paint = '0;
     for (int c = 0; c < 8; c++) begin
       for (int r = 0; r < 8; r++) begin
-        row_pixels[16 * c +: 16] = row_pixels[16 * c +: 16] | (buffer_pixel[8 * r + c] & {16{row_select[c / 2][r]}});
+        row_pixels[16 * c +: 16] = row_pixels[16 * c +: 16]
+                                 | (buffer_pixel[0][8 * r + c] & {16{row_select[c / 2][r] & ~read_parity}})
+                                 | (buffer_pixel[1][8 * r + c] & {16{row_select[c / 2][r] & read_parity}});
         row_paint[c] = row_paint[c] | (paint_mask[8 * r + c] & row_select[c / 2][r]);
       end
-      if (row_paint[c]) begin
+      if (row_paint[c] && paint_target == read_parity) begin
         row_pixels[16 * c +: 16] = paint_colour[read_row[2]];
       end
       row_pixels[16 * c +: 16] = row_pixels[16 * c +: 16] & {16{column_keep[c]}};
