@@ -22,6 +22,11 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/reset.vvp" -s fbd_reset_tb \
   $srams "$netlist" tests/reset/fbd_reset_tb.sv > "$out/compile.log" 2>&1 \
   || { tail -n 20 "$out/compile.log"; echo "RESET CHECK FAIL: does not compile"; exit 1; }
 
-timeout 1200 vvp -n "$out/reset.vvp" > "$out/run.log" 2>&1 || true
+status=0
+timeout 1200 vvp -n "$out/reset.vvp" > "$out/run.log" 2>&1 || status=$?
 tail -n 15 "$out/run.log"
+if [ "$status" -ne 0 ]; then
+  echo "RESET CHECK FAIL: vvp exited with $status (124 is the 20-minute time-out)"
+  exit 1
+fi
 grep -q "^RESET CHECK PASS" "$out/run.log"

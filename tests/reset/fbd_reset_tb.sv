@@ -1,12 +1,19 @@
-// Four-state reset check: every output pin but the SDRAM data bus must be
-// known while rst_n is held low and after it is released.
+// Four-state reset check of the synthesised fbd_chip: every output pin must be
+// known while rst_n is low and at every clock edge from its release on.
 `timescale 1ns/1ps
 module fbd_reset_tb;
 
-  logic clk_core = 1'b0;
-  logic clk_mem = 1'b0;
-  logic clk_pix = 1'b0;
-  logic rst_n = 1'b0;
+  localparam real CORE_HALF_NS = 4.1665;
+  localparam real MEM_HALF_NS = 5.0;
+  localparam real PIX_HALF_NS = 6.734;
+  localparam real RESET_NS = 3000.0;
+  localparam real IN_RESET_FROM_NS = 1000.0;
+  localparam real AFTER_RELEASE_NS = 8000.0;
+
+  logic clk_core = 1'bx;
+  logic clk_mem = 1'bx;
+  logic clk_pix = 1'bx;
+  logic rst_n = 1'bx;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] host_data = 8'h00;
@@ -33,48 +40,154 @@ module fbd_reset_tb;
   wire video_de;
   wire video_clk;
 
-  integer errors = 0;
-  integer checks = 0;
-
-  always #4.1665 clk_core = ~clk_core;
-  always #5.0 clk_mem = ~clk_mem;
-  always #6.734 clk_pix = ~clk_pix;
-
   // weak pull-downs stand in for the board's bus keepers
   assign (weak0, weak1) sdram_dq = 16'h0000;
 
   fbd_chip dut (.*);
 
-  task automatic check_outputs(input string phase);
-    logic [63:0] control;
-    control = {host_ready, host_irq, host_clk, sdram_clk, sdram_a, sdram_ba, sdram_cs_n,
-               sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke, sdram_dqm, video_r, video_g,
-               video_b, video_hsync, video_vsync, video_de, video_clk};
-    checks = checks + 1;
-    if ($isunknown(control)) begin
-      errors = errors + 1;
-      if (errors <= 10)
-        $display("unknown output %s at %0t ns: %b", phase, $time, control);
+  // clocks
+  // Every clock and rst_n starts unknown, and the clocks start at unrelated
+  // phases, so nothing in the netlist begins from a known value.
+  initial begin
+    #1.3;
+    clk_core = 1'b0;
+    forever #(CORE_HALF_NS) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #2.7;
+    clk_mem = 1'b0;
+    forever #(MEM_HALF_NS) clk_mem = ~clk_mem;
+  end
+
+  initial begin
+    #4.1;
+    clk_pix = 1'b0;
+    forever #(PIX_HALF_NS) clk_pix = ~clk_pix;
+  end
+
+  // sampling
+  // Each domain's outputs are sampled a quarter period after every edge of
+  // its clock, away from the edges on which they change. The memory domain
+  // takes the SDRAM pins (launched on falling edges), the host bus, whose
+  // clock is clk_mem divided by two, and both forwarded clocks.
+  bit sampling = 0;
+  bit released = 0;
+  real release_ns;
+  int samples_in_reset = 0;
+  int samples_after = 0;
+  int unknown_in_reset = 0;
+  int unknown_after = 0;
+  int unknown_pins = 0;
+  real first_unknown_ns = -1.0;
+
+  string listing;
+  int unknown_bits;
+
+  // pin by pin, so that a sample names its unknown outputs
+  task automatic look(string name, logic [15:0] value, int width);
+    string digits;
+
+    for (int bit_index = 0; bit_index < width; bit_index++)
+      unknown_bits += value[bit_index] !== 1'b0 && value[bit_index] !== 1'b1;
+    if ($isunknown(value)) begin
+      digits = $sformatf("%b", value);
+      listing = {listing, " ", name, "=", digits.substr(16 - width, 15)};
     end
   endtask
 
+  task automatic record(string domain);
+    if (released)
+      samples_after++;
+    else
+      samples_in_reset++;
+    if (unknown_bits == 0)
+      return;
+
+    unknown_pins += unknown_bits;
+    if (first_unknown_ns < 0.0)
+      first_unknown_ns = $realtime;
+    if (released) begin
+      unknown_after++;
+      if (unknown_after <= 10)
+        $display("unknown output after reset at %0.2f ns (%0.2f ns after release, %s):%s", $realtime,
+                 $realtime - release_ns, domain, listing);
+    end
+    else begin
+      unknown_in_reset++;
+      if (unknown_in_reset <= 10)
+        $display("unknown output in reset at %0.2f ns (%s):%s", $realtime, domain, listing);
+    end
+  endtask
+
+  task automatic sample_memory();
+    listing = "";
+    unknown_bits = 0;
+    look("sdram_cs_n", sdram_cs_n, 1);
+    look("sdram_ras_n", sdram_ras_n, 1);
+    look("sdram_cas_n", sdram_cas_n, 1);
+    look("sdram_we_n", sdram_we_n, 1);
+    look("sdram_cke", sdram_cke, 1);
+    look("sdram_dqm", sdram_dqm, 1);
+    look("sdram_ba", sdram_ba, 2);
+    look("sdram_a", sdram_a, 12);
+    look("sdram_dq", sdram_dq, 16);
+    look("sdram_clk", sdram_clk, 1);
+    look("host_clk", host_clk, 1);
+    look("host_ready", host_ready, 1);
+    look("host_irq", host_irq, 1);
+    record("clk_mem");
+  endtask
+
+  task automatic sample_pixel();
+    listing = "";
+    unknown_bits = 0;
+    look("video_r", video_r, 6);
+    look("video_g", video_g, 6);
+    look("video_b", video_b, 6);
+    look("video_hsync", video_hsync, 1);
+    look("video_vsync", video_vsync, 1);
+    look("video_de", video_de, 1);
+    look("video_clk", video_clk, 1);
+    record("clk_pix");
+  endtask
+
+  always @(clk_mem)
+    if (sampling && !$isunknown(clk_mem)) begin
+      #(MEM_HALF_NS / 2.0);
+      sample_memory();
+    end
+
+  always @(clk_pix)
+    if (sampling && !$isunknown(clk_pix)) begin
+      #(PIX_HALF_NS / 2.0);
+      sample_pixel();
+    end
+
+  // reset, release and the first microseconds of the SDRAM initialisation
+  // The release comes 3 ns after a clk_mem edge, as the board's reset does.
   initial begin
-    #2000;
-    repeat (200) begin
-      @(negedge clk_mem);
-      check_outputs("in reset");
-    end
+    #20;
+    rst_n = 1'b0;
+    #(IN_RESET_FROM_NS - 20.0);
+    sampling = 1;
+    #(RESET_NS - IN_RESET_FROM_NS);
+    @(posedge clk_mem);
+    #3;
     rst_n = 1'b1;
-    #500;
-    repeat (2000) begin
-      @(negedge clk_mem);
-      check_outputs("after reset");
-    end
-    $display("%0d of %0d samples with an unknown output", errors, checks);
-    if (errors == 0)
+    released = 1;
+    release_ns = $realtime;
+    #(AFTER_RELEASE_NS);
+    sampling = 0;
+
+    $display("%0d samples in reset and %0d in the %0.1f us after release; %0d and %0d of them with an unknown output, %0d unknown pin values in all",
+             samples_in_reset, samples_after, AFTER_RELEASE_NS / 1000.0, unknown_in_reset, unknown_after, unknown_pins);
+    if (samples_in_reset == 0 || samples_after == 0)
+      $display("RESET CHECK FAIL: no samples taken");
+    else if (unknown_in_reset + unknown_after == 0)
       $display("RESET CHECK PASS");
     else
-      $display("RESET CHECK FAIL");
+      $display("RESET CHECK FAIL: first unknown output at %0.2f ns", first_unknown_ns);
     $finish;
   end
 
