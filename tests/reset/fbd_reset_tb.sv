@@ -86,14 +86,14 @@ module fbd_reset_tb;
 
   // pin by pin, so that a sample names its unknown outputs
   task automatic look(string name, logic [15:0] value, int width);
-    string digits;
-
-    for (int bit_index = 0; bit_index < width; bit_index++)
-      unknown_bits += value[bit_index] !== 1'b0 && value[bit_index] !== 1'b1;
-    if ($isunknown(value)) begin
-      digits = $sformatf("%b", value);
-      listing = {listing, " ", name, "=", digits.substr(16 - width, 15)};
-    end
+    for (int bit_index = width - 1; bit_index >= 0; bit_index--)
+      if (value[bit_index] !== 1'b0 && value[bit_index] !== 1'b1) begin
+        unknown_bits++;
+        if (width > 1)
+          listing = {listing, " ", name, $sformatf("[%0d]=%b", bit_index, value[bit_index])};
+        else
+          listing = {listing, " ", name, $sformatf("=%b", value[bit_index])};
+      end
   endtask
 
   task automatic record(string domain);
@@ -120,7 +120,33 @@ module fbd_reset_tb;
     end
   endtask
 
+  // commands on the SDRAM pins after the release, to show how far into the
+  // initialisation the samples reach, once each at the sample after a rising
+  // clk_mem edge
+  int commands_after = 0;
+
+  task automatic note_command();
+    string name;
+
+    if (!released || clk_mem !== 1'b1 || sdram_cs_n !== 1'b0 || $isunknown({sdram_ras_n, sdram_cas_n, sdram_we_n}))
+      return;
+    case ({sdram_ras_n, sdram_cas_n, sdram_we_n})
+      3'b011: name = "ACTIVE";
+      3'b101: name = "READ";
+      3'b100: name = "WRITE";
+      3'b010: name = "PRECHARGE";
+      3'b001: name = "AUTO REFRESH";
+      3'b000: name = "LOAD MODE";
+      default: return;
+    endcase
+    commands_after++;
+    if (commands_after <= 10)
+      $display("SDRAM command at %0.2f ns (%0.2f ns after release): %s, a[10] %b", $realtime, $realtime - release_ns,
+               name, sdram_a[10]);
+  endtask
+
   task automatic sample_memory();
+    note_command();
     listing = "";
     unknown_bits = 0;
     look("sdram_cs_n", sdram_cs_n, 1);
