@@ -1018,10 +1018,18 @@ module fbd_tb;
       fail("no whole video frame was checked under the write-backs");
   endtask
 
-  // scan shift: random data into every chain for 2 us
+  // scan shift: random data through every chain
+  // The power window opens once every chain holds bench data, which takes
+  // one shift a flop of the longest chain (1,219 on release 1.0). We shift
+  // SHIFTS_BEFORE_WINDOW times first, which leaves room for a restitched
+  // chain up to 2.5% longer, and the window then lasts WINDOW_SHIFTS shifts
+  // of fresh random data.
+  localparam int SHIFTS_BEFORE_WINDOW = 1250;
+  localparam int WINDOW_SHIFTS = 50;
+  localparam int TEST_CLOCKS_PER_SHIFT = 4;
+
   task automatic run_shift();
     logic [31:0] held;
-    logic [15:0] sent;
 
     tester_drive = 1;
     fork
@@ -1037,18 +1045,27 @@ module fbd_tb;
     rst_n = 1;
     #100;
     held = outputs_held();
+
+    waiting_for = "the chains to fill";
+    repeat (SHIFTS_BEFORE_WINDOW * TEST_CLOCKS_PER_SHIFT)
+      check_shift_pins(held);
+    $display("%0d shifts of random data before the power window", SHIFTS_BEFORE_WINDOW);
     $display("FIGURE power_from_ns %0.1f", $realtime);
 
-    repeat (200) begin
-      @(posedge clk_core);
-      if ($isunknown({video_r, video_g, video_b}))
-        fail("unknown value on a scan output");
-      if (outputs_held() != held)
-        fail($sformatf("output that is not a scan output changed in shift (%08x, was %08x)", outputs_held(), held));
-      if (sdram_dq != tester_data)
-        fail($sformatf("sdram_dq driven by the chip in test mode (%04x, tester %04x)", sdram_dq, tester_data));
-    end
+    waiting_for = "the end of the power window";
+    repeat (WINDOW_SHIFTS * TEST_CLOCKS_PER_SHIFT)
+      check_shift_pins(held);
     $display("FIGURE power_to_ns %0.1f", $realtime);
+  endtask
+
+  task automatic check_shift_pins(logic [31:0] held);
+    @(posedge clk_core);
+    if ($isunknown({video_r, video_g, video_b}))
+      fail("unknown value on a scan output");
+    if (outputs_held() != held)
+      fail($sformatf("output that is not a scan output changed in shift (%08x, was %08x)", outputs_held(), held));
+    if (sdram_dq != tester_data)
+      fail($sformatf("sdram_dq driven by the chip in test mode (%04x, tester %04x)", sdram_dq, tester_data));
   endtask
 
   function automatic logic [31:0] outputs_held();
