@@ -6,13 +6,15 @@ name = "fbd_chip$variant"
 patience = 4
 
 # Power and IR drop are judged in one mode a run. The whole run takes the
-# functional workload, and shift gets a second run of those two checks:
+# functional power workload, and shift gets a second run of those two checks:
 #   signoff run signoff/fbd_chip.toml --only power,ir \
 #     -D variant=-shift -D power_mode=shift -D power_run=test=shift
+# The functional power test is given by its plusargs, because the bench
+# already has the twelve runs that the design check allows.
 [vars]
 variant = ""
 power_mode = "func"
-power_run = "test=workload"
+power_run = "+test=power"
 flow_variant = "eco"
 
 [files]

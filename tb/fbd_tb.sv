@@ -225,6 +225,7 @@ module fbd_tb;
 
     case (test_name)
       "shift": run_shift();
+      "power": run_power();
       "resets": run_resets();
       "scanout": run_scanout();
       "slow_core": run_slow_core();
@@ -619,15 +620,6 @@ module fbd_tb;
       // against the specified rates
       if (figure > allowed + resolution)
         fail($sformatf("%s bursts take %0.3f cycles a tile, %0.3f specified", kinds[kind], figure, allowed));
-
-      // power window
-      // The long transform burst keeps every engine of the decode path, the
-      // cache and the SDRAM busy with scanout running, so the functional
-      // power is taken over it alone.
-      if (kinds[kind] == "transform") begin
-        $display("FIGURE power_from_ns %0.1f", host.irq_ns[burst_first_irq[longest]]);
-        $display("FIGURE power_to_ns %0.1f", host.irq_ns[burst_first_irq[longest] + 1]);
-      end
     end
   endtask
 
@@ -1016,6 +1008,140 @@ module fbd_tb;
     check_written("write-backs under scanout");
     if (video.frames_checked == 0)
       fail("no whole video frame was checked under the write-backs");
+  endtask
+
+  // functional power: a steady stretch of a full-screen transform-coded update
+  // The window is one whole video line, from the start of an active line to
+  // the next, so that it takes scanout's fetches in their proportion over a
+  // line. It opens on the first line that starts POWER_SETTLE_NS after the
+  // SDRAM is initialised, when the write-backs queued behind the 100 us wait
+  // have given way to the steady pace. The bench stops at its end.
+  localparam real POWER_SETTLE_NS = 5000.0;
+  localparam real POWER_BUSY_LEAST = 0.9;
+
+  bit power_window = 0;
+  longint window_cycles = 0;
+  longint window_commands [string];
+
+  always @(posedge sdram_clk)
+    if (power_window) begin
+      string name;
+
+      window_cycles++;
+      case ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n})
+        4'b0011: name = "ACTIVE";
+        4'b0101: name = "READ";
+        4'b0100: name = "WRITE";
+        4'b0010: name = "PRECHARGE";
+        4'b0001: name = "AUTO REFRESH";
+        4'b0000: name = "LOAD MODE";
+        default: name = "";
+      endcase
+      if (name != "")
+        window_commands[name] = window_commands.exists(name) ? window_commands[name] + 1 : 1;
+    end
+
+  // The update is SDRAM-bound when the command queue stays full, which
+  // shows at the pins as host_ready low.
+  longint window_host_cycles = 0;
+  longint window_host_held = 0;
+
+  always @(posedge host_clk)
+    if (power_window) begin
+      window_host_cycles++;
+      window_host_held += !host_ready;
+    end
+
+  function automatic longint commands_of(string name);
+    return window_commands.exists(name) ? window_commands[name] : 0;
+  endfunction
+
+  task automatic run_power();
+    real from_ns;
+    real to_ns;
+    longint busy = 0;
+    real busy_share;
+    real read_share;
+    real write_share;
+
+    read_hex({CASES, "power.words.hex"}, words);
+    scan_stream();
+    read_expect({CASES, "power.expect.hex"});
+    $display("power: %0d words, %0d tiles listed", words.size(), expect_tile.size());
+
+    host.idle_percent = 0;
+    foreach (words[position])
+      host.push_word(words[position]);
+    host.offer_now();
+    power_up();
+
+    waiting_for = "SDRAM initialisation";
+    wait (sdram.initialised);
+    #(POWER_SETTLE_NS);
+    waiting_for = "the start of an active line";
+    @(posedge video_de);
+    from_ns = $realtime;
+    power_window = 1;
+    waiting_for = "the end of the power window";
+    @(posedge video_de);
+    to_ns = $realtime;
+    power_window = 0;
+    $display("FIGURE power_from_ns %0.1f", from_ns);
+    $display("FIGURE power_to_ns %0.1f", to_ns);
+
+    // SDRAM use in the window
+    foreach (window_commands[name]) begin
+      busy += window_commands[name];
+      $display("power window: %0d %s", window_commands[name], name);
+    end
+    busy_share = real'(busy) / real'(window_cycles);
+    read_share = real'(commands_of("READ")) / real'(window_cycles);
+    write_share = real'(commands_of("WRITE")) / real'(window_cycles);
+    $display("power window %0.1f to %0.1f ns: %0d sdram_clk cycles, %0.1f%% with a command, reads %0.1f%%, writes %0.1f%%",
+             from_ns, to_ns, window_cycles, 100.0 * busy_share, 100.0 * read_share, 100.0 * write_share);
+    $display("power window: host_ready low in %0d of %0d host_clk cycles", window_host_held, window_host_cycles);
+    if (commands_of("READ") == 0)
+      fail("scanout fetched nothing in the power window");
+    if (window_host_held == 0)
+      fail("host_ready never low in the power window, so the update was not held back by the SDRAM");
+    if (commands_of("WRITE") == 0)
+      fail("no write-back in the power window");
+    if (busy_share < POWER_BUSY_LEAST)
+      fail($sformatf("SDRAM commands in %0.1f%% of the power window's cycles, at least %0.0f%% wanted",
+                     100.0 * busy_share, 100.0 * POWER_BUSY_LEAST));
+
+    check_written_back("power");
+  endtask
+
+  // Every word that reached the SDRAM, against the model's final tile. Each
+  // tile of the power stream is written once, so a tile written back before
+  // the stream ends already holds its final pixels.
+  task automatic check_written_back(string name);
+    int record_of [int];
+    int written_tiles [$];
+    int written_pixels [$];
+    bit seen [int];
+    int wrong = 0;
+
+    foreach (expect_tile[record])
+      record_of[expect_tile[record]] = record;
+    sdram.written_words(written_tiles, written_pixels);
+    foreach (written_tiles[word]) begin
+      int tile = written_tiles[word];
+      int pixel = written_pixels[word];
+      logic [15:0] stored = sdram.peek(tile, pixel);
+      seen[tile] = 1;
+      if (!record_of.exists(tile) || stored != expect_pixel[64 * record_of[tile] + pixel]) begin
+        wrong++;
+        if (wrong <= 8)
+          $display("tile (%0d,%0d) pixel %0d: SDRAM %04x, %s", tile % TILES_WIDE, tile / TILES_WIDE, pixel, stored,
+                   record_of.exists(tile) ? $sformatf("expected %04x", expect_pixel[64 * record_of[tile] + pixel])
+                                          : "but the stream never writes this tile");
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("%s: %0d written pixels wrong", name, wrong));
+    $display("%s: %0d words of %0d tiles written back, all as expected", name, written_tiles.size(), seen.size());
   endtask
 
   // scan shift: random data through every chain

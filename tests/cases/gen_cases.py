@@ -455,6 +455,39 @@ def case_workload(generator):
     return words + epilogue(), bursts
 
 
+# power
+#
+# The functional power window is a steady-state stretch of a full-screen transform-coded update. A
+# fill of an off-screen block of 16 x 16 tiles first puts a dirty tile in every way of every set,
+# while the SDRAM is still in its 100 us initialisation. Transform tiles with 24 nonzero
+# coefficients then follow, two in each of the 90 on-screen tile rows, so every one misses and
+# evicts a dirty tile, and each write-back is 64 SDRAM words against about 11 host-bus words of
+# command. The host runs without pauses, so the command queue stays full and the SDRAM, which also
+# serves scanout, sets the pace.
+#
+# The frame keeps the 720p line with 4 active lines and one sync line, so that the vertical blanking
+# that asks scanout for a frame comes at about 90 us, before the SDRAM is ready, and scanout fetches
+# through the next frame's active lines from about 112 us. The bench stops at the end of its power
+# window, one line later, long before the stream ends.
+
+POWER_FRAME = (1280, 110, 40, 220, 4, 0, 1, 0)
+POWER_FILL_TY = 96
+POWER_TILE_ROWS = 90
+POWER_TILES_A_ROW = 2
+POWER_RUN_US = 140.0
+
+
+def case_power(generator):
+    words = prologue(POWER_FRAME)
+    words += fill_tiles(0x39E7, 0, POWER_FILL_TY, 16, 16)
+    for ty in range(POWER_TILE_ROWS):
+        for index in range(POWER_TILES_A_ROW):
+            tx = (POWER_TILES_A_ROW * ty + index) % model.SURFACE_TILES_X
+            planes = sparse_planes(generator, (12, 6, 6), 24, 24)
+            words += model.xform_command(tx, ty, planes)
+    return words + epilogue()
+
+
 CASES = {
     "smoke": case_smoke,
     "fill_partial": case_fill_partial,
@@ -464,7 +497,10 @@ CASES = {
     "order": case_order,
     "evict": case_evict,
     "workload": case_workload,
+    "power": case_power,
 }
+
+FRAMES = {"workload": WORKLOAD_FRAME, "power": POWER_FRAME}
 
 EXPECTED_DROPS = {"fill_partial": 5, "copy_offsets": 1}
 
@@ -695,9 +731,11 @@ class Estimate:
             self.burst = {"kind": None, "tiles": 0, "mixed": False, "words": 0, "start": self.now}
 
 
-def run_length(stream_end, frame, timed):
+def run_length(name, stream_end, frame, timed):
     """The bench waits about 3 us for the SDRAM to go quiet, then, except in the workload, for a
-    frame checked from start to end."""
+    frame checked from start to end. The power run stops at the end of its window."""
+    if name == "power":
+        return POWER_RUN_US
     if timed:
         return stream_end + 3.0
     frame_us = frame_times(frame)[0]
@@ -746,7 +784,7 @@ def check_stream(name, words, decoder, bursts, estimates, frame):
         problems.append("copy bursts write back %s tiles, not %d each"
                         % (sorted(copy_write_backs), COPY_BURST_WRITE_BACKS))
 
-    if not bursts:
+    if not bursts and name != "power":
         for pace, (_, end) in estimates.items():
             if end > CASE_STREAM_LIMIT_US:
                 problems.append("stream ends at about %.0f us with the %s host, later than %.0f us"
@@ -773,7 +811,7 @@ def main():
         result = CASES[name](generator)
         words, bursts = result if isinstance(result, tuple) else (result, [])
 
-        frame = WORKLOAD_FRAME if name == "workload" else CASE_FRAME
+        frame = FRAMES.get(name, CASE_FRAME)
         decoder = model.Decoder()
         decoder.run(words)
         paces = ["default", "backpressure"] if name == "order" else ["default"]
@@ -794,10 +832,10 @@ def main():
 
         for pace in paces:
             estimate, end = estimates[pace]
-            total_us += run_length(end, frame, bool(bursts))
+            total_us += run_length(name, end, frame, bool(bursts))
             print("%-13s %5d words  %4d tiles listed  %4d refills  %4d write-backs  final IRQ %5.0f us  run %5.0f us%s"
                   % (name, len(words), len(decoder.written), estimate.refills, estimate.write_backs, end,
-                     run_length(end, frame, bool(bursts)), "" if pace == "default" else "  (" + pace + ")"))
+                     run_length(name, end, frame, bool(bursts)), "" if pace == "default" else "  (" + pace + ")"))
         for kind, tiles, length in bursts:
             print("    %-9s %5d tiles  %3d words" % (kind, tiles, length))
     print("estimated chip time of these runs: %.2f ms" % (total_us / 1000.0))
