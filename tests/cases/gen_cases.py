@@ -322,6 +322,40 @@ def case_evict(generator):
     return words + epilogue()
 
 
+# power
+#
+# The functional power window is a steady-state stretch of a full-screen transform-coded update. A
+# fill of an off-screen block of 16 x 16 tiles first puts a dirty tile in every way of every set,
+# while the SDRAM is still in its 100 us initialisation. Transform tiles with 24 nonzero
+# coefficients then follow, two in each of the 90 on-screen tile rows, so every one misses and
+# evicts a dirty tile, and each write-back is 64 SDRAM words against about 11 host-bus words of
+# command. The host runs without pauses, so the command queue stays full and the SDRAM, which also
+# serves scanout, sets the pace.
+#
+# The frame keeps the 720p line with 4 active lines and one sync line, so that the vertical blanking
+# that asks scanout for a frame comes at about 90 us, before the SDRAM is ready, and scanout fetches
+# through the next frame's active lines from about 112 us. The bench stops at the end of its power
+# window, one line later, long before the stream ends.
+
+POWER_FRAME = (1280, 110, 40, 220, 4, 0, 1, 0)
+POWER_FILL_TY = 96
+POWER_TILE_ROWS = 90
+POWER_TILES_A_ROW = 2
+POWER_RUN_US = 140.0
+FRAMES = {"workload": WORKLOAD_FRAME, "power": POWER_FRAME}
+
+
+def case_power(generator):
+    words = prologue(POWER_FRAME)
+    words += fill_tiles(0x39E7, 0, POWER_FILL_TY, 16, 16)
+    for ty in range(POWER_TILE_ROWS):
+        for index in range(POWER_TILES_A_ROW):
+            tx = (POWER_TILES_A_ROW * ty + index) % model.SURFACE_TILES_X
+            planes = sparse_planes(generator, (12, 6, 6), 24, 24)
+            words += model.xform_command(tx, ty, planes)
+    return words + epilogue()
+
+
 # workload
 #
 # The timed bursts come first and a transform-coded update of part of the frame last. A WAIT_VBLANK
@@ -455,40 +489,8 @@ def case_workload(generator):
     return words + epilogue(), bursts
 
 
-# power
-#
-# The functional power window is a steady-state stretch of a full-screen transform-coded update. A
-# fill of an off-screen block of 16 x 16 tiles first puts a dirty tile in every way of every set,
-# while the SDRAM is still in its 100 us initialisation. Transform tiles with 24 nonzero
-# coefficients then follow, two in each of the 90 on-screen tile rows, so every one misses and
-# evicts a dirty tile, and each write-back is 64 SDRAM words against about 11 host-bus words of
-# command. The host runs without pauses, so the command queue stays full and the SDRAM, which also
-# serves scanout, sets the pace.
-#
-# The frame keeps the 720p line with 4 active lines and one sync line, so that the vertical blanking
-# that asks scanout for a frame comes at about 90 us, before the SDRAM is ready, and scanout fetches
-# through the next frame's active lines from about 112 us. The bench stops at the end of its power
-# window, one line later, long before the stream ends.
-
-POWER_FRAME = (1280, 110, 40, 220, 4, 0, 1, 0)
-POWER_FILL_TY = 96
-POWER_TILE_ROWS = 90
-POWER_TILES_A_ROW = 2
-POWER_RUN_US = 140.0
-
-
-def case_power(generator):
-    words = prologue(POWER_FRAME)
-    words += fill_tiles(0x39E7, 0, POWER_FILL_TY, 16, 16)
-    for ty in range(POWER_TILE_ROWS):
-        for index in range(POWER_TILES_A_ROW):
-            tx = (POWER_TILES_A_ROW * ty + index) % model.SURFACE_TILES_X
-            planes = sparse_planes(generator, (12, 6, 6), 24, 24)
-            words += model.xform_command(tx, ty, planes)
-    return words + epilogue()
-
-
 CASES = {
+    "power": case_power,
     "smoke": case_smoke,
     "fill_partial": case_fill_partial,
     "copy_offsets": case_copy_offsets,
@@ -497,10 +499,7 @@ CASES = {
     "order": case_order,
     "evict": case_evict,
     "workload": case_workload,
-    "power": case_power,
 }
-
-FRAMES = {"workload": WORKLOAD_FRAME, "power": POWER_FRAME}
 
 EXPECTED_DROPS = {"fill_partial": 5, "copy_offsets": 1}
 
