@@ -553,8 +553,14 @@ Metal5 only.
 The limit is 2% static drop per rail at 1.25 times each mode's peak power. Static drop scales
 with current, so the limit is 1.6% at the workload's own power, which is 19 mV of the 1.2 V
 supply. The functional peak is a full-screen transform-coded update with scanout running and the
-SDRAM saturated (``fbd_tb +test=workload``). The shift peak shifts random data through all chains
-(``fbd_tb +test=shift``). The peak power of each mode is to be measured by the placement run.
+SDRAM saturated (``fbd_tb +test=power``). Its stream first makes every cache way dirty with
+off-screen fills and then sends transform-coded tiles across all 90 tile rows of the screen, so
+that every tile evicts a dirty one, while scanout fetches 1280-pixel lines. The window is one
+video line, in which the SDRAM has a command in at least 90% of its cycles, carrying both the
+line's reads and the write-backs, and the host bus is held back by the full command path. The
+shift peak shifts random data through all chains (``fbd_tb +test=shift``), and its window of 50
+shifts opens after 1,250 shifts, so that every chain holds random data. The power check runs
+``+test=power`` on its own, because the bench may have no more than twelve runs.
 
 Sizes
 -----
@@ -582,7 +588,8 @@ instead of 24. Note that a full-screen update stays SDRAM-bound at either width:
 120 MHz is 2.5 million tiles a second against about 570,000 that the SDRAM can write back. The
 overrun comes mainly from the copy engine and the tile cache, whose 512-bit datapaths (aligner
 stages, engine write ports, bank read registers and write-back buffer) are several times the
-plan's allowance. The palette decoder was reworked to one tile buffer after the first count.
+plan's allowance. The palette decoder was reworked to one tile buffer after the first count, and
+later given a second one, so that tiles whose runs complete their rows late keep one run a cycle.
 
 The final database of pass-9 holds 72,209 logic cells in 2.41 mm2, with the clock trees, the
 hold cells (3.48% of the cell area) and the eco stage's repairs. That area, not the synthesis
@@ -611,7 +618,7 @@ Run                             Checks
 ==============================  ======================================================================
 ``fbd_tb +test=workload``       the four throughput figures, each within its resolution of the rate in
                                 section Throughput (48 cycles a transform tile at four lanes), final
-                                SDRAM contents, activity for power
+                                SDRAM contents
 ``fbd_tb +test=smoke``          one command of each engine, then ``palette_runs``: palette tiles of
                                 eight runs of random lengths at 8 cycles a tile (ten burst pairs)
 ``fbd_tb +test=fill_partial``   partial fills of uncached tiles, dropped rectangles, then
@@ -632,6 +639,9 @@ Run                             Checks
                                 framebuffer from their second frame
 ``fbd_tb +test=slow_core``      clk_core at 5 MHz while scanout loads the SDRAM, so the controller
                                 parks, with the refresh interval checked by the SDRAM model
+``fbd_tb +test=power``          the functional peak of section Power, with the SDRAM busy in at least
+                                90% of the window and every written-back word checked, activity for
+                                power (run by the power check only)
 ==============================  ======================================================================
 
 The mutant draw catches 27 of its 30 mutants over all modules and 16 of its 20 in control logic. We
