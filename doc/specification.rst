@@ -559,7 +559,7 @@ that every tile evicts a dirty one, while scanout fetches 1280-pixel lines. The 
 video line, in which the SDRAM has a command in at least 90% of its cycles, carrying both the
 line's reads and the write-backs, and the host bus is held back by the full command path. The
 shift peak shifts random data through all chains (``fbd_tb +test=shift``), and its window of 50
-shifts opens after 1,250 shifts, so that every chain holds random data. The power check runs
+shifts opens after 1,320 shifts, so that every chain holds random data. The power check runs
 ``+test=power`` on its own, because the bench may have no more than twelve runs.
 
 Sizes

@@ -1157,11 +1157,12 @@ module fbd_tb;
 
   // scan shift: random data through every chain
   // The power window opens once every chain holds bench data, which takes
-  // one shift a flop of the longest chain (1,219 on release 1.0). We shift
-  // SHIFTS_BEFORE_WINDOW times first, which leaves room for a restitched
-  // chain up to 2.5% longer, and the window then lasts WINDOW_SHIFTS shifts
-  // of fresh random data.
-  localparam int SHIFTS_BEFORE_WINDOW = 1250;
+  // one shift a flop of the longest chain (1,280 with the palette decoder's
+  // second tile buffer). We shift SHIFTS_BEFORE_WINDOW times first, which
+  // leaves room for a restitched chain up to 3% longer, and the window then
+  // lasts WINDOW_SHIFTS shifts of fresh random data. The chain lengths come
+  // from the stitch, so this count must follow them.
+  localparam int SHIFTS_BEFORE_WINDOW = 1320;
   localparam int WINDOW_SHIFTS = 50;
   localparam int TEST_CLOCKS_PER_SHIFT = 4;
 
