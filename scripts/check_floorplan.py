@@ -318,6 +318,10 @@ def scan_flops(block):
 
 BUFFERS = ("sg13g2_buf", "sg13g2_dlygate")
 
+# A chain head's scan-in may pass port hop buffers, hold buffers and up to
+# 24 delay cells of the shift-hold step before its first element.
+MAX_BUFFERS = 40
+
 
 def chain_step(net, depth=0):
     """The next scan element behind a net, through any buffers on it.
@@ -325,7 +329,7 @@ def chain_step(net, depth=0):
     Returns (net after the element, 1 for a scan flop or 0 for a lockup latch),
     or None where the net reaches no scan element (a functional branch).
     """
-    if net is None or depth > 12:
+    if net is None or depth > MAX_BUFFERS:
         return None
     for pin in net.getITerms():
         inst = pin.getInst()
