@@ -81,7 +81,7 @@ def chain_flops(block, chain):
 
 
 def next_element(net, flops, depth=0):
-    if depth > 12:
+    if depth > 40:
         return None
     for pin in net.getITerms():
         inst = pin.getInst()
