@@ -164,12 +164,15 @@ IOVSS rails are not analysed.
 ==========  ========  ==============  ===========  ===========
 Mode        Power     of it in pads   VDD drop     VSS drop
 ==========  ========  ==============  ===========  ===========
-functional  529.0 mW  395.5 mW        0.50%        0.59%
-shift       165.7 mW  92.2 mW         0.30%        0.30%
+functional  425.8 mW  336.0 mW        0.37%        0.42%
+shift       234.4 mW  104.4 mW        0.45%        0.51%
 ==========  ========  ==============  ===========  ===========
 
-These are release 1.0's sign-off figures at the typical corner, from the full-screen transform-coded
-workload and from random shift data, with the 8 pF board load on every signal pin.
+These are pass-16's sign-off figures at the typical corner, with the 8 pF board load on every
+signal pin. The functional window is one video line of a full-screen transform-coded update in
+which every tile evicts a dirty one and scanout fetches 1280-pixel lines, with the SDRAM busy in
+94.0% of its cycles. The shift window is 50 shifts of random data after 1,320, when every chain
+holds random data.
 
 Process monitor keep-out
 ------------------------
@@ -194,7 +197,7 @@ unknown.
 
 There are 16 scan chains in four groups of four. Chain i shifts in from ``sdram_dq[i]``, out on
 the i-th of ``video_r[0:5]``, ``video_g[0:5]``, ``video_b[0:3]``, and belongs to group i / 4
-(rounded down). On release 1.0 the chains hold 1,218 or 1,219 flops each. A one-hot phase counter,
+(rounded down). On pass-16 the chains hold 1,280 flops each. A one-hot phase counter,
 kept out of the chains, gives each test-clock pulse to one group in turn, so every group sees one
 edge in four. Four pulses make a frame, in which groups 0 to 3 each clock once, in that order.
 
@@ -222,23 +225,21 @@ and capture takes its inputs as static. Capture is stuck-at only. At 40 MHz adja
 Open items
 ----------
 
-These are open on release 1.0 and stand as rows of the sign-off's list of open items:
+These are open on pass-16 and stand as rows of the sign-off's list of open items:
 
-- Functional setup misses by 0.630 ns at the slow corner (135 endpoints, TNS -48.66 ns), every
-  one a tile-cache bank's read data. It is met at the typical and fast corners.
-- Shift hold misses by 1.14 ns at the slow corner at one scan input of the SDRAM read-data
-  registers, and capture hold by 0.06 ns at three clock-gate enables. Functional hold is met at
-  every corner, and the SDRAM outputs meet setup and hold at every corner.
-- One net breaks the antenna ratio on Metal4 (222.82 against 200), and one net has partial
-  parasitics in the sign-off extraction, with LVS clean.
-- Shift port skew at one chain head is 1.70 ns against 1.2 ns. Clock-pin slew passes.
-- Slew and capacitance: 197 pins over the slew limit at the slow corner, the worst at the DQ bond
-  pads, which carry the pad's edge into the 8 pF board load, and 63 over the capacitance limit at
-  the banks' read data pins.
+- Functional setup misses by 0.516 ns at the slow corner (49 endpoints, TNS -7.49 ns), nearly
+  every one a tile-cache bank's read data. It is met at the typical and fast corners. Hold is met
+  in every mode at every corner, and the SDRAM outputs meet setup and hold at every corner.
+- The shift-mode scan-port delays, timed from the clk_core pin on virtual clocks, read about
+  2.05 ns off the sign-off's pin edge at the slow corner.
+- Slew and capacitance: 129 pins over the slew limit at the slow corner, the bond pads of the
+  board-facing pads, which carry the pad's edge into the 8 pF board load, and 37 over the
+  capacitance limit at the banks' read data pins and two bank data-gate clocks.
 - The ``sdram_clk`` clock stands on its pad pin rather than its port, because OpenSTA gives a
   generated clock on a bidirectional port no latency, so the constraint checks on that port stay
   open.
-- The core is at 55.74% utilisation against the specification's 53%.
-- The palette engine takes 8.114 cycles a tile against 8.0 on the long burst of the workload.
+- The core is at 56.96% utilisation against the specification's 53%.
+- The transform figure reads 48.105 against 48.0, one step of the host_irq grid above the
+  engine's 48 cycles a tile.
 - The Liberty models have no arcs on the host bus, ``sdram_dq``, ``sdram_clk``, ``sdram_cke``
   and ``sdram_cs_n`` (section Hand-off views).

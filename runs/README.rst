@@ -365,3 +365,13 @@ The record of each run is the ``.rst`` file of the same name.
      - 0
      - --
      - trials-15.rst
+   * - pass-16
+     - 3eea459 (layout), 1693b27 (sign-off)
+     - synthesis to eco variant and sign-off in one clean build folder, after the RTL repairs
+     - -0.516 (sign-off); -0.52 (eco stage timing)
+     - -7.49
+     - met in every mode at every corner (sign-off)
+     - 0
+     - 0
+     - 2,717,436
+     - pass-16.rst

@@ -7,112 +7,126 @@ into a 256-tile cache of eight SRAM banks, dirty tiles go back to a 16-bit SDR S
 framebuffer is scanned out as 720p60 RGB666. The core holds 12 SRAMs inside a 92-pad ring and
 has full scan with clock gating, shifted in four staggered groups.
 
-![fbd_chip release 1.0 after its eco stage: bank column west with its channels, queue and palette north, scanout FIFO east below the keep-out with the blocked strip above it, tag store south, pad ring around](doc/layout.png)
+![fbd_chip pass-16 after its eco stage: bank column west with its channels, queue and palette north, scanout FIFO east below the keep-out with the blocked strip above it, tag store south, pad ring around](doc/layout.png)
 
-*Cells and macros of release 1.0 after its eco stage (`runs/release-1.0.rst`).*
+*Cells and macros of pass-16 after its eco stage (`runs/pass-16.rst`).*
 
-The design is **not signed off**. Release 1.0 is commit 470dfc0, built from one clean clone and
-an empty build folder by `make -j2 signoff SIGNOFF_FLAGS=--record` (`runs/release-1.0.rst`).
-`signoff run signoff/fbd_chip.toml --release` on its database ends with **SIGNOFF FAIL**: 22
-checks pass, LVS, DRC, routing, crossings, IR, gatesim and mutants among them; antenna (one
-net), parasitics (one net), slack, clocks, electrical, constrained (the `sdram_clk` 'tool:'
-rows), goals (palette) and record fail. Antenna and parasitics have no earlier pending row, so
-the plain sign-off run is a FAIL as well. The figures below are from that run, at 470dfc0.
+The design is **not signed off**. The current layout is pass-16: the RTL and flow of 3eea459,
+built from one clean clone and an empty build folder by `make -j2 signoff
+SIGNOFF_FLAGS=--record`, and signed off with the testbench, power workloads and configuration of
+1693b27 (`runs/pass-16.rst`). Its sign-off run ends with **SIGNOFF FAIL**. 23 checks pass, among them DRC, LVS (28 of 28), routing, antenna, parasitics, gatesim, mutants, power and IR. Slack (setup at the slow corner only), electrical, constrained (the `sdram_clk` 'tool:' rows) and goals (transform) are open on pending rows. Two checks fail without an earlier row: sdc, whose shift-mode port delays on the new pin-referenced virtual clocks read about 2.05 ns off its pin edge at the slow corner, and clocks, where every item passed and the stale pending row for the former shift port skew failed it. Both now have their rows fixed in `signoff/pending`; no run has read them yet.
+The figures below are from that run unless a row says otherwise.
 
-The RTL last changed at a4357dd and e14c21b (clock-gate enables, capture-mode clock gates, the DQ
-output enable a cycle ahead). Later commits change the flow, constraints, tests and sign-off
-configuration only. The core stays a 2,721.6 um square. Flow fixes made after release 1.0, each
-tried on its databases but not yet in a full pass, are listed under Open.
+Since release 1.0 (470dfc0) the RTL drops palette and transform tiles outside the surface,
+holds a core soft reset until the memory bridge has drained, starts small frames, closes every
+SDRAM bank after each reset without unreset control state, and gives the palette decoder a
+second tile buffer; each repair has a bench test that failed before it. The shift constraints
+time the scan ports from the clk_core pin, and the power workloads are the modes' peaks. Release
+1.0 stays tagged as v1.0; no release has been cut from pass-16.
 
 ## Targets and results
 
 Figures name the run that made them and its commit; `runs/README.rst` gives each run's record.
-"Sign-off" means the sign-off command on the eco variant of release 1.0 (the routed database
-after the eco stage), with the command's extraction and corners; "stage timing" is the flow's
-own extraction read one corner a session (`flow/report_timing.tcl`).
+"Sign-off" means the sign-off command on the eco variant of pass-16 (the routed database after
+the eco stage), with the command's extraction and corners; "stage timing" is the flow's own
+extraction read one corner a session (`flow/report_timing.tcl`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -0.630 ns (135 endpoints, TNS -48.66), every one a tile-cache bank's read data; met at the typical (+0.247 ns) and fast (+0.156 ns) corners; stage timing -1.43 ns routed, -0.85 and -0.63 ns after eco rounds 1 and 2 | release 1.0, 470dfc0 |
-| clk_mem 100 MHz | slack >= 0 | no clk_mem register path among the misses; read return met after the tree (transfer +0.77 ns at the slow corner with nine delay cells) | release 1.0, 470dfc0 |
-| Hold, every corner | slack >= 0, 50 ps uncertainty | functional met at every corner (+0.010 ns fast); shift -1.14 ns at the slow corner at one pin (read_data[14]'s scan input), met at the others; capture -0.060 ns fast and -0.002 ns typical at three clock-gate enables (pass-14: -3.40 ns) | release 1.0, 470dfc0 |
-| SDRAM outputs | lag 0.85 to 5.2 ns at both corners | setup and hold met at every corner | release 1.0, 470dfc0 |
-| Shift mode, 25 MHz in four groups 10 ns apart | setup and hold met | setup met (+3.16 ns); hold missed at one pin at the slow corner (above) | release 1.0, 470dfc0 |
-| Capture mode, 40 MHz test clock, groups at 100 ns | setup and hold met | setup met (+5.64 ns); hold above | release 1.0, 470dfc0 |
-| Global routing | no overflow | 0, 12.40 m of wire | release 1.0, 470dfc0 |
-| Detailed routing | no violation | 0 after the route stage and after each eco round; the sign-off routing check passes every item | release 1.0, 470dfc0 |
-| Antennas | none | 1 net (net40321, Metal4 ratio 222.82 against 200) | release 1.0, 470dfc0 |
-| Parasitics | every net extracted | 1 net with partial parasitics (net40715), while LVS and routing pass | release 1.0, 470dfc0 |
-| Slew, capacitance, fanout | within limits | 197 slew pins at the slow corner (bond pads of board nets among them), 98 typical, 18 fast; 63 capacitance pins at the banks' read data (worst 270 fF against 64); no fanout item | release 1.0, 470dfc0 |
-| Clock quality | typical-corner clock-pin slew <= 150 ps; port registers within their bound of the mean | clock-pin slew passes (worst 125 ps); clk_mem port skew passes; shift port skew 1.70 ns at clk_shift0 against 1.2 (one register) | release 1.0, 470dfc0 |
-| Static IR drop, functional workload | 1.6% | 0.50% on VDD, 0.59% on VSS, at 529.0 mW (395.5 mW in the pads) | release 1.0, 470dfc0 |
-| Static IR drop, shift workload | 1.6% (2% at 1.25 times peak) | 0.30% (shift-power variant), 165.7 mW with the pads, 92.2 mW of it in the pads | release 1.0, 470dfc0 |
-| DRC, LVS | clean | DRC: no marker (1,307 Pad.fR markers where bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean (28 of 28 items) | release 1.0, 470dfc0 |
-| Scan chains | 16, balanced within 5% | 16 chains of 1,218 or 1,219 flops, 19,502 of 19,502 scan flops on them | release 1.0, 470dfc0 |
-| Shift through every chain | every bit out, one edge per flop every 40 ns | 19,634 bits, 0 data errors, 0 clock errors (`scripts/check_scan_shift.sh`) | release 1.0, 470dfc0 |
-| Scan capture | each group clock once, every bit as a zero-delay capture | 19,502 bits, 0 data, clock or sequence errors, with forced and with functional enables (`scripts/check_scan_capture.sh`) | release 1.0, 470dfc0 |
-| Scan enable and clock-gate constants | every scan flop and gate at its mode's value | 16 of 16 items (`scripts/check_scan_enable.tcl`) | release 1.0, 470dfc0 |
-| Four-state reset | no unknown control output after reset | 0 of 2,200 samples unknown (`scripts/check_reset_x.sh`) | release 1.0, 470dfc0 |
-| Hold buffers | under 10% of cell area | 1.84% (2,966 cells, 48,397 of 2,627,015 um2) | release 1.0, 470dfc0 |
-| Core | square, 53% utilisation | 2,721.6 um; 55.74%, over the target | release 1.0, 470dfc0 |
-| Pads | 22 to 24 a side, sides as planned | 22 / 24 / 24 / 22 (north, east, south, west), all on their sides | release 1.0, 470dfc0 |
-| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5 (`scripts/check_floorplan.py`) | release 1.0, 470dfc0 |
-| Fill throughput | 8.0 core cycles a tile | 7.999 | release 1.0, 470dfc0 |
-| Copy throughput, sources hitting | 8.0 | 6.343 | release 1.0, 470dfc0 |
-| Palette throughput, 8 runs | 8.0 | 8.114 (8.048 in core cycles; open) | release 1.0, 470dfc0 |
-| Transform throughput | 48.0 at 4 lanes | 47.996 | release 1.0, 470dfc0 |
-| Cells | estimate 30,000; size check 90,000 | size check passed (74,064 logic cells after synthesis) | release 1.0, 470dfc0 |
-| Mutants | all modules 85%, control logic 70% | 93.3% and 80%; six survivors, for which no pin-level test was found (`runs/bench-3.rst`) | release 1.0, 470dfc0 |
+| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -0.516 ns (49 endpoints, TNS -7.49), 47 a tile-cache bank's read data and two from the lookup to a bank's read_pending; met at the typical and fast corners; stage timing -0.98 ns routed, -0.91 and -0.52 ns after eco rounds 1 and 2 | pass-16, 3eea459 |
+| clk_mem 100 MHz | slack >= 0 | met; read return met after the tree (transfer +0.78 ns at the slow corner with six delay cells) | pass-16, 3eea459 |
+| Hold, every corner | slack >= 0, 50 ps uncertainty | met in every mode (functional, shift, capture) at every corner | pass-16, 3eea459 |
+| SDRAM outputs | lag 0.85 to 5.2 ns at both corners | setup and hold met at every corner | pass-16, 3eea459 |
+| Shift mode, 25 MHz in four groups 10 ns apart, ports timed from the clk_core pin | setup and hold met | met at every corner | pass-16, 3eea459 |
+| Capture mode, 40 MHz test clock, groups at 100 ns | setup and hold met | met at every corner | pass-16, 3eea459 |
+| Global routing | no overflow | 0, 12.81 m of wire | pass-16, 3eea459 |
+| Detailed routing | no violation | 0 after the route stage and after each eco round; the sign-off routing check passes every item (0 opens, 0 shorts, 10.42 m of signal wire) | pass-16, 3eea459 |
+| Antennas | none | none (sign-off antenna check passes) | pass-16, 3eea459 |
+| Parasitics | every net extracted | passes (3 of 3 items) | pass-16, 3eea459 |
+| Slew, capacitance, fanout | within limits | 129 slew pins at the slow corner and 65 at the typical, the bond pads of board-facing pads (worst 2.59 ns at sdram_dq[8]); 37 capacitance pins at the slow corner, 19 typical and 7 fast, the banks' read data (worst 94 fF against 64) and two bank data-gate clock outputs (worst 337 fF against 300) | pass-16, 3eea459 |
+| Clock quality | typical-corner clock-pin slew <= 150 ps; port registers within their bound of the mean | every item passes: clock-pin slew 148.8 ps at the typical corner; port skew within bound at every corner and mode, shift groups included (the earlier 1.70 ns at clk_shift0 is gone) | pass-16, 3eea459 |
+| Static IR drop, functional peak (`+test=power`) | 1.6% | 0.37% on VDD, 0.42% on VSS, at 425.8 mW (336.0 mW in the pads), over one video line with the SDRAM busy in 94.0% of its cycles | pass-16, 3eea459 |
+| Static IR drop, shift peak (`+test=shift`) | 1.6% (2% at 1.25 times peak) | 0.45% on VDD, 0.51% on VSS, at 234.4 mW (104.4 mW in the pads), window of 50 shifts after 1,320 | pass-16, 3eea459 |
+| DRC, LVS | clean | DRC: no marker (3 of 3 items); LVS clean (28 of 28 items) | pass-16, 3eea459 |
+| Scan chains | 16, balanced within 5% | 16 chains of 1,280 flops, 20,480 of 20,480 scan flops on them | pass-16, 3eea459 |
+| Shift through every chain | every bit out, one edge per flop every 40 ns | 20,608 bits, 0 data errors, 0 clock errors (`scripts/check_scan_shift.sh`) | pass-16, 3eea459 |
+| Scan capture | each group clock once, every bit as a zero-delay capture | 20,480 bits, 0 data, clock or sequence errors, with forced and with functional enables (`scripts/check_scan_capture.sh`) | pass-16, 3eea459 |
+| Scan enable, clock-gate constants and scan-port reference | every scan flop and gate at its mode's value; scan ports against their group's edges at the clk_core pin | 17 of 17 items (`scripts/check_scan_enable.tcl`) | pass-16, 3eea459 |
+| Four-state reset | no unknown output from the release on | 0 unknown in 700 samples in reset and 2,788 in the 8 us after the release, every output at every edge of its clock (`scripts/check_reset_x.sh`) | pass-16, 3eea459 |
+| Hold buffers | under 10% of cell area | 1.79% (2,981 cells, 48,664 of 2,717,436 um2) | pass-16, 3eea459 |
+| Core | square, 53% utilisation | 2,721.6 um; 56.96%, over the target | pass-16, 3eea459 |
+| Pads | 22 to 24 a side, sides as planned | 22 / 24 / 24 / 22 (north, east, south, west), all on their sides | pass-16, 3eea459 |
+| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5 (`scripts/check_floorplan.py`) | pass-16, 3eea459 |
+| Fill throughput | 8.0 core cycles a tile | 7.999 | pass-16, 1693b27 |
+| Copy throughput, sources hitting | 8.0 | 6.339 | pass-16, 1693b27 |
+| Palette throughput, 8 runs | 8.0 | 7.999 on the workload; 8.028 over ten burst pairs of random run lengths (`palette_runs`, threshold 8.031); 8.000 at unit level for every run pattern tried | pass-16, 1693b27 |
+| Transform throughput | 48.0 at 4 lanes | 48.105 (open: the resolution of the measurement, see Open) | pass-16, 1693b27 |
+| Cells | estimate 30,000; size check 90,000 | size check passed (76,256 logic cells after synthesis, 20,484 registers) | pass-16, 3eea459 |
+| Mutants | all modules 85%, control logic 70% | 93.3% and 80% (28 of 30, 16 of 20); six survivors | pass-16, 1693b27 |
 
 ## Status
 
 Closed: the full RTL of every unit, the reference model, the Murphi models of the cache protocol,
-and a self-checking testbench whose 17 runs pass on the RTL and on the final netlist; coverage
-passes, all in CI. The flow builds the pad ring with a bond pad on every pad, the macro
-floorplan, the power grid, scan replacement and stitching in four shift groups, placement with
-a second placement after design repair, timing repair, the clock trees with clock gates moved
-toward their registers' paths, SRAM ports, forwarded clocks, the SDRAM read return and the
-forwarded-clock output paths balanced or repaired on the built tree, shift-mode and capture-mode
-hold repair, a global route without overflow, a detailed route without violation, two eco rounds
-(antennas, design, hold and setup repair, a route of the changed nets), the final netlist and
-SPEF, a GDS with seal ring and fill, and the hand-off views of `make handoff` (on release 1.0 it
-stopped at the Liberty models on the net without parasitics, see Open). On release 1.0 the
-sign-off command passes lock, design, size, bench, structure, equiv, crossings, coverage,
-placement, corners, power, grid, IR (both workloads), exceptions, sdc, rtl, DRC, LVS, routing,
-macros, gatesim and mutants, and the project's floorplan (but utilisation), hold-share, scan
-shift, scan capture, scan-enable and four-state reset checks pass. Capture hold, which missed by
-3.40 ns on pass-14, now misses by 0.06 ns.
+and a self-checking testbench whose twelve runs (with four checks behind earlier cases) pass on
+the RTL and on the final netlist; coverage passes, all in CI. The flow builds the pad ring with a
+bond pad on every pad, the macro floorplan, the power grid, scan replacement and stitching in
+four shift groups, placement with a second placement after design repair, timing repair, the
+clock trees with clock gates moved toward their registers' paths, SRAM ports, forwarded clocks,
+the SDRAM read return and the forwarded-clock output paths balanced or repaired on the built
+tree, shift-mode hold repair at both corners and capture-mode hold repair, a global route
+without overflow, a detailed route without violation, two eco rounds (antennas, design, hold and
+setup repair, a route of the changed nets, and a route again of any net left without
+parasitics), the final netlist and SPEF, a GDS with seal ring and fill, and the hand-off views.
+On pass-16 the sign-off command passes lock, design, size, structure, bench, placement, antenna, equiv, crossings, power, coverage, grid, parasitics, corners, DRC, IR, macros, gatesim, rtl, routing, mutants, LVS and exceptions, and every hold check of every mode and
+corner. The project's floorplan (but utilisation), hold-share, scan shift, scan capture,
+scan-enable and four-state reset checks pass.
+
+These repairs since release 1.0 each have a bench test that failed on the RTL before them:
+
+| Fault | Repair | Test, and what it printed before |
+|---|---|---|
+| A FLUSH followed by a core soft reset lost part of a flushed tile | the parser holds the core soft reset until the bridge's request and write-data FIFOs are empty, as the core side sees them (701cddb) | `flush_reset`: 13 pixels in 1 tile lost |
+| PALETTE_TILE and XFORM_TILE outside the surface were written | such a command is read in full and dropped (998b411) | `dropped_tiles`: 192 words written outside the tiles, 64 beyond the surface |
+| Frames of 256 active pixels or fewer showed black | the start level is the lesser of 128 words and half the frame (bcf9a91) | `small_frames`: 16 x 16 black |
+| Palette tiles took 8.2 cycles a tile with random run lengths, 11.5 in the worst pattern | a second tile buffer (3eea459) | `palette_runs`: 8.239 cycles a tile |
+| SDRAM command pins unknown for a cycle after reset, and a PRECHARGE ALL that could fall in the power-up wait | the early PRECHARGE ALL follows every reset, with no unreset command state, and rst_n is held for the 100 us power-up wait (2f81a20, 13f23f7) | four-state reset check: 2 samples unknown 124.5 ns after the release |
+| Shift scan ports timed from a clock gate's output | virtual clocks with the group edges at the clk_core pin (64a8b0e) | `check_scan_enable.tcl`: 0 of 32 ports timed at the pin |
+
+The power workloads are now the modes' peaks: `+test=power` runs a transform-coded update across
+all 90 tile rows with every tile evicting a dirty one, and its window is one video line in which
+the SDRAM has a command in 94.0% of its cycles (57.6% reads for scanout, 31.7% write-backs); the
+shift window opens after 1,320 shifts, once every chain holds random data.
 
 Open (each is a row of `signoff/pending` with its figure):
-- Setup misses by 0.630 ns at the slow corner, every miss a bank's read data (`A_DOUT` to
-  `rdata`), where the bank's clock stands behind the delay cells that the tree stage gave it for
-  its inputs. `flow/sram_balance.tcl` (e41c921) moves those cells on the extracted wires in each
-  eco round; on a copy of release 1.0's routed database it took round 2 from TNS -48.66 to
-  -20.50 ns (`runs/trials-15.rst`). It is not yet in a full pass.
-- Shift hold misses by 1.14 ns at the slow corner at read_data[14]'s scan input, fed by a lockup
-  latch while read_data's clock stands behind the read return's nine delay cells; the shift-hold
-  step reads only the fast corner. Capture hold misses by 0.06 ns at three clock-gate enables.
-- One antenna net after the last eco round's two antenna passes (73c0b48 allows four, not yet
-  run), and one net with partial parasitics whose cause was not found (net40715, driven by
-  fanout40716). The same net stopped `make handoff` at the first Liberty model, after the GDS,
-  LEF and netlists were built.
-- Electrical: 197 slew pins at the slow corner, the bond pads of the board-facing pads among
-  them, which carry the pad's edge into the 8 pF board load (the check takes only macro and pad
-  pins as exceptions); 63 capacitance pins at the banks' read data. Shift port skew at one
-  chain head (1.70 ns against 1.2).
-- Utilisation is 55.74% against 53% +- 1.
-- The palette figure is 8.114 against 8.0 (8.048 in core cycles): `palette_dec`'s row reader
-  waits a cycle in two tiles of the long burst.
-- The `sdram_clk` rows of the constrained check stay 'tool:' (signoff 1.6d): OpenSTA gives a
-  generated clock on the bidirectional port no latency, so the clock stands on the pad pin.
-  Retried on release 1.0 with the clock on the port: the constrained items pass, but DQ output
-  setup reads -9.78 ns and read_data hold -5.12 ns. The flow's own timing from the pad pin
-  stands in for those paths.
-- Six mutants survive; `runs/bench-3.rst` gives the reason for each and the streams searched.
-  No pin-level test was found, and none of the six was proved equivalent.
-- `flow/output_hold.tcl` (36ba65c) adds output-hold margin at the slow corner for the DQ output
-  enables; tried on release 1.0's tree database only. The Liberty models of the hand-off lack
-  arcs for the forwarded-clock interfaces.
+- Setup misses by 0.516 ns at the slow corner, 47 of the 49 misses a bank's read data (`A_DOUT`
+  to `rdata`) and two from the lookup to a bank's `read_pending`. `flow/sram_balance.tcl` ran in
+  both eco rounds for the first time, and TNS is -7.49 ns against release 1.0's -48.66.
+- Electrical: 129 slew pins at the slow corner, the bond pads of the board-facing pads, which
+  carry the pad's edge into the 8 pF board load (the check takes only macro and pad pins as
+  exceptions); 37 capacitance pins at the banks' read data and two bank data-gate clocks.
+- The shift-mode port delays fail the sdc check: sign-off reads them about 2.05 ns off its pin
+  edge at the slow corner. Which arrival it takes as that edge was not traced in this session.
+- Utilisation is 56.96% against 53% +- 1. The palette decoder's second buffer added 1,024 flops.
+- The transform figure reads 48.105 against 48.0. The engine takes 48 cycles a tile, and the
+  measurement places each `host_irq` edge on the 20 ns host_clk grid over 22 extra tiles, so one
+  grid step moves the figure by 0.109. Holding rst_n through the SDRAM's power-up wait moved the
+  bursts' phase against that grid; the same engine read 47.996 before.
+- The `sdram_clk` rows of the constrained check stay 'tool:' (signoff 1.6d, the version of the
+  earlier retry): OpenSTA gives a generated clock on the bidirectional port no latency, so the
+  clock stands on the pad pin. The flow's own timing from the pad pin stands in for those paths.
+  They were not tried again on pass-16.
+- Six mutants survive (12, 14, 90, 101, 102 and 110 of this draw). None has a test yet; `runs/bench-3.rst` records the
+  search for the survivors of the earlier draw.
+- The functional power window draws 89.8 mW outside the pads, less than release 1.0's transform
+  burst window (133.5 mW), because the SDRAM-bound update holds the engines back for part of the
+  line. It is the workload that the requirements name, but not the highest core power seen.
+- The power test `+test=power` runs only in the power check, because the bench may have no more
+  than twelve runs, so gatesim, mutants and CI do not run it.
+- The shift power window's count of 1,320 shifts follows the chain length of this stitch (1,280
+  flops) and must be raised by hand if the chains grow.
+- The four-state reset check samples the first 8 us after the release, the early PRECHARGE ALL
+  and the start of the 100 us wait, not the whole initialisation.
+- The Liberty models of the hand-off lack arcs for the forwarded-clock interfaces.
 
 ## Build and test
 
@@ -123,9 +137,10 @@ PDK is read from `$PDK_ROOT` and never copied into the repository.
 
 The test command is `bash .ci/run`, which runs `make ci`: the bench, its mutants and its coverage
 through `signoff`, the flow through global placement, `signoff run --early` on that database, the
-floorplan and scan target check and the four-state reset check. On this machine `make ci
-NUM_CORES=3`, the command that `.ci/run` calls, passed in 10.6 minutes from a fresh clone at
-2407bbc with an empty HOME.
+floorplan and scan target check and the four-state reset check. On this machine `bash .ci/run`,
+with make's NUM_CORES at 3 and no HOME, passed in 16.8 minutes from a fresh clone at e48b220.
+Later commits change the testbench's shift window, the pending rows, the documents and the
+chain tracing of the floorplan check and its selftest, and were not run through CI again.
 
 | Target | What it does |
 |---|---|
