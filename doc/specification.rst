@@ -644,10 +644,13 @@ Run                             Checks
                                 power (run by the power check only)
 ==============================  ======================================================================
 
-The mutant draw catches 27 of its 30 mutants over all modules and 16 of its 20 in control logic. We
-traced the seven survivors below (the clock gate row stands for two), and none of them changes
-anything that this specification fixes at the pins. With our own version of each written into the
-RTL, every output pin of the twelve runs matched the unchanged design cycle for cycle.
+The mutant draw catches 28 of its 30 mutants over all modules and 16 of its 20 in control logic.
+The survivors are mutants 12, 14, 90, 101, 102 and 110 of the current draw. The rows below were
+traced on an earlier draw of the same RTL, where none of them changed anything that this
+specification fixes at the pins: with our own version of each written into the RTL, every output
+pin of the twelve runs matched the unchanged design cycle for cycle. Mutants 102 (a ring-slot
+gate enable of the copy aligner) and 110 (the refill FIFO's write-pointer clear) are new in this
+draw and have not been traced.
 
 .. list-table::
    :header-rows: 1
