@@ -8,9 +8,8 @@ pins against a clock that we forward on a pad of the same type as its data, so t
 has to keep each interface's traces matched. What is seen on the pins is specified in the
 Interface chapter, and the pad order with the bond pad positions is in the Pinout.
 
-Release 1.0 (commit 470dfc0) is not signed off. The figures below come from its sign-off run
-(``runs/release-1.0.rst``), built from the current RTL with the capture-mode clock gates and the
-DQ enable that turns on a cycle ahead (see Open items).
+The figures below come from pass-16, the layout of commit 3eea459 with the sign-off of commit
+1693b27 (run record Pass-16). That layout is not signed off: its open items are listed at the end.
 
 Hand-off views
 --------------

@@ -199,7 +199,7 @@ A frame starts showing only if, at its start, the scanout FIFO holds the lesser 
 (256 pixels) and half of the frame's h_active x v_active / 2 words. The fetch of a frame begins
 at the start of the vertical blanking before it, so a frame whose preceding vertical blanking is
 too short to fetch that much is black. As a rule, give the vertical blanking
-(v_front + v_sync + v_back lines) at least 4 us and at least three lines, whichever is longer.
+(v_front + v_sync + v_back lines) at least 5 us and at least three lines, whichever is longer.
 
 SDRAM
 -----

@@ -17,12 +17,7 @@ SIGNOFF_FLAGS=--record`, and signed off with the testbench, power workloads and 
 1693b27 (`runs/pass-16.rst`). Its sign-off run ends with **SIGNOFF FAIL**. 23 checks pass, among them DRC, LVS (28 of 28), routing, antenna, parasitics, gatesim, mutants, power and IR. Slack (setup at the slow corner only), electrical, constrained (the `sdram_clk` 'tool:' rows) and goals (transform) are open on pending rows. Two checks fail without an earlier row: sdc, whose shift-mode port delays on the new pin-referenced virtual clocks read about 2.05 ns off its pin edge at the slow corner, and clocks, where every item passed and the stale pending row for the former shift port skew failed it. Both now have their rows fixed in `signoff/pending`; no run has read them yet.
 The figures below are from that run unless a row says otherwise.
 
-Since release 1.0 (470dfc0) the RTL drops palette and transform tiles outside the surface,
-holds a core soft reset until the memory bridge has drained, starts small frames, closes every
-SDRAM bank after each reset without unreset control state, and gives the palette decoder a
-second tile buffer; each repair has a bench test that failed before it. The shift constraints
-time the scan ports from the clk_core pin, and the power workloads are the modes' peaks. Release
-1.0 stays tagged as v1.0; no release has been cut from pass-16.
+Release 1.0 (470dfc0) stays tagged as v1.0; no later release has been cut.
 
 ## Targets and results
 
@@ -81,21 +76,10 @@ On pass-16 the sign-off command passes lock, design, size, structure, bench, pla
 corner. The project's floorplan (but utilisation), hold-share, scan shift, scan capture,
 scan-enable and four-state reset checks pass.
 
-These repairs since release 1.0 each have a bench test that failed on the RTL before them:
-
-| Fault | Repair | Test, and what it printed before |
-|---|---|---|
-| A FLUSH followed by a core soft reset lost part of a flushed tile | the parser holds the core soft reset until the bridge's request and write-data FIFOs are empty, as the core side sees them (701cddb) | `flush_reset`: 13 pixels in 1 tile lost |
-| PALETTE_TILE and XFORM_TILE outside the surface were written | such a command is read in full and dropped (998b411) | `dropped_tiles`: 192 words written outside the tiles, 64 beyond the surface |
-| Frames of 256 active pixels or fewer showed black | the start level is the lesser of 128 words and half the frame (bcf9a91) | `small_frames`: 16 x 16 black |
-| Palette tiles took 8.2 cycles a tile with random run lengths, 11.5 in the worst pattern | a second tile buffer (3eea459) | `palette_runs`: 8.239 cycles a tile |
-| SDRAM command pins unknown for a cycle after reset, and a PRECHARGE ALL that could fall in the power-up wait | the early PRECHARGE ALL follows every reset, with no unreset command state, and rst_n is held for the 100 us power-up wait (2f81a20, 13f23f7) | four-state reset check: 2 samples unknown 124.5 ns after the release |
-| Shift scan ports timed from a clock gate's output | virtual clocks with the group edges at the clk_core pin (64a8b0e) | `check_scan_enable.tcl`: 0 of 32 ports timed at the pin |
-
-The power workloads are now the modes' peaks: `+test=power` runs a transform-coded update across
-all 90 tile rows with every tile evicting a dirty one, and its window is one video line in which
-the SDRAM has a command in 94.0% of its cycles (57.6% reads for scanout, 31.7% write-backs); the
-shift window opens after 1,320 shifts, once every chain holds random data.
+The functional power workload, `+test=power`, runs a transform-coded update across all 90 tile
+rows with every tile evicting a dirty one; its window is one video line in which the SDRAM has a
+command in 94.0% of its cycles (57.6% reads for scanout, 31.7% write-backs). The shift window
+opens after 1,320 shifts, once every chain holds random data.
 
 Open (each is a row of `signoff/pending` with its figure):
 - Setup misses by 0.516 ns at the slow corner, 47 of the 49 misses a bank's read data (`A_DOUT`
