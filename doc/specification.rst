@@ -645,12 +645,13 @@ Run                             Checks
 ==============================  ======================================================================
 
 The mutant draw catches 28 of its 30 mutants over all modules and 16 of its 20 in control logic.
-The survivors are mutants 12, 14, 90, 101, 102 and 110 of the current draw. The rows below were
-traced on an earlier draw of the same RTL, where none of them changed anything that this
-specification fixes at the pins: with our own version of each written into the RTL, every output
-pin of the twelve runs matched the unchanged design cycle for cycle. Mutants 102 (a ring-slot
-gate enable of the copy aligner) and 110 (the refill FIFO's write-pointer clear) are new in this
-draw and have not been traced.
+The survivors are mutants 12, 14, 90, 101, 102 and 110 of the current draw, and the table below
+also keeps two survivors of earlier draws (the clock gate's ``gate_enable`` and
+``blank_pending``). None of them changes anything that this specification fixes at the pins.
+With our own version of each written into the RTL, every output pin of the twelve runs matched the
+unchanged design cycle for cycle. Mutants 102 (ring slot 1 of the copy aligner) and 110 (the
+refill FIFO's write pointer) were checked this way on the current RTL, and the others on the RTL
+of earlier draws.
 
 .. list-table::
    :header-rows: 1
@@ -679,11 +680,19 @@ draw and have not been traced.
      - The count of clocks since the last ACTIVE holds other values, all from 1 to 3. Its only
        use is ``act_any_age >= 1``, which holds from reset on in both versions, and tRRD is kept
        by clearing ``rrd_met`` on every ACTIVE.
+   * - copy aligner: ring slot 1 loads without a push
+     - The slot also loads while the ring's write pointer is at it and no beat arrives. It then
+       holds a queued beat only when four beats are queued, and the mutant overwrites that beat
+       only in such a cycle without a pop. The sequencer lets reads run at most four beats ahead,
+       and the cache takes the head beat once two are queued unless a copy read visit is open,
+       which has ended by the time a fourth beat could arrive. No stream we ran queued more than
+       three beats.
    * - refill FIFO: write pointer not cleared by the reset handshake
      - The memory side keeps its refill write pointer when the core side restarts the bridge.
        Without a memory reset that happens only after a core soft reset, which the parser applies
-       once the cache is idle. Every refill has then pushed all 16 of its beats, so the four-bit
-       pointer is already 0.
+       once the cache is idle and the bridge has drained. Every refill has then pushed all 16 of
+       its beats, so the four-bit pointer is already 0. ``rst_n`` and a memory reset clear the
+       pointer with the memory side's own reset.
 
 The case runs compare every tile that their stream writes with the model and check the video
 pins against the SDRAM for at least one frame. The two Murphi models of the cache protocol run

@@ -375,3 +375,13 @@ The record of each run is the ``.rst`` file of the same name.
      - 0
      - 2,717,436
      - pass-16.rst
+   * - bench-4
+     - 6b036cf
+     - RTL bench and mutants, survivors 102 and 110 traced on this RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-4.rst
