@@ -99,8 +99,9 @@ Open (each is a row of `signoff/pending` with its figure):
   earlier retry): OpenSTA gives a generated clock on the bidirectional port no latency, so the
   clock stands on the pad pin. The flow's own timing from the pad pin stands in for those paths.
   They were not tried again on pass-16.
-- Six mutants survive (12, 14, 90, 101, 102 and 110 of this draw). None has a test yet; `runs/bench-3.rst` records the
-  search for the survivors of the earlier draw.
+- Six mutants survive (12, 14, 90, 101, 102 and 110 of this draw). None has a test, because none was seen at the pins
+  from any input tried. The specification's survivors table gives the reason for each, and `runs/bench-3.rst` and
+  `runs/bench-4.rst` record the searches (102 and 110 on this RTL).
 - The functional power window draws 89.8 mW outside the pads, less than release 1.0's transform
   burst window (133.5 mW), because the SDRAM-bound update holds the engines back for part of the
   line. It is the workload that the requirements name, but not the highest core power seen.
