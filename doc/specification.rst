@@ -647,8 +647,8 @@ Run                             Checks
 The mutant draw catches 28 of its 30 mutants over all modules and 16 of its 20 in control logic.
 The survivors are mutants 12, 14, 90, 101, 102 and 110 of the current draw, and the table below
 also keeps two survivors of earlier draws (the clock gate's ``gate_enable`` and
-``blank_pending``). None of them changes anything that this specification fixes at the pins.
-With our own version of each written into the RTL, every output pin of the twelve runs matched the
+``blank_pending``). None of them was seen to change anything that this specification fixes at
+the pins, and none is proved equivalent. With our own version of each written into the RTL, every output pin of the twelve runs matched the
 unchanged design cycle for cycle. Mutants 102 (ring slot 1 of the copy aligner) and 110 (the
 refill FIFO's write pointer) were checked this way on the current RTL, and the others on the RTL
 of earlier draws.
