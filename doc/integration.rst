@@ -8,8 +8,9 @@ pins against a clock that we forward on a pad of the same type as its data, so t
 has to keep each interface's traces matched. What is seen on the pins is specified in the
 Interface chapter, and the pad order with the bond pad positions is in the Pinout.
 
-The figures below come from pass-16, the layout of commit 3eea459 with the sign-off of commit
-1693b27 (run record Pass-16). That layout is not signed off: its open items are listed at the end.
+The figures below come from pass-17, the layout of commit 3eea459 built at 6b036cf, with the
+sign-off of commit f4042f5 (run record Pass-17). That layout is not signed off: its open items are
+listed at the end.
 
 Hand-off views
 --------------
@@ -167,7 +168,7 @@ functional  425.8 mW  336.0 mW        0.37%        0.42%
 shift       234.4 mW  104.4 mW        0.45%        0.51%
 ==========  ========  ==============  ===========  ===========
 
-These are pass-16's sign-off figures at the typical corner, with the 8 pF board load on every
+These are pass-17's sign-off figures at the typical corner, with the 8 pF board load on every
 signal pin. The functional window is one video line of a full-screen transform-coded update in
 which every tile evicts a dirty one and scanout fetches 1280-pixel lines, with the SDRAM busy in
 94.0% of its cycles. The shift window is 50 shifts of random data after 1,320, when every chain
@@ -196,7 +197,7 @@ unknown.
 
 There are 16 scan chains in four groups of four. Chain i shifts in from ``sdram_dq[i]``, out on
 the i-th of ``video_r[0:5]``, ``video_g[0:5]``, ``video_b[0:3]``, and belongs to group i / 4
-(rounded down). On pass-16 the chains hold 1,280 flops each. A one-hot phase counter,
+(rounded down). On pass-17 the chains hold 1,280 flops each. A one-hot phase counter,
 kept out of the chains, gives each test-clock pulse to one group in turn, so every group sees one
 edge in four. Four pulses make a frame, in which groups 0 to 3 each clock once, in that order.
 
@@ -224,13 +225,14 @@ and capture takes its inputs as static. Capture is stuck-at only. At 40 MHz adja
 Open items
 ----------
 
-These are open on pass-16 and stand as rows of the sign-off's list of open items:
+These are open on pass-17 and stand as rows of the sign-off's list of open items:
 
 - Functional setup misses by 0.516 ns at the slow corner (49 endpoints, TNS -7.49 ns), nearly
   every one a tile-cache bank's read data. It is met at the typical and fast corners. Hold is met
   in every mode at every corner, and the SDRAM outputs meet setup and hold at every corner.
-- The shift-mode scan-port delays, timed from the clk_core pin on virtual clocks, read about
-  2.05 ns off the sign-off's pin edge at the slow corner.
+- The shift-mode scan-port delays are timed from the clk_core pin on virtual clocks. The
+  sign-off's sdc check takes their reference at a group clock's arrival at one of its clock gates
+  instead, 2.05 to 2.19 ns later at the slow corner, and fails them on a 'tool:' row.
 - Slew and capacitance: 129 pins over the slew limit at the slow corner, the bond pads of the
   board-facing pads, which carry the pad's edge into the 8 pF board load, and 37 over the
   capacitance limit at the banks' read data pins and two bank data-gate clocks.

@@ -378,10 +378,20 @@ The record of each run is the ``.rst`` file of the same name.
    * - bench-4
      - 6b036cf
      - RTL bench and mutants, survivors 102 and 110 traced on this RTL
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
      - bench-4.rst
+   * - pass-17
+     - 6b036cf (layout, the flow of 3eea459), f4042f5 (sign-off)
+     - pass-16 built again from committed files in one clean build folder, and sign-off with the corrected open-item rows
+     - -0.516 (sign-off); -0.52 (eco stage timing)
+     - -7.49
+     - met in every mode at every corner (sign-off)
+     - 0
+     - 0
+     - 2,717,436
+     - pass-17.rst

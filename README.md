@@ -7,14 +7,19 @@ into a 256-tile cache of eight SRAM banks, dirty tiles go back to a 16-bit SDR S
 framebuffer is scanned out as 720p60 RGB666. The core holds 12 SRAMs inside a 92-pad ring and
 has full scan with clock gating, shifted in four staggered groups.
 
-![fbd_chip pass-16 after its eco stage: bank column west with its channels, queue and palette north, scanout FIFO east below the keep-out with the blocked strip above it, tag store south, pad ring around](doc/layout.png)
+![fbd_chip pass-17 after its eco stage: bank column west with its channels, queue and palette north, scanout FIFO east below the keep-out with the blocked strip above it, tag store south, pad ring around](doc/layout.png)
 
-*Cells and macros of pass-16 after its eco stage (`runs/pass-16.rst`).*
+*Cells and macros of pass-17 after its eco stage (`runs/pass-17.rst`).*
 
-The design is **not signed off**. The current layout is pass-16: the RTL and flow of 3eea459,
-built from one clean clone and an empty build folder by `make -j2 signoff
+The design is **not signed off**. The current layout is pass-17: the RTL and flow of 3eea459,
+built at 6b036cf from one clean clone and an empty build folder by `make -j2 signoff
 SIGNOFF_FLAGS=--record`, and signed off with the testbench, power workloads and configuration of
-1693b27 (`runs/pass-16.rst`). Its sign-off run ends with **SIGNOFF FAIL**. 23 checks pass, among them DRC, LVS (28 of 28), routing, antenna, parasitics, gatesim, mutants, power and IR. Slack (setup at the slow corner only), electrical, constrained (the `sdram_clk` 'tool:' rows) and goals (transform) are open on pending rows. Two checks fail without an earlier row: sdc, whose shift-mode port delays on the new pin-referenced virtual clocks read about 2.05 ns off its pin edge at the slow corner, and clocks, where every item passed and the stale pending row for the former shift port skew failed it. Both now have their rows fixed in `signoff/pending`; no run has read them yet.
+f4042f5 (`runs/pass-17.rst`). It repeats pass-16's layout exactly. Its sign-off run ends with
+**SIGNOFF OPEN**: 24 checks pass, among them DRC, LVS (28 of 28), routing, antenna, parasitics,
+clocks, gatesim, mutants, power and IR, and every failing item stands on a row of
+`signoff/pending`. Those are slack (setup at the slow corner only), electrical, sdc (two 'tool:'
+rows on the shift port reference), constrained (the `sdram_clk` 'tool:' rows) and goals
+(transform).
 The figures below are from that run unless a row says otherwise.
 
 Release 1.0 (470dfc0) stays tagged as v1.0; no later release has been cut.
@@ -22,42 +27,42 @@ Release 1.0 (470dfc0) stays tagged as v1.0; no later release has been cut.
 ## Targets and results
 
 Figures name the run that made them and its commit; `runs/README.rst` gives each run's record.
-"Sign-off" means the sign-off command on the eco variant of pass-16 (the routed database after
+"Sign-off" means the sign-off command on the eco variant of pass-17 (the routed database after
 the eco stage), with the command's extraction and corners; "stage timing" is the flow's own
 extraction read one corner a session (`flow/report_timing.tcl`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -0.516 ns (49 endpoints, TNS -7.49), 47 a tile-cache bank's read data and two from the lookup to a bank's read_pending; met at the typical and fast corners; stage timing -0.98 ns routed, -0.91 and -0.52 ns after eco rounds 1 and 2 | pass-16, 3eea459 |
-| clk_mem 100 MHz | slack >= 0 | met; read return met after the tree (transfer +0.78 ns at the slow corner with six delay cells) | pass-16, 3eea459 |
-| Hold, every corner | slack >= 0, 50 ps uncertainty | met in every mode (functional, shift, capture) at every corner | pass-16, 3eea459 |
-| SDRAM outputs | lag 0.85 to 5.2 ns at both corners | setup and hold met at every corner | pass-16, 3eea459 |
-| Shift mode, 25 MHz in four groups 10 ns apart, ports timed from the clk_core pin | setup and hold met | met at every corner | pass-16, 3eea459 |
-| Capture mode, 40 MHz test clock, groups at 100 ns | setup and hold met | met at every corner | pass-16, 3eea459 |
-| Global routing | no overflow | 0, 12.81 m of wire | pass-16, 3eea459 |
-| Detailed routing | no violation | 0 after the route stage and after each eco round; the sign-off routing check passes every item (0 opens, 0 shorts, 10.42 m of signal wire) | pass-16, 3eea459 |
-| Antennas | none | none (sign-off antenna check passes) | pass-16, 3eea459 |
-| Parasitics | every net extracted | passes (3 of 3 items) | pass-16, 3eea459 |
-| Slew, capacitance, fanout | within limits | 129 slew pins at the slow corner and 65 at the typical, the bond pads of board-facing pads (worst 2.59 ns at sdram_dq[8]); 37 capacitance pins at the slow corner, 19 typical and 7 fast, the banks' read data (worst 94 fF against 64) and two bank data-gate clock outputs (worst 337 fF against 300) | pass-16, 3eea459 |
-| Clock quality | typical-corner clock-pin slew <= 150 ps; port registers within their bound of the mean | every item passes: clock-pin slew 148.8 ps at the typical corner; port skew within bound at every corner and mode, shift groups included (the earlier 1.70 ns at clk_shift0 is gone) | pass-16, 3eea459 |
-| Static IR drop, functional peak (`+test=power`) | 1.6% | 0.37% on VDD, 0.42% on VSS, at 425.8 mW (336.0 mW in the pads), over one video line with the SDRAM busy in 94.0% of its cycles | pass-16, 3eea459 |
-| Static IR drop, shift peak (`+test=shift`) | 1.6% (2% at 1.25 times peak) | 0.45% on VDD, 0.51% on VSS, at 234.4 mW (104.4 mW in the pads), window of 50 shifts after 1,320 | pass-16, 3eea459 |
-| DRC, LVS | clean | DRC: no marker (3 of 3 items); LVS clean (28 of 28 items) | pass-16, 3eea459 |
-| Scan chains | 16, balanced within 5% | 16 chains of 1,280 flops, 20,480 of 20,480 scan flops on them | pass-16, 3eea459 |
-| Shift through every chain | every bit out, one edge per flop every 40 ns | 20,608 bits, 0 data errors, 0 clock errors (`scripts/check_scan_shift.sh`) | pass-16, 3eea459 |
-| Scan capture | each group clock once, every bit as a zero-delay capture | 20,480 bits, 0 data, clock or sequence errors, with forced and with functional enables (`scripts/check_scan_capture.sh`) | pass-16, 3eea459 |
-| Scan enable, clock-gate constants and scan-port reference | every scan flop and gate at its mode's value; scan ports against their group's edges at the clk_core pin | 17 of 17 items (`scripts/check_scan_enable.tcl`) | pass-16, 3eea459 |
-| Four-state reset | no unknown output from the release on | 0 unknown in 700 samples in reset and 2,788 in the 8 us after the release, every output at every edge of its clock (`scripts/check_reset_x.sh`) | pass-16, 3eea459 |
-| Hold buffers | under 10% of cell area | 1.79% (2,981 cells, 48,664 of 2,717,436 um2) | pass-16, 3eea459 |
-| Core | square, 53% utilisation | 2,721.6 um; 56.96%, over the target | pass-16, 3eea459 |
-| Pads | 22 to 24 a side, sides as planned | 22 / 24 / 24 / 22 (north, east, south, west), all on their sides | pass-16, 3eea459 |
-| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5 (`scripts/check_floorplan.py`) | pass-16, 3eea459 |
-| Fill throughput | 8.0 core cycles a tile | 7.999 | pass-16, 1693b27 |
-| Copy throughput, sources hitting | 8.0 | 6.339 | pass-16, 1693b27 |
-| Palette throughput, 8 runs | 8.0 | 7.999 on the workload; 8.028 over ten burst pairs of random run lengths (`palette_runs`, threshold 8.031); 8.000 at unit level for every run pattern tried | pass-16, 1693b27 |
-| Transform throughput | 48.0 at 4 lanes | 48.105 (open: the resolution of the measurement, see Open) | pass-16, 1693b27 |
-| Cells | estimate 30,000; size check 90,000 | size check passed (76,256 logic cells after synthesis, 20,484 registers) | pass-16, 3eea459 |
-| Mutants | all modules 85%, control logic 70% | 93.3% and 80% (28 of 30, 16 of 20); six survivors | pass-16, 1693b27 |
+| clk_core 120 MHz, setup at the slow corner | slack >= 0 at sign-off | -0.516 ns (49 endpoints, TNS -7.49), 47 a tile-cache bank's read data and two from the lookup to a bank's read_pending; met at the typical and fast corners; stage timing -0.98 ns routed, -0.91 and -0.52 ns after eco rounds 1 and 2 | pass-17, 3eea459 |
+| clk_mem 100 MHz | slack >= 0 | met; read return met after the tree (transfer +0.78 ns at the slow corner with six delay cells) | pass-17, 3eea459 |
+| Hold, every corner | slack >= 0, 50 ps uncertainty | met in every mode (functional, shift, capture) at every corner | pass-17, 3eea459 |
+| SDRAM outputs | lag 0.85 to 5.2 ns at both corners | setup and hold met at every corner | pass-17, 3eea459 |
+| Shift mode, 25 MHz in four groups 10 ns apart, ports timed from the clk_core pin | setup and hold met | met at every corner | pass-17, 3eea459 |
+| Capture mode, 40 MHz test clock, groups at 100 ns | setup and hold met | met at every corner | pass-17, 3eea459 |
+| Global routing | no overflow | 0, 12.81 m of wire | pass-17, 3eea459 |
+| Detailed routing | no violation | 0 after the route stage and after each eco round; the sign-off routing check passes every item (0 opens, 0 shorts, 10.42 m of signal wire) | pass-17, 3eea459 |
+| Antennas | none | none (sign-off antenna check passes) | pass-17, 3eea459 |
+| Parasitics | every net extracted | passes (3 of 3 items) | pass-17, 3eea459 |
+| Slew, capacitance, fanout | within limits | 129 slew pins at the slow corner and 65 at the typical, the bond pads of board-facing pads (worst 2.59 ns at sdram_dq[8]); 37 capacitance pins at the slow corner, 19 typical and 7 fast, the banks' read data (worst 94 fF against 64) and two bank data-gate clock outputs (worst 337 fF against 300) | pass-17, 3eea459 |
+| Clock quality | typical-corner clock-pin slew <= 150 ps; port registers within their bound of the mean | every item passes (27 of 27): clock-pin slew 148.8 ps at the typical corner; port skew within bound at every corner and mode, shift groups included | pass-17, 3eea459 |
+| Static IR drop, functional peak (`+test=power`) | 1.6% | 0.37% on VDD, 0.42% on VSS, at 425.8 mW (336.0 mW in the pads), over one video line with the SDRAM busy in 94.0% of its cycles | pass-17, 3eea459 |
+| Static IR drop, shift peak (`+test=shift`) | 1.6% (2% at 1.25 times peak) | 0.45% on VDD, 0.51% on VSS, at 234.4 mW (104.4 mW in the pads), window of 50 shifts after 1,320 | pass-17, 3eea459 |
+| DRC, LVS | clean | DRC: no marker (3 of 3 items); LVS clean (28 of 28 items) | pass-17, 3eea459 |
+| Scan chains | 16, balanced within 5% | 16 chains of 1,280 flops, 20,480 of 20,480 scan flops on them | pass-17, 3eea459 |
+| Shift through every chain | every bit out, one edge per flop every 40 ns | 20,608 bits, 0 data errors, 0 clock errors (`scripts/check_scan_shift.sh`) | pass-17, 3eea459 |
+| Scan capture | each group clock once, every bit as a zero-delay capture | 20,480 bits, 0 data, clock or sequence errors, with forced and with functional enables (`scripts/check_scan_capture.sh`) | pass-17, 3eea459 |
+| Scan enable, clock-gate constants and scan-port reference | every scan flop and gate at its mode's value; scan ports against their group's edges at the clk_core pin | 17 of 17 items (`scripts/check_scan_enable.tcl`) | pass-17, 3eea459 |
+| Four-state reset | no unknown output from the release on | 0 unknown in 700 samples in reset and 2,788 in the 8 us after the release, every output at every edge of its clock (`scripts/check_reset_x.sh`) | pass-17, 3eea459 |
+| Hold buffers | under 10% of cell area | 1.79% (2,981 cells, 48,664 of 2,717,436 um2) | pass-17, 3eea459 |
+| Core | square, 53% utilisation | 2,721.6 um; 56.96%, over the target | pass-17, 3eea459 |
+| Pads | 22 to 24 a side, sides as planned | 22 / 24 / 24 / 22 (north, east, south, west), all on their sides | pass-17, 3eea459 |
+| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5 (`scripts/check_floorplan.py`) | pass-17, 3eea459 |
+| Fill throughput | 8.0 core cycles a tile | 7.999 | pass-17, f4042f5 |
+| Copy throughput, sources hitting | 8.0 | 6.339 | pass-17, f4042f5 |
+| Palette throughput, 8 runs | 8.0 | 7.999 on the workload; 8.028 over ten burst pairs of random run lengths (`palette_runs`, threshold 8.031); 8.000 at unit level for every run pattern tried | pass-17, f4042f5 |
+| Transform throughput | 48.0 at 4 lanes | 48.105 (open: the resolution of the measurement, see Open) | pass-17, f4042f5 |
+| Cells | estimate 30,000; size check 90,000 | size check passed (76,256 logic cells after synthesis, 20,484 registers) | pass-17, 3eea459 |
+| Mutants | all modules 85%, control logic 70% | 93.3% and 80% (28 of 30, 16 of 20); six survivors | pass-17, f4042f5 |
 
 ## Status
 
@@ -72,7 +77,9 @@ tree, shift-mode hold repair at both corners and capture-mode hold repair, a glo
 without overflow, a detailed route without violation, two eco rounds (antennas, design, hold and
 setup repair, a route of the changed nets, and a route again of any net left without
 parasitics), the final netlist and SPEF, a GDS with seal ring and fill, and the hand-off views.
-On pass-16 the sign-off command passes lock, design, size, structure, bench, placement, antenna, equiv, crossings, power, coverage, grid, parasitics, corners, DRC, IR, macros, gatesim, rtl, routing, mutants, LVS and exceptions, and every hold check of every mode and
+On pass-17 the sign-off command passes lock, design, size, structure, bench, placement,
+antenna, equiv, crossings, power, coverage, grid, parasitics, corners, DRC, IR, macros, gatesim,
+rtl, routing, clocks, mutants, LVS and exceptions, and every hold check of every mode and
 corner. The project's floorplan (but utilisation), hold-share, scan shift, scan capture,
 scan-enable and four-state reset checks pass.
 
@@ -82,29 +89,32 @@ command in 94.0% of its cycles (57.6% reads for scanout, 31.7% write-backs). The
 opens after 1,320 shifts, once every chain holds random data.
 
 Open (each is a row of `signoff/pending` with its figure):
-- Setup misses by 0.516 ns at the slow corner, 47 of the 49 misses a bank's read data (`A_DOUT`
-  to `rdata`) and two from the lookup to a bank's `read_pending`. `flow/sram_balance.tcl` ran in
-  both eco rounds for the first time, and TNS is -7.49 ns against release 1.0's -48.66.
+- Setup misses by 0.516 ns at the slow corner (TNS -7.49 ns), 47 of the 49 misses a bank's read
+  data (`A_DOUT` to `rdata`) and two from the lookup to a bank's `read_pending`.
 - Electrical: 129 slew pins at the slow corner, the bond pads of the board-facing pads, which
   carry the pad's edge into the 8 pF board load (the check takes only macro and pad pins as
   exceptions); 37 capacitance pins at the banks' read data and two bank data-gate clocks.
-- The shift-mode port delays fail the sdc check: sign-off reads them about 2.05 ns off its pin
-  edge at the slow corner. Which arrival it takes as that edge was not traced in this session.
+- The sdc check's shift port items stay 'tool:'. The scan ports are timed from the clk_core pin
+  on virtual clocks, as the specification's limits give their budgets, but sign-off takes their
+  pin edge at a group clock's arrival at one of its clock gates (2.05 to 2.19 ns at the slow
+  corner). Group clocks generated at the pin instead give the same paths but fail OpenSTA's
+  check_setup with multiple clocks on every register. `scripts/check_scan_enable.tcl` (32 of 32
+  ports against their group's edges at the pin) and sign-off's slack on the port paths stand in.
 - Utilisation is 56.96% against 53% +- 1. The palette decoder's second buffer added 1,024 flops.
 - The transform figure reads 48.105 against 48.0. The engine takes 48 cycles a tile, and the
   measurement places each `host_irq` edge on the 20 ns host_clk grid over 22 extra tiles, so one
-  grid step moves the figure by 0.109. Holding rst_n through the SDRAM's power-up wait moved the
-  bursts' phase against that grid; the same engine read 47.996 before.
-- The `sdram_clk` rows of the constrained check stay 'tool:' (signoff 1.6d, the version of the
-  earlier retry): OpenSTA gives a generated clock on the bidirectional port no latency, so the
-  clock stands on the pad pin. The flow's own timing from the pad pin stands in for those paths.
-  They were not tried again on pass-16.
+  grid step moves the figure by 0.109.
+- The `sdram_clk` rows of the constrained check stay 'tool:': OpenSTA gives a generated clock on
+  the bidirectional port no latency, so the clock stands on the pad pin. The flow's own timing
+  from the pad pin stands in for those paths. They were last tried on release 1.0, with the same
+  signoff (1.6d) and OpenROAD (26Q2) as pass-17.
 - Six mutants survive (12, 14, 90, 101, 102 and 110 of this draw). None has a test, because none was seen at the pins
   from any input tried. The specification's survivors table gives the reason for each, and `runs/bench-3.rst` and
   `runs/bench-4.rst` record the searches (102 and 110 on this RTL).
-- The functional power window draws 89.8 mW outside the pads, less than release 1.0's transform
-  burst window (133.5 mW), because the SDRAM-bound update holds the engines back for part of the
-  line. It is the workload that the requirements name, but not the highest core power seen.
+- The functional power window draws 89.8 mW outside the pads, less than the 133.5 mW of
+  release 1.0's power window, a transform burst, because the SDRAM-bound update holds the engines back for
+  part of the line. It is the workload that the requirements name, but not the highest core
+  power seen.
 - The power test `+test=power` runs only in the power check, because the bench may have no more
   than twelve runs, so gatesim, mutants and CI do not run it.
 - The shift power window's count of 1,320 shifts follows the chain length of this stitch (1,280
