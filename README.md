@@ -133,9 +133,8 @@ PDK is read from `$PDK_ROOT` and never copied into the repository.
 The test command is `bash .ci/run`, which runs `make ci`: the bench, its mutants and its coverage
 through `signoff`, the flow through global placement, `signoff run --early` on that database, the
 floorplan and scan target check and the four-state reset check. On this machine `bash .ci/run`,
-with make's NUM_CORES at 3 and no HOME, passed in 16.8 minutes from a fresh clone at e48b220.
-Later commits change the testbench's shift window, the pending rows, the documents and the
-chain tracing of the floorplan check and its selftest, and were not run through CI again.
+with make's NUM_CORES at 3 and no HOME, passed in 18.0 minutes from a fresh clone at 3af0cdc.
+The later commit changes only this README.
 
 | Target | What it does |
 |---|---|
