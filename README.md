@@ -19,8 +19,7 @@ f4042f5 (`runs/pass-17.rst`). It repeats pass-16's layout exactly. Its sign-off 
 clocks, gatesim, mutants, power and IR, and every failing item stands on a row of
 `signoff/pending`. Those are slack (setup at the slow corner only), electrical, sdc (two 'tool:'
 rows on the shift port reference), constrained (the `sdram_clk` 'tool:' rows) and goals
-(transform).
-The figures below are from that run unless a row says otherwise.
+(transform). The figures below are from that run unless a row says otherwise.
 
 Release 1.0 (470dfc0) stays tagged as v1.0; no later release has been cut.
 
