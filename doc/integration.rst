@@ -153,7 +153,8 @@ IOVDD, 3.3 V  3     pad ring, two north and one west
 IOVSS         2     pad ring, one north and one west
 ============  ====  =============================================
 
-A core ring on TopMetal1 and TopMetal2 joins the core supply pads, and TopMetal1 and TopMetal2
+A core ring on TopMetal1 and TopMetal2 joins the core supply pads, each through a strap of
+TopMetal fingers no wider than 25 um (wider TopMetal needs slits), and TopMetal1 and TopMetal2
 straps cross the whole core. The static drop limit is 2% per rail at 1.25 times each mode's peak
 power, which is 1.6% (19 mV) at the workload's own power. ``fbd_chip`` is the top level, so the
 whole limit is the chip's share, counted from the core pads inward. The sign-off analysis takes

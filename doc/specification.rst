@@ -547,8 +547,10 @@ Power
 
 Standard-cell rails are on Metal1. Metal5 straps cross every macro's Metal4 supply pins,
 TopMetal1 straps run north-south and TopMetal2 straps east-west over the whole core, and a core
-ring on TopMetal1 and TopMetal2 joins the five VDD and five VSS core pads. Signals use Metal1 to
-Metal5 only.
+ring on TopMetal1 and TopMetal2 joins the five VDD and five VSS core pads. Each core pad reaches
+its ring through a strap of parallel TopMetal fingers, each at most 25 um wide with 3 um between
+them, because TopMetal1 and TopMetal2 wider than 30 um need slits (the kit's rule Slt.c); a strap
+carries at least 20 um of metal. Signals use Metal1 to Metal5 only.
 
 The limit is 2% static drop per rail at 1.25 times each mode's peak power. Static drop scales
 with current, so the limit is 1.6% at the workload's own power, which is 19 mV of the 1.2 V

@@ -54,6 +54,11 @@ pdngen -reset
 # VSS. A strap that is narrower than 20 um stops the run. At the technology
 # LEF's 15 mA/um on TopMetal1 that carries 300 mA, the whole supply current of
 # a 360 mW core, through a single pad.
+#
+# TopMetal1 and TopMetal2 wider than 30 um need slits (the kit's rule
+# Slt.c), which the technology LEF has no layer for. Each strap is therefore
+# drawn as parallel fingers of at most 25 um with 3 um between them, each
+# with its own vias, and the 20 um floor counts the fingers' metal alone.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,6 +66,21 @@ set top1 [$tech findLayer TopMetal1]
 set top2 [$tech findLayer TopMetal2]
 set min_strap_width [expr {round(20.0 * $dbu)}]
 set margin [expr {round(5.0 * $dbu)}]
+set max_finger_width [expr {round(25.0 * $dbu)}]
+set finger_gap [expr {round(3.0 * $dbu)}]
+
+# fingers of at most max_finger_width across [low, high], as {low high} pairs
+# on the 10 nm grid
+proc strap_fingers {low high max_width gap} {
+  set count [expr {int(ceil(double($high - $low + $gap) / ($max_width + $gap)))}]
+  set width [expr {(($high - $low - ($count - 1) * $gap) / $count) / 10 * 10}]
+  set fingers {}
+  for {set i 0} {$i < $count} {incr i} {
+    set start [expr {$low + $i * ($width + $gap)}]
+    lappend fingers [list $start [expr {$start + $width}]]
+  }
+  return $fingers
+}
 
 # TopVia2 array filling a rectangle
 proc add_via_array {block swire rect} {
@@ -272,8 +292,13 @@ foreach inst [$block getInsts] {
     set window [free_window $outer_shapes $net $layer $side {*}$ends {*}$window $margin]
   }
   lassign $window low high
-  if {$high - $low < $min_strap_width} {
-    error "pdn: [$inst getName] leaves [expr {($high - $low) / double($dbu)}] um for its strap"
+  set fingers [strap_fingers $low $high $max_finger_width $finger_gap]
+  set metal 0
+  foreach finger $fingers {
+    incr metal [expr {[lindex $finger 1] - [lindex $finger 0]}]
+  }
+  if {$metal < $min_strap_width} {
+    error "pdn: [$inst getName] leaves [expr {$metal / double($dbu)}] um of metal for its strap"
   }
 
   set swire [odb::dbSWire_create $net ROUTED]
@@ -284,12 +309,15 @@ foreach inst [$block getInsts] {
     if {$depth0 > $depth1} {
       lassign [list $depth1 $depth0] depth0 depth1
     }
-    if {$vertical} {
-      set rect [list $low $depth0 $high $depth1]
-    } else {
-      set rect [list $depth0 $low $depth1 $high]
+    foreach finger $fingers {
+      lassign $finger finger_low finger_high
+      if {$vertical} {
+        set rect [list $finger_low $depth0 $finger_high $depth1]
+      } else {
+        set rect [list $depth0 $finger_low $depth1 $finger_high]
+      }
+      odb::dbSBox_create $swire $layer {*}$rect STRIPE
     }
-    odb::dbSBox_create $swire $layer {*}$rect STRIPE
   }
 
   # vias onto the pad bus, between the two strap layers and onto the ring
@@ -311,13 +339,18 @@ foreach inst [$block getInsts] {
     if {$depth0 > $depth1} {
       lassign [list $depth1 $depth0] depth0 depth1
     }
-    if {$vertical} {
-      add_via_array $block $swire [list $low $depth0 $high $depth1]
-    } else {
-      add_via_array $block $swire [list $depth0 $low $depth1 $high]
+    foreach finger $fingers {
+      lassign $finger finger_low finger_high
+      if {$vertical} {
+        add_via_array $block $swire [list $finger_low $depth0 $finger_high $depth1]
+      } else {
+        add_via_array $block $swire [list $depth0 $finger_low $depth1 $finger_high]
+      }
     }
   }
-  puts "pdn: [$inst getName] strap on $side side, [expr {($high - $low) / double($dbu)}] um wide"
+  set finger_width [expr {([lindex $fingers 0 1] - [lindex $fingers 0 0]) / double($dbu)}]
+  puts "pdn: [$inst getName] strap on $side side, [llength $fingers] fingers of $finger_width um\
+    ([expr {$metal / double($dbu)}] um of metal in [expr {($high - $low) / double($dbu)}] um)"
   incr strap_count
 }
 if {$strap_count != 10} {
