@@ -276,11 +276,12 @@ check-reset: $(RESULTS)/1_synth.odb
 SELFTEST_ODB ?= $(ECO_RESULTS)/6_final.odb
 SELFTEST_NETLIST ?= $(RESULTS)/1_2_yosys.v
 SELFTEST_SCAN_REPORT ?= $(BUILD)/flow/reports/ihp-sg13g2/fbd_chip/base/scan_chains.rpt
+SELFTEST_GDS ?= $(ECO_RESULTS)/6_final.gds
 SELFTEST_JOBS ?= 3
 
 check-selftest:
 	$(PYTHON) tests/checks/selftest.py --odb $(SELFTEST_ODB) --netlist $(SELFTEST_NETLIST) \
-	  --scan-report $(SELFTEST_SCAN_REPORT) --work $(BUILD)/check_selftest -j $(SELFTEST_JOBS)
+	  --scan-report $(SELFTEST_SCAN_REPORT) --gds $(SELFTEST_GDS) --work $(BUILD)/check_selftest -j $(SELFTEST_JOBS)
 
 # CI runs the bench with its mutants and coverage in one sign-off run, so
 # the bench is simulated once, and that run goes alongside the flow to
@@ -360,8 +361,8 @@ handoff: $(FINAL_ODB) $(FINAL_GDS) $(SIGNOFF_OUTPUT)
 
 pinout: $(FINAL_ODB)
 	openroad -python -exit flow/handoff/pinout.py --odb $(FINAL_ODB) --out doc/pinout.rst
-SIGNOFF_STEPS = signoff-run signoff-shift-power check-final-floorplan check-hold-share check-final-scan check-reset \
-  check-scan-enable check-final-capture
+SIGNOFF_STEPS = signoff-run check-drc-windows signoff-shift-power check-final-floorplan check-hold-share check-final-scan \
+  check-reset check-scan-enable check-final-capture
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff: $(FINAL_ODB) $(FINAL_GDS)
@@ -393,3 +394,14 @@ check-final-scan: $(FINAL_ODB)
 
 check-final-capture: $(FINAL_ODB)
 	$(MAKE) --no-print-directory check-capture SCAN_ODB=$(FINAL_ODB)
+
+# the kit's main deck and extra rules on windows of the GDS: the pad band
+# all round and a row across the core (the sign-off command leaves the extra
+# rules out at this size); it needs a Python with the klayout module. Its
+# windows take about 310 core-minutes, the two with SRAM columns 30 to 40
+# minutes each, so it starts beside the sign-off run.
+DRC_WINDOW_JOBS ?= 6
+check-drc-windows: $(FINAL_GDS)
+	test -n "$(PYTHON_EXE)" || { echo "check-drc-windows: PYTHON_EXE (a Python with klayout) is not set"; exit 1; }
+	$(PYTHON_EXE) scripts/check_drc_windows.py --gds $(FINAL_GDS) --work $(BUILD)/drc_windows \
+	  --pending signoff/pending -j $(DRC_WINDOW_JOBS) > $(BUILD)/drc_windows.log 2>&1; code=$$?; cat $(BUILD)/drc_windows.log; exit $$code

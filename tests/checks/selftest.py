@@ -286,6 +286,46 @@ def capture_early_scan_en(args, work):
             [folder / "capture.vvp", folder / "reference.vvp", folder / "netlist.v"])
 
 
+# A TopMetal1 plate of 45 x 60 um in the west band, 300 um in from the die
+# edge at half its height, where the core ring's supply straps run. It is
+# wider than the 30 um that TopMetal1 may be without slits.
+PLATE = (300.0, 45.0, 60.0)
+
+
+def top_metal_plate(args, work):
+    need(args.gds)
+    gds = work / "top_metal_plate.gds"
+    script = work / "top_metal_plate.py"
+    depth, width, height = PLATE
+    script.write_text(
+        "import sys\n"
+        "import klayout.db as db\n"
+        "layout = db.Layout()\n"
+        "layout.read(sys.argv[1])\n"
+        "top = layout.top_cell()\n"
+        "die = top.dbbox()\n"
+        "y = (die.bottom + die.top) / 2\n"
+        f"box = db.DBox(die.left + {depth}, y - {height} / 2, die.left + {depth} + {width}, y + {height} / 2)\n"
+        "top.shapes(layout.layer(126, 0)).insert(box)\n"
+        "layout.write(sys.argv[2])\n"
+        "print('plate at %.2f %.2f' % (box.center().x, box.center().y))\n")
+    code, text = run([args.python_klayout, script, args.gds, gds], work / "top_metal_plate.break.log", 900)
+    found = re.findall(r"^plate at (\S+) (\S+)$", text, re.M)
+    if code != 0 or not found or not gds.is_file():
+        raise CannotRun("the plate was not drawn (exit %d)" % code)
+    x, y = found[-1]
+    code, text = run([args.python_klayout, ROOT / "scripts/check_drc_windows.py", "--gds", gds,
+                      "--work", work / "drc_windows", "--at", "%s,%s" % (x, y), "-j", "1", "--pending", PENDING],
+                     work / "top_metal_plate.check.log", 3600)
+    return ("final GDS with a TopMetal1 plate of %g x %g um at (%s, %s)" % (width, height, x, y), code, text,
+            [gds])
+
+
+def plate_judge(text):
+    return (re.search(r"^check_drc_windows: FAIL [1-9]", text, re.M) is not None
+            and re.search(r"^  rule Slt\.c\.TM1: FAIL ", text, re.M) is not None)
+
+
 def reset_judge(text):
     return (re.search(r"^RESET CHECK FAIL", text, re.M) is not None
             and re.search(r"^unknown output after reset", text, re.M) is not None)
@@ -339,6 +379,7 @@ CASES = {
     "memory_enable_high": ("check_scan_enable", "SRAM memory enable", memory_enable,
                            enable_failed("shift mode, SRAM memory enable")),
     "reset_x": ("check_reset_x", "outputs after reset", reset_x, reset_judge),
+    "top_metal_plate": ("check_drc_windows", "Slt.c.TM1", top_metal_plate, plate_judge),
 }
 
 
@@ -372,6 +413,9 @@ def main():
     parser.add_argument("--odb", required=True, help="routed database, read only")
     parser.add_argument("--netlist", required=True, help="synthesis netlist for the reset check")
     parser.add_argument("--scan-report", required=True, help="scan_chains.rpt of the stitched database")
+    parser.add_argument("--gds", required=True, help="final GDS, read only")
+    parser.add_argument("--python-klayout", default=os.environ.get("PYTHON_EXE", ""),
+                        help="a Python with the klayout module (default $PYTHON_EXE)")
     parser.add_argument("--work", required=True)
     parser.add_argument("-j", "--jobs", type=int, default=3)
     parser.add_argument("--only", nargs="+", choices=sorted(CASES))
@@ -379,6 +423,7 @@ def main():
     args.odb = Path(args.odb).resolve()
     args.netlist = Path(args.netlist).resolve()
     args.scan_report = Path(args.scan_report).resolve()
+    args.gds = Path(args.gds).resolve()
 
     work = Path(args.work).resolve()
     shutil.rmtree(work, ignore_errors=True)

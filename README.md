@@ -143,7 +143,8 @@ The later commit changes only this README.
 | `make signoff` | the sign-off run on the eco variant's database, its shift-power variant and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make bench`, `mutants`, `early` | `signoff` groups, each in its own folder under `build/signoff/` |
 | `make check-floorplan`, `check-reset`, `check-scan-enable`, `check-scan`, `check-capture` | the project's own checks (`scripts/`) |
-| `make check-selftest` | each of those checks on broken copies of a routed database, a netlist and the SDC, where each must fail (`tests/checks/`) |
+| `make check-drc-windows` | the kit's DRC deck with its extra rules on windows of the eco GDS: the pad band all round and a row across the core (`scripts/check_drc_windows.py`, with the Python in `$PYTHON_EXE`, which has the klayout module) |
+| `make check-selftest` | each of those checks on broken copies of a routed database, a netlist, the SDC and the GDS, where each must fail (`tests/checks/`) |
 | `make model` | Murphi models of the cache protocol (outside CI) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files.
