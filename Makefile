@@ -335,7 +335,7 @@ HANDOFF_SPEF_typ_1p20V_25C = $(ECO_RESULTS)/6_final.spef
 HANDOFF_SPEF_fast_1p32V_m40C = $(ECO_RESULTS)/6_final_fast.spef
 HANDOFF_SDC = $(shell $(PYTHON) -c 'import tomllib; print(*(f for m in tomllib.load(open("signoff/fbd_chip.toml", "rb"))["mode"] for f in m["sdc"]))')
 SIGNOFF_OUTPUT = $(BUILD)/signoff/fbd_chip/report.json $(BUILD)/signoff/fbd_chip-shift/report.json
-.PHONY: handoff pinout
+.PHONY: handoff pinout strap-views
 
 # $(1) corner
 define handoff_model
@@ -358,6 +358,11 @@ handoff: $(FINAL_ODB) $(FINAL_GDS) $(SIGNOFF_OUTPUT)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(corner)))
 	$(PYTHON) flow/handoff/reports.py --config signoff/fbd_chip.toml --signoff $(BUILD)/signoff \
 	  --odb $(FINAL_ODB) --gds $(FINAL_GDS) --out $(HANDOFF)/reports
+
+# pictures of two supply pad straps in the final GDS
+strap-views: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/reports
+	klayout -zz -r flow/strap_views.py -rd gds=$(FINAL_GDS) -rd out=$(BUILD)/reports
 
 pinout: $(FINAL_ODB)
 	openroad -python -exit flow/handoff/pinout.py --odb $(FINAL_ODB) --out doc/pinout.rst
