@@ -300,7 +300,12 @@ def main():
             counted_total += len(counted)
             for rule, x, y in counted:
                 by_rule.setdefault(rule, []).append((x, y))
-            state = "FAIL" if counted else "ok"
+            if not counted:
+                state = "ok"
+            elif all(rule in pending for rule, _, _ in counted):
+                state = "MISS"
+            else:
+                state = "FAIL"
             print(f"  {name} {where}: {state}, {len(counted)} markers, {len(noted)} not counted, {seconds:.0f} s")
             noted_rules = {}
             for rule, x, y in noted:
