@@ -8,9 +8,9 @@ pins against a clock that we forward on a pad of the same type as its data, so t
 has to keep each interface's traces matched. What is seen on the pins is specified in the
 Interface chapter, and the pad order with the bond pad positions is in the Pinout.
 
-The figures below come from pass-17, the layout of commit 3eea459 built at 6b036cf, with the
-sign-off of commit f4042f5 (run record Pass-17). That layout is not signed off: its open items are
-listed at the end.
+The figures below come from pass-18, the layout of commit 5aa1be8 with the sign-off
+configuration and checks of commit 37fa752 (run record Pass-18). That layout is not signed off:
+its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -166,10 +166,10 @@ IOVSS rails are not analysed.
 Mode        Power     of it in pads   VDD drop     VSS drop
 ==========  ========  ==============  ===========  ===========
 functional  425.8 mW  336.0 mW        0.37%        0.42%
-shift       234.4 mW  104.4 mW        0.45%        0.51%
+shift       234.4 mW  104.4 mW        0.46%        0.52%
 ==========  ========  ==============  ===========  ===========
 
-These are pass-17's sign-off figures at the typical corner, with the 8 pF board load on every
+These are pass-18's sign-off figures at the typical corner, with the 8 pF board load on every
 signal pin. The functional window is one video line of a full-screen transform-coded update in
 which every tile evicts a dirty one and scanout fetches 1280-pixel lines, with the SDRAM busy in
 94.0% of its cycles. The shift window is 50 shifts of random data after 1,320, when every chain
@@ -198,7 +198,7 @@ unknown.
 
 There are 16 scan chains in four groups of four. Chain i shifts in from ``sdram_dq[i]``, out on
 the i-th of ``video_r[0:5]``, ``video_g[0:5]``, ``video_b[0:3]``, and belongs to group i / 4
-(rounded down). On pass-17 the chains hold 1,280 flops each. A one-hot phase counter,
+(rounded down). On pass-18 the chains hold 1,280 flops each. A one-hot phase counter,
 kept out of the chains, gives each test-clock pulse to one group in turn, so every group sees one
 edge in four. Four pulses make a frame, in which groups 0 to 3 each clock once, in that order.
 
@@ -226,7 +226,7 @@ and capture takes its inputs as static. Capture is stuck-at only. At 40 MHz adja
 Open items
 ----------
 
-These are open on pass-17 and stand as rows of the sign-off's list of open items:
+These are open on pass-18 and stand as rows of the sign-off's list of open items:
 
 - Functional setup misses by 0.516 ns at the slow corner (49 endpoints, TNS -7.49 ns), nearly
   every one a tile-cache bank's read data. It is met at the typical and fast corners. Hold is met
@@ -241,6 +241,10 @@ These are open on pass-17 and stand as rows of the sign-off's list of open items
   generated clock on a bidirectional port no latency, so the constraint checks on that port stay
   open.
 - The core is at 56.96% utilisation against the specification's 53%.
+- The kit's extra DRC rules, run on windows of the GDS, mark three recommended or grid rules
+  inside cells placed unchanged: TopVia2 under the bond pad cell's own opening (Pad.kR), the bond
+  pads against the I/O cells' Activ (Pad.d1R) and Metal1 pin shapes off the 5 nm grid in the
+  kit's I/O clamp cells and an SRAM sub-cell. They were not run over the whole die.
 - The transform figure reads 48.105 against 48.0, one step of the host_irq grid above the
   engine's 48 cycles a tile.
 - The Liberty models have no arcs on the host bus, ``sdram_dq``, ``sdram_clk``, ``sdram_cke``

@@ -395,3 +395,13 @@ The record of each run is the ``.rst`` file of the same name.
      - 0
      - 2,717,436
      - pass-17.rst
+   * - pass-18
+     - 5aa1be8 (layout), 37fa752 (sign-off configuration and checks)
+     - pass-17 with the supply pad straps drawn as TopMetal fingers, from an empty build folder; the kit's extra DRC rules run on 27 windows of the GDS
+     - -0.516 (sign-off); -0.52 (eco stage timing)
+     - -7.49
+     - met in every mode at every corner (sign-off)
+     - 0
+     - 0 (sign-off); extra rules on windows: Pad.kR 13,248, Pad.d1R 180, metal1_pin_Offgrid 3,888, all in kit or platform cells
+     - 2,717,436
+     - pass-18.rst
